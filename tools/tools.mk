@@ -1,0 +1,29 @@
+# ------------------------------------------------------------------
+# tools.mk          Tool names and their common options
+# ------------------------------------------------------------------
+
+# Tools
+SYNTH_TOOL  := gatesyn
+LAYOUT_TOOL := laypnr
+SIM_TOOL    := poppy
+EQUIV_TOOL  := eqcheck
+
+# Threads, pinned so that runs repeat exactly
+SYNTH_THREADS  ?= 4
+LAYOUT_THREADS ?= 4
+
+# Synthesis
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH         = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# Layout, one session a stage
+LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -threads $(LAYOUT_THREADS)
+
+# Simulation: compiles and runs in one call
+SIM = $(SIM_TOOL) sim
+
+# Equivalence, from a job file that also sets its threads
+EQUIV = $(EQUIV_TOOL) --config
+
+# Versions, for the content stamps of each stage
+TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(LAYOUT_TOOL) -version 2>&1 | head -1)
