@@ -1,0 +1,225 @@
+.. ------------------------------------------------------------------
+.. design_review.rst    Design review findings and their covers
+.. ------------------------------------------------------------------
+
+===========================================================
+Quetzal-CAB Packed-Beat Repacker and Reorder Bridge
+===========================================================
+
+-----------------------------------------------------------
+Design Review
+-----------------------------------------------------------
+
+1. Findings
+===========
+
+Before design work the plan was reviewed against the requirements by
+reviewers who had no part in it. They worked concrete cases through full-rate
+operation, limits, errors, mode changes and the budgets, and reported only
+faults that a failing case showed. Findings R1 to R16 come from
+that review. Cases C1 to C4 concern the ordering and reset rules of the
+interface specification and were settled there. A finding is serious when
+its case breaks function, throughput or a target, and minor when it costs
+area or margin.
+
+Each row gives the failing case, the fix now in the design and the tests or
+runs that cover it. A cover marked "run" has been run on the design as it
+stands, and one marked "pending" is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Every port busy both ways with one-line requests carries 0.197 writes
+       and 0.224 reads per nanosecond, 1.68 requests and 1.68 responses per
+       nanosecond over four ports, against one mesh beat per core cycle (1.35
+       per nanosecond). Both directions stall near 80%.
+     - serious
+     - ``mesh_req`` has a read lane and a write lane, and ``mesh_rsp`` a
+       read-data lane and an acknowledgement lane, each with its own credit.
+     - ``test=workload`` (pending)
+   * - R2
+     - With the bank taken as tag[0] XOR half, writes on odd tags and
+       one-line reads on even tags put every read line in bank 0, which then
+       needs 1.40 accesses per core cycle while bank 1 idles. Outbound stalls
+       near 71%.
+     - serious
+     - Each tag owns one line in each bank. A one-line response is written
+       into the bank not being read in that cycle, and the ordering table
+       keeps the choice.
+     - ``test=even_tags`` (pending)
+   * - R3
+     - A header slot carries a READ of line A and then a WRITE of line A. The
+       READ waits for a request credit while the WRITE's line completes and,
+       sent with its header, reaches the mesh first. The READ returns the
+       WRITE's data and the response order breaks.
+     - serious
+     - Every request of a port leaves ``port_request`` in stream order on
+       ``preq``. A WRITE issues at the head only with its complete line,
+       which leaves on ``wline`` in the same cycle.
+     - ``test=order`` (pending), ``make model`` order property of the
+       message model (pending)
+   * - R4
+     - Nine two-line write headers find sixteen contexts taken by eight
+       writes. The ninth header stalls the unpacker at the FIFO head, and the
+       data slots that would free contexts wait behind it.
+     - serious
+     - Headers never wait, because request credits reserve queue entries.
+       Write-data credits count lines, one per context, are taken in header
+       order and are returned when the line issues. A context opens on the
+       first data slot of its line.
+     - ``make model`` deadlock check of the message model at two contexts
+       (pending), ``test=contexts`` (pending)
+   * - R5
+     - With both pointers of port 0's receive FIFO at 5, a CCLK reset clears
+       only the read side. After release the reader sees Gray(5), replays
+       five used slots and returns five credits that were never used.
+     - serious
+     - A reset of either domain resets both halves of the port's FIFOs and
+       credit converters, passed at once to the other domain's
+       synchronizer. ``linkN_ready`` falls with it.
+     - ``test=reset_cclk`` (pending)
+   * - R6
+     - Port 0 has read tag 5 at the mesh when LCLK0 is reset. Its credits
+       return before the old response, the link layer reuses tag 5, and the
+       old line is returned as the new read's data.
+     - serious
+     - ``linkN_ready`` stays low until the port has no request outstanding,
+       and the port advertises its credits only then.
+     - ``test=reset_lclk`` (pending), ``make model`` (pending)
+   * - R7
+     - With ``scan_en`` free in ``shift``, the partition's LCLK to CCLK
+       functional paths are timed on TCLK. At the top ``lclkk`` arrives about
+       10 ps after its pin and ``cclk`` about 400 ps later, so hundreds of
+       endpoints inside a hardened partition fail hold where the top cannot
+       repair them.
+     - serious
+     - The ``shift`` mode holds ``scan_en`` and ``test_mode`` at 1 by case
+       analysis, so only shift paths are timed. A lockup latch follows every
+       change of clock tree in a chain.
+     - ``signoff run`` slack in ``shift`` at both levels (pending), flat
+       timing script in ``shift`` (pending), scan shift simulation (pending)
+   * - R8
+     - The credit loop from a link send through the FIFO, the synchronizer
+       stages of both clocks and the credit registers takes 8.35 to 10 ns,
+       so a receive FIFO of eight shared slots gives at most 0.84 of the
+       write-data rate.
+     - serious
+     - The receive FIFO has 16 slots, and credits reserve request queue
+       entries and merge contexts, so the FIFO is never held by the core
+       side.
+     - ``test=workload`` with write-heavy inbound traffic (pending),
+       ``test=contexts`` (pending)
+   * - R9
+     - The top has no LCLK registers, so its link output budget of 1000 -
+       450 - 30 = 520 ps holds the partition's LCLK insertion. At an
+       insertion of 650 ps the outputs miss by about 250 ps.
+     - serious
+     - LCLK insertion inside a partition is kept at about 250 ps, and the
+       partition's link budgets are derived from the top's.
+     - ``signoff run`` slack in ``func`` on the ``link*`` ports (pending),
+       flat timing script (pending)
+   * - R10
+     - 120 ps of skew at the 512-bit buses is about 69 ps at the fast corner.
+       Each bit then needs about 109 ps of hold against 44 ps available, four
+       ``BUFx2`` a bit, 1,400 um2 over both directions against a top
+       allowance near 440 um2.
+     - serious
+     - The south-strip registers are clocked within about 30 ps of the
+       partition port registers they face. The partition's constraints carry
+       minimum delays, so that any padding lands at the level that needs it.
+     - hold-repair report by cause at each level (pending), skew script
+       (pending)
+   * - R11
+     - A cut through a ROB bank column in the middle of the north band leaves
+       about 2,525 horizontal tracks, M1 to M4 being blocked by the macros,
+       for about 2,330 wires of port buses and bank data, 99% with the power
+       vias.
+     - serious
+     - The banks sit at the west and east ends of the band, over ``u_port0``
+       and ``u_port3``, so no port bus crosses an SRAM column.
+     - global-route congestion of the top (pending)
+   * - R12
+     - A clock gate held open by ``test_mode`` = 1 passes no clock edge in
+       the timer, so the flow leaves about 9,400 gated flip-flops per
+       partition unclocked in ``shift`` and repairs no hold on them.
+     - minor
+     - Clock-gate test enables come from ``scan_en``, and the flow's
+       constraints leave ``scan_en`` free.
+     - ``signoff run`` hold slack in ``shift`` (pending), scan-segment row of
+       the hold-repair report (pending)
+   * - R13
+     - A freed completion line reaches the packer after about nine core
+       cycles, so a two-line completion buffer moves eight slots in nine
+       cycles, 0.89 slots a cycle against 0.74 needed, a margin that round
+       robin and write priority use up.
+     - minor
+     - The completion buffer holds three lines, and a port whose buffer is
+       empty is served ahead of a queued ROB write.
+     - ``test=workload``, outbound slot rate (pending)
+   * - R14
+     - The SRAM macros need 50 ps of hold at every corner on 2,256 inputs,
+       about 230 um2 of padding with the SRAM clock at the register balance.
+     - minor
+     - The SRAM clock pins are built on their own branch, about 50 ps early.
+     - SRAM-pin row of the hold-repair report (pending)
+   * - R15
+     - The ROB control's registers alone come to about 3,650 flip-flops, not
+       2,000, and the partition's unit table summed to 66,800 cells.
+     - minor
+     - The unit tables were corrected, and the first synthesis replaces
+       them.
+     - cell counts of the first synthesis (pending), floorplan check
+       (pending)
+   * - R16
+     - About 1,210 pins over 112 um of the partition's north edge is 0.093 um
+       a pin, more than M5 holds at two tracks a pin (about 1,170 pins).
+     - minor
+     - The north-edge pins alternate between M3 and M5.
+     - floorplan check (pending), global-route congestion of the partition
+       (pending)
+   * - C1
+     - A WRITE of line A leaves on the write lane and its data waits for a
+       ``mesh_wdat`` credit. A later READ of line A by the same port leaves
+       on the read lane, and a mesh that completes in any order serves it
+       first, so the READ returns the old line.
+     - serious
+     - The mesh applies one port's requests to one line in ``mesh_req``
+       order across both lanes, even while write data is pending. The top
+       sends at most one request of a port per cycle, so that order is
+       defined.
+     - ``test=order`` with a mesh model that delays write data (pending),
+       ``make model`` (pending)
+   * - C2
+     - After a CCLK reset alone, an old mesh response can be taken for a
+       reused tag, a write's line can be lost, and the mesh credits restart
+       while the mesh's buffers still hold the block's traffic.
+     - serious
+     - ``cclk_rst_n`` is also the mesh stop's reset, so both sides drop the
+       traffic and restart their credits together. ``linkN_ready`` falls and
+       the link layer treats its outstanding requests as lost.
+     - ``test=reset_cclk`` (pending), ``make model`` (pending)
+   * - C3
+     - An asynchronous reset assertion that reaches synchronously reset
+       registers in a running domain can land inside their setup window and
+       split one register's reset across two edges.
+     - serious
+     - Each reset synchronizer has two asynchronously cleared stages
+       followed by two plain stages. Every synchronous reset and the start
+       of every flush are taken from the last plain stage.
+     - ``test=reset_lclk`` (pending), ``signoff run`` crossings check
+       (pending)
+   * - C4
+     - An LCLK reset that falls between the two lines of a two-line write
+       leaves the top holding line 0 without line 1, and the port hangs.
+     - serious
+     - A two-line write issues only when both lines are complete and both
+       ``wline`` credits are held. Once issued, its second line is sent in
+       the next cycle even if a flush starts.
+     - ``test=reset_lclk`` (pending), ``make model`` (pending)

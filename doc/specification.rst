@@ -1,0 +1,869 @@
+.. ------------------------------------------------------------------
+.. specification.rst    Quetzal-CAB block specification
+.. ------------------------------------------------------------------
+
+===========================================================
+Quetzal-CAB Packed-Beat Repacker and Reorder Bridge
+===========================================================
+
+-----------------------------------------------------------
+Block Specification
+-----------------------------------------------------------
+
+1. Design
+=========
+
+Quetzal-CAB is the packed-beat repacker and reorder bridge between one x16
+coherent link of a server processor and the processor's mesh. It is built in
+ASAP7 for a core clock of 1.35 GHz. The processor holds two bridges, one for
+each x16 link. Each link is split into four x4 ports, and each port is served
+by one copy of the hardened partition ``qcab_port``. The four copies sit in a
+row along the south edge of the top level ``qcab_top``, which holds the
+ordering table, the reorder buffer (ROB), the mesh-bound buffer (MBB), the
+crossbar to the mesh's 512-bit channels and the AXI4-Lite register port.
+
+The ports, registers and rules seen from outside the block are specified in
+the Quetzal-CAB Interface Specification. All sizes below are estimates until
+the first synthesis replaces them.
+
+1.1 Inbound data flow
+---------------------
+
+A port receives one 128-bit slot per link cycle from the link layer. A header
+slot carries up to two requests, each a READ or a WRITE of one or two 64-byte
+lines. A data slot carries the 16 bytes of one chunk of one line of a write,
+with byte enables. The link layer sends against credits kept per message
+class. Request credits reserve entries of the port's request queue, and
+write-data credits reserve merge contexts, one per line. The receive FIFO is
+therefore never held by the core side, and its depth only has to cover the
+pointer synchronization.
+
+In the partition the slots cross from LCLK to CCLK through a 16-slot
+Gray-pointer FIFO. The unpacker sends every request to the stream-order
+request queue, which also keeps the chunk mask of every waiting write, and
+every data slot to the merge engine. A data slot whose tag and half match no
+context opens a free one. The merge engine matches the tag, writes the chunk,
+updates the context's count and frees a context in one core cycle. When every
+chunk named in the request has arrived, the line is marked complete.
+
+The head of the request queue issues on ``preq`` when it holds a ``preq``
+credit. A WRITE issues only when all its lines are complete and a ``wline``
+credit is held for each line. Line 0 leaves on ``wline`` in the same cycle as
+the request and line 1 of a two-line write in the next cycle. Issue frees the
+contexts, returns one write-data credit per line and frees the queue entry,
+which returns a request credit.
+
+At the top the request arbiter keeps a queue of four requests for each port.
+It sends reads on the read lane and writes on the write lane of ``mesh_req``,
+at most one request of a port per cycle and in that port's stream order. A
+write's lines are committed to the MBB before its request is sent, and
+``mesh_wdat`` carries the lines in the order of the write requests.
+
+1.2 Outbound data flow
+----------------------
+
+The mesh answers each line of a READ on the read-data lane of ``mesh_rsp``
+and each WRITE on the acknowledgement lane, in any order. The top checks each
+response against the ordering table, writes read lines into the ROB and marks
+acknowledgements in the table. The ROB scheduler returns the completions of
+each port in stream order, through a two-stage centre pipeline, to the
+port's completion registers in the south strip, and from there on ``cpl``.
+
+The partition's completion buffer holds three lines and four
+acknowledgements. The packer puts response words into header slots (up to
+four a slot) and read lines into data slots (four a line). The slots cross
+back to LCLK through an 8-slot Gray-pointer FIFO and leave against the link
+layer's header-slot and data-slot credits.
+
+1.3 Order
+---------
+
+Every request of a port leaves ``port_request`` in stream order, and the top
+keeps that order on ``mesh_req``. The mesh applies the requests of one port
+to one line in the order in which they arrive on ``mesh_req``, across both
+lanes and even while a write's data is still pending on ``mesh_wdat``. A
+request of a port therefore never passes an earlier request of the same port
+to the same line. Requests of different ports, and requests of one port to
+different lines, may be applied in any order. Responses return to the link
+in stream order through the ROB. The interface specification gives the
+outcome of every case in which two requests meet on one line or resource.
+
+1.4 Rates at full load
+----------------------
+
+A port moves one slot per link cycle (1 ns) in each direction. With one-line
+requests and a mix of ``w`` writes and ``r`` reads per nanosecond per port,
+the inbound link carries ``4w + (w + r)/2`` slots per nanosecond and the
+outbound link ``4r + (w + r)/4``, because a header slot holds two requests or
+four response words. Both equal one at ``w`` = 0.197 and ``r`` = 0.224 lines
+per nanosecond. The loads of the mesh channels at that point are given in the
+following table, in beats per core cycle (1.35 cycles per nanosecond).
+
+=============================  =====================  ==============
+Channel or resource            Load at full mix       Capacity
+=============================  =====================  ==============
+``mesh_req`` read lane         0.663                  1
+``mesh_req`` write lane        0.585                  1
+``mesh_wdat``                  0.585                  1
+``mesh_rsp`` read-data lane    0.663                  1
+``mesh_rsp`` acknowledgements  0.585                  1
+ROB accesses, both banks       1.326                  2
+=============================  =====================  ==============
+
+The two-way mix gives 1.25 requests and 1.25 responses per core cycle over
+four ports, which a single lane each way cannot carry. With writes only, each
+line takes four data slots and half a header slot, so the write lane and
+``mesh_wdat`` carry 0.658 lines per core cycle. With reads only, each line
+takes four data slots and a quarter of a header slot, so the read-data lane
+carries 0.697 lines per core cycle. A ROB bank is single-ported, so the
+1.326 accesses per cycle fit only when they are shared between the banks.
+Section 5.2 gives the rule that shares them.
+
+2. Levels and units
+===================
+
+2.1 Names
+---------
+
+The names in the following table are used by the sign-off limits and the
+floorplan scripts and must be kept.
+
+=======================  ====================================================
+Item                     Name
+=======================  ====================================================
+Top level                ``qcab_top``
+Partition                ``qcab_port``, instances ``u_port0`` to ``u_port3``,
+                         west to east, no parameter override
+Sizing parameter         ``MERGE_CONTEXTS`` of ``qcab_port``, default 16,
+                         accepted 6 to 18
+Top units                ``u_req_arb``, ``u_mbb``, ``u_order``, ``u_rob``,
+                         ``u_csr``, ``u_clkrst``
+ROB macro wrappers       ``u_rob/u_rob_bank0_sram0`` to ``sram3``,
+                         ``u_rob/u_rob_bank1_sram0`` to ``sram3``
+MBB macro wrappers       ``u_mbb/u_mbb_sram0`` to ``u_mbb_sram7``
+Macro inside a wrapper   ``u_macro``
+PCLK clock mux           ``u_clkrst/u_pclk_mux``
+Functional mode          ``func``
+Scan shift mode          ``shift``
+=======================  ====================================================
+
+2.2 Partition units
+-------------------
+
+The partition contains the units in the following table. The cell figures
+are estimates, and the unit estimates add up to 71,300 cells against the
+level's planned 70,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 40 18 12
+
+   * - Unit
+     - Clock
+     - Function
+     - Storage
+     - Cells
+   * - ``port_link_rx``, ``port_link_tx``
+     - LCLK
+     - link registers, credit return and credit count
+     - about 600 flops
+     - 2,000
+   * - ``port_slot_fifo`` (two)
+     - both
+     - Gray-pointer FIFOs with sideband, 16 slots inbound and 8 outbound
+     - about 3,700 flops
+     - 11,000
+   * - ``port_credit`` (four)
+     - both
+     - credit converter, one per message class
+     - counters
+     - 2,000
+   * - ``port_unpack``
+     - CCLK
+     - header slot into up to two requests, data slot to the merge engine
+     - about 500 flops
+     - 3,500
+   * - ``port_request``
+     - CCLK
+     - stream-order request queue of 16, chunk masks per tag
+     - about 1,500 flops
+     - 4,500
+   * - ``port_merge``
+     - CCLK
+     - merge contexts of 512 data bits, 64 mask bits, tag, half and count,
+       tag match
+     - 590 flops a context
+     - 37,300
+   * - ``port_complete``, ``port_pack``
+     - CCLK
+     - completion buffer of three lines and four acknowledgements, response
+       and data slot packing
+     - about 1,900 flops
+     - 9,500
+   * - control, resets, clock gates
+     - both
+     -
+     -
+     - 1,500
+
+The merge contexts hold about 9,440 of the partition's 17,800 flip-flops at
+the default of 16 contexts. Each context costs about 2,330 cells, so six
+contexts take about a third off the partition.
+
+2.3 Top units
+-------------
+
+The top contains the units in the following table. The unit estimates add
+up to 39,000 cells against the level's planned 38,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 46 18 12
+
+   * - Unit
+     - Clock
+     - Function
+     - Storage
+     - Cells
+   * - ``top_req_arb``
+     - CCLK
+     - request queues of four per port, read and write lanes of ``mesh_req``
+     - about 1,000 flops
+     - 4,000
+   * - ``top_mbb``
+     - CCLK
+     - write-line input registers, MBB free list, line tags, partial-mask
+       table of 16 x 64 bits, ``mesh_wdat``
+     - about 5,500 flops
+     - 13,000
+   * - ``top_order``
+     - CCLK
+     - ordering table of four banks of 64 tags with a bank bit each, stream
+       queue per port
+     - about 3,000 flops
+     - 8,000
+   * - ``top_rob``
+     - CCLK
+     - response registers, ROB write queue of two lines, bank scheduler,
+       centre pipeline, completion registers
+     - about 4,700 flops
+     - 11,000
+   * - ``top_csr``
+     - PCLK
+     - AXI4-Lite slave and registers
+     - about 500 flops
+     - 2,500
+   * - ``top_clkrst``
+     - CCLK
+     - divider, clock mux, reset synchronizers, ``pclk_phase``
+     -
+     - 500
+
+Mesh responses and data slots that the block does not expect are dropped and
+counted in status registers. The interface specification lists the cases.
+
+2.4 Planned sizes
+-----------------
+
+The following table holds the planned size of each level. Every figure in it
+is planned, and the measured figures of the first synthesis replace them.
+Areas count every flip-flop at the area of its scan twin, because the scan
+swap follows the floorplan (section 6.1).
+
+========================  =========  ========  ==========  ===============  ===========
+Level                     Instances  Cells     Flip-flops  Cell area (um2)  Utilization
+========================  =========  ========  ==========  ===============  ===========
+``qcab_port``             4          70,000    17,800      10,850           64%
+``qcab_top``, own logic   1          38,000    14,700       7,300           see 6.3
+Block                                318,000   85,900      50,700
+SRAM macros               16                               13,480
+========================  =========  ========  ==========  ===============  ===========
+
+3. Clocks and modes
+===================
+
+3.1 Clocks
+----------
+
+Clocks are created under the SDC names in the following table. Setup
+uncertainty is 3% of each period and hold uncertainty is 8 ps. The
+register-to-register budget is the period less the setup uncertainty, before
+the 5% on-chip variation derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 10 10 10 12 24
+
+   * - SDC clock
+     - Source
+     - Period (ps)
+     - Setup unc. (ps)
+     - Hold unc. (ps)
+     - Reg-to-reg budget (ps)
+     - Domain
+   * - ``CCLK``
+     - port ``cclk``, mesh PLL, 1.35 GHz
+     - 740.7
+     - 22.2
+     - 8
+     - 718.5
+     - top and each partition's core side
+   * - ``PCLK``
+     - CCLK divided by two, created on the output of ``u_pclk_mux``
+     - 1481.4
+     - 44.4
+     - 8
+     - 1437.0
+     - AXI4-Lite register block
+   * - ``LCLK0`` to ``LCLK3``
+     - ports ``lclk0`` to ``lclk3``, one per link layer, 1.0 GHz
+     - 1000.0
+     - 30.0
+     - 8
+     - 970.0
+     - link side of port k
+   * - ``LCLK``
+     - partition port ``lclk``
+     - 1000.0
+     - 30.0
+     - 8
+     - 970.0
+     - partition level only
+   * - ``TCLK``
+     - every clock port at once, 200 MHz
+     - 5000.0
+     - 150.0
+     - 8
+     - 4850.0
+     - ``shift`` mode only
+
+LCLK0 to LCLK3 are asynchronous to CCLK and to one another. PCLK is
+synchronous to CCLK, and its rising edges fall on every second CCLK rising
+edge.
+
+3.2 PCLK and pclk_phase
+-----------------------
+
+PCLK is made in ``top_clkrst`` by a CCLK register that divides by two and a
+clock mux, ``u_pclk_mux``, built of kit cells so that the generated clock
+stands on a fixed pin. The mux selects CCLK when ``test_mode`` is 1. The
+divider is never stopped by a reset, so PCLK runs whenever CCLK runs and the
+PCLK reset synchronizer can pass an assertion while the CCLK reset is held.
+
+A port on a divided clock gets that clock or its phase at the boundary. The
+AXI master outside the block runs on CCLK and is told the phase of PCLK by
+``pclk_phase``, a CCLK register that is 1 in the CCLK cycle that ends on a
+PCLK rising edge. The master uses it as a clock enable, as the integration
+notes describe.
+
+3.3 Modes
+---------
+
+The sign-off modes hold the test controls by case analysis, as the following
+table shows.
+
+==========  =============  ===========  =============================================  ================================
+Mode        ``test_mode``  ``scan_en``  Clocks                                         Paths timed
+==========  =============  ===========  =============================================  ================================
+``func``    0              0            CCLK, PCLK, LCLK0 to LCLK3                     every functional path
+``shift``   1              1            TCLK on every clock port, PCLK follows CCLK    shift paths only
+                                        through the mux
+==========  =============  ===========  =============================================  ================================
+
+The flow's own constraints leave ``test_mode`` and ``scan_en`` free, so that
+placement, clock tree synthesis and hold repair see the shift paths through
+open clock gates. Every clock gate takes its test enable from ``scan_en``.
+The reset synchronizer outputs are held inactive while ``test_mode`` is 1.
+
+3.4 Clock-domain crossings
+--------------------------
+
+The crossings of the design are listed in the following table. Each CCLK to
+LCLK crossing lies inside a partition and passes through the two-flop
+synchronizer ``qcab_sync``, whose first stage feeds only the second.
+Crossings and asynchronous reset inputs are bounded by a maximum delay of
+740.7 ps, one CCLK period, without clock latency and without a hold check.
+
+==================  ==================  ===================================================  ===========================
+From                To                  Signals                                              Scheme
+==================  ==================  ===================================================  ===========================
+LCLKk               CCLK                inbound FIFO write pointer, outbound credit counts   Gray code, ``qcab_sync``
+                                        (header and data slots)
+CCLK                LCLKk               inbound FIFO read pointer, outbound FIFO write       Gray code, ``qcab_sync``
+                                        pointer, inbound credit counts (requests and write
+                                        data), core-side ready
+LCLKk               CCLK                outbound FIFO read pointer                           Gray code, ``qcab_sync``
+either              FIFO storage        slot storage written in one domain, read in the      qualified by the
+                                        other                                                synchronized pointer
+CCLK                PCLK, and back      configuration and status registers                   synchronous 2:1, register
+                                                                                             to register
+reset inputs        every domain        ``cclk_rst_n``, ``pclk_rst_n``,                       ``qcab_reset_sync``
+                                        ``lclkN_rst_n``
+==================  ==================  ===================================================  ===========================
+
+4. Resets
+=========
+
+4.1 Reset synchronizers
+-----------------------
+
+Each clock domain has its own active-low asynchronous reset input,
+synchronized inside the level that uses it. Every flip-flop except the first
+two stages of a reset synchronizer resets synchronously, because ASAP7 has no
+scan flip-flop with an asynchronous reset.
+
+The synchronizer ``qcab_reset_sync`` has two flip-flops that the reset input
+clears asynchronously, followed by two plain flip-flops. Its active-high
+output ``rst`` is taken from the last plain stage and is forced to 0 while
+``test_mode`` is 1. Every synchronous reset in the domain, and the start of a
+flush, is taken from that output. An asynchronous assertion therefore
+reaches the domain's registers only on a clock edge, and never inside the
+setup window of a synchronously reset register. ``rst`` is asserted 1 to 3
+cycles after the reset input falls and released 4 cycles after it rises. The
+synchronizers are left out of the scan chains.
+
+The synchronizers of both levels are listed in the following table.
+
+===========  ===============  ======  ====================================  ==============================================
+Level        Synchronizer     Clock   Reset input                           Resets
+===========  ===============  ======  ====================================  ==============================================
+qcab_port    core             CCLK    ``cclk_rst_n``                        the whole core side: unpacker, request queue,
+                                                                            merge engine, completion buffer, packer,
+                                                                            drop counter, status
+qcab_port    port             CCLK    ``cclk_rst_n`` and ``lclk_rst_n``     CCLK halves of the slot FIFOs and credit
+                                                                            converters, and starts a flush while the
+                                                                            core side runs
+qcab_port    link             LCLK    ``cclk_rst_n`` and ``lclk_rst_n``     link registers, LCLK halves of the slot FIFOs
+                                                                            and credit converters, ``link_ready``
+qcab_top     core             CCLK    ``cclk_rst_n``                        every top unit except ``top_csr`` and the
+                                                                            PCLK divider
+qcab_top     register block   PCLK    ``pclk_rst_n`` and ``cclk_rst_n``     AXI4-Lite slave and its registers
+===========  ===============  ======  ====================================  ==============================================
+
+4.2 CCLK reset
+--------------
+
+A reset of CCLK resets the top and the core side of every port. It also
+resets both halves of every port's FIFOs and credit converters, because it
+enters the port and link synchronizers of every partition, and it holds the
+PCLK register block in reset. Every ``linkN_ready`` is low until both the
+CCLK and the LCLK synchronizers of the port have released. Because
+``cclk_rst_n`` is also the reset of the mesh stop, the mesh stop drops every
+request and response of this block in the same reset and restarts its
+credits, so no mesh response from before the reset can reach the block.
+
+4.3 LCLKk reset alone
+---------------------
+
+A reset of LCLKk alone resets port k's link side and both halves of its
+FIFOs and credit converters, through the port and link synchronizers. The
+core side of port k is not reset but flushed. At the start of the flush the
+open merge contexts, the queued requests, the chunk-mask table and the
+contents of the completion buffer are dropped. A two-line write whose request
+has already left on ``preq`` still sends its second line in the next cycle,
+because both its lines were complete before it issued. Completions that arrive
+later for requests already at the top or the mesh are discarded by
+``port_complete``, which returns their credits to the top. The partition's
+credits towards the top are not changed by the flush.
+
+``linkN_ready`` stays low until the port reset has been released and the
+port has no request outstanding at the top or the mesh, that is until the count of
+issued requests less completed requests is zero. The port then advertises its
+initial credits again, so a reused tag can never meet an old response. The
+other ports, the top and the AXI port are not affected.
+
+4.4 PCLK reset alone
+--------------------
+
+A reset of PCLK alone returns the AXI4-Lite slave and its read-write
+registers to their defaults. While it is asserted the AXI port accepts
+nothing. Link and mesh traffic continue, and the status registers, which
+follow counters in the CCLK domain, keep their values.
+
+5. Memories
+===========
+
+5.1 Macros
+----------
+
+Every SRAM sits behind a wrapper with its own behavioural model, because the
+kit's models of these macros are wrong or missing. The macros are listed in
+the following table.
+
+========  ==========================  ========================  =====  ============  ==============================================
+Buffer    Wrapper                     Macro                     Count  Size (um)     Organisation
+========  ==========================  ========================  =====  ============  ==============================================
+ROB       ``qcab_sram_sp256x128``     ``fakeram_256x128``,      8      16.72 x 84.0  two banks of four, each line four 128-bit words
+                                      single port                                    at one address of one bank
+MBB       ``qcab_sram_tp128x64``      ``fakeregfile_128x64``,   8      8.36 x 33.6   each line eight 64-bit words at one address of
+                                      one read, one write port                       all eight
+========  ==========================  ========================  =====  ============  ==============================================
+
+Both macros have their pins on the west edge only, on M4. Their views give
+218 ps from clock to output and 50 ps of setup and hold, in a typical view
+only. Their timing is therefore derated by 10%, to 240 ps and 55 ps, and every
+figure that rests on them is an estimate.
+
+5.2 Reorder buffer
+------------------
+
+The ROB holds 512 lines. A ROB line address is {port, link tag} within a
+bank, so each of the 256 tags owns one line in each bank and no free list is
+needed. A two-line read writes half 0 into bank 0 and half 1 into bank 1.
+The line of a one-line read is written into whichever bank is not being read
+in that cycle, and the ordering table keeps the choice in the tag's bank bit.
+A bank takes one access per cycle, either a response written or a line read
+out for a completion. A response waits in the two-line ROB write queue only
+when the fixed bank of a two-line read is busy. With one-line reads on even
+tags only, this rule keeps both banks in use, where a bank chosen from the
+tag would carry every read line.
+
+Lines are read out by round robin over the ports whose stream head is
+complete and whose completion buffer has room. A port whose completion buffer
+is empty is served ahead of a response waiting in the ROB write queue. The
+read line passes through the
+two stages of the centre pipeline to the port's completion registers.
+
+5.3 Mesh-bound buffer
+---------------------
+
+The MBB holds 128 lines, written from the write-line input registers (two per
+port) and read towards ``mesh_wdat``, one line per cycle through each of its
+two macro ports. A free list hands out line addresses, and the line tags
+record the owner and order. The byte mask of a line with every byte enabled needs no storage. A partial
+line takes one of the 16 entries of the 64-bit partial-mask table, and a line
+waits in its input register while the table is full.
+
+6. Floorplan
+============
+
+6.1 Partition area
+------------------
+
+The partition's outline is derived from its planned cell count and a starting
+utilization of 64%. The scan swap replaces every flip-flop after the
+floorplan, so the outline is sized for the swapped netlist. The typical cell
+areas are taken from the kit's cell library as follows.
+
+====================================================  ===========  ==================
+Item                                                  Value        Source
+====================================================  ===========  ==================
+``DFFHQNx1`` area                                     0.2916 um2   1.08 x 0.27 um
+``SDFHx1`` area, its scan twin                        0.3645 um2   1.35 x 0.27 um
+``NAND2xp5`` area                                     0.0583 um2   0.216 x 0.27 um
+``NAND2x1`` area                                      0.0875 um2   0.324 x 0.27 um
+Other cells, typical                                  0.085 um2    see below
+====================================================  ===========  ==================
+
+The cells other than flip-flops average about 0.085 um2, a little under a
+``NAND2x1``, because inverters (0.044 um2) balance the AO22 multiplexers
+(0.131 um2) of the datapath. The derivation is given in the following table.
+
+====================================================  ======================================
+Step                                                  Value
+====================================================  ======================================
+Flip-flops                                            17,800 of 70,000 cells, 25%
+Typical cell area                                     0.25 x 0.3645 + 0.75 x 0.085
+                                                      = 0.155 um2
+Standard-cell area                                    70,000 x 0.155 = 10,850 um2
+Core area at 64%                                      10,850 / 0.64 = 16,950 um2
+Outline at a width of 120 um                          16,950 / 120 = 141 um, so 120 x 141 um
+====================================================  ======================================
+
+The width of 120 um lets four partitions and three channels fit along the
+south edge. The first synthesis replaces the cell count, and the outline is
+then set from the measured area at the same utilization and width.
+
+6.2 Die
+-------
+
+The die is about 530 x 265 um, a ratio of 2:1. The following table derives
+its two sides.
+
+==============  ============================================================  ========
+Direction       Parts                                                         Total
+==============  ============================================================  ========
+West to east    10 um margin, four partitions of 120 um, three channels of    530 um
+                10 um, 10 um margin
+South to north  6 um below the partitions, partitions of 141 um, a channel    265 um
+                of 10 um, north band of 108 um
+==============  ============================================================  ========
+
+Partition ``u_port``\ k has its south-west corner at x = 10 + 130k um and
+y = 6 um, so each link group on the south edge lies directly below its
+partition. The north band's height is set by the ROB macros, 84 um tall,
+with about 24 um for the south strip below them and their halos.
+
+6.3 Regions
+-----------
+
+The north band is divided as in the following table.
+
+========================================  ====================================================================
+Region                                    Contents
+========================================  ====================================================================
+West end, over ``u_port0``                ROB bank 0, two mirrored pairs of ``fakeram_256x128`` whose pins face
+                                          a logic channel of at most 12 um
+East end, over ``u_port3``                ROB bank 1, arranged like bank 0
+Centre, over ``u_port1`` and ``u_port2``  mesh port registers under their pins along the north edge, MBB
+                                          regfiles in mirrored pairs under the ``mesh_wdat`` pins, ordering
+                                          table, ROB scheduler and centre pipeline, request arbiter
+South strip                               per-port request, write-line and completion registers right above
+                                          each partition's north pins
+West end of the south strip               AXI4-Lite block, clock divider, reset synchronizers
+========================================  ====================================================================
+
+With the banks at the ends, no port bus crosses an SRAM column, whose M1 to
+M4 are blocked. A cut through a bank column in the band centre would leave
+about 2,525 horizontal tracks for about 2,330 wires. The macros take 13,480
+um2 and the top's own cells about 7,300 um2 of the band's 57,200 um2, so the
+band is limited by its wiring and macros, not by cell area. Macros are placed
+by script from the data flow, in orientations N and FN only.
+
+6.4 Pins
+--------
+
+Pins are placed by edge as in the following table.
+
+===================  ===========  =================================================================
+Level                Edge         Pins
+===================  ===========  =================================================================
+``qcab_top``         north        ``mesh_*``, with the ``mesh_wdat`` pins over the MBB, and ``cclk``
+                                  at the centre
+``qcab_top``         south        ``link0_*`` to ``link3_*`` in port order, each below its partition,
+                                  with ``lclkN`` and ``lclkN_rst_n`` within their port group
+``qcab_top``         west         ``axi_*``, ``pclk_phase``, ``cclk_rst_n``, ``pclk_rst_n``,
+                                  ``test_mode``, ``scan_en``, ``scan_in``
+``qcab_top``         east         ``scan_out``
+``qcab_port``        north        ``preq_*``, ``wline_*``, ``cpl_*``, ``csr_*`` on M3 and M5
+                                  alternately, and ``cclk`` at the centre
+``qcab_port``        south        ``link_*``, and ``lclk`` at the centre
+``qcab_port``        west         ``scan_in``, resets, ``test_mode``, ``scan_en``
+``qcab_port``        east         ``scan_out``
+===================  ===========  =================================================================
+
+The partition's north edge carries about 1,190 pins over about 112 um, or
+0.094 um a pin. M5, with a pitch of 0.048 um and two tracks a pin, holds
+about 1,170, so the pins alternate between M3 (pitch 0.036 um) and M5, about
+600 on each at 0.19 um. The south edge carries 305 pins over 120 um.
+
+6.5 Routing and power grid
+--------------------------
+
+Partitions route to M6 and carry their power pins on M6. The top routes
+signals to M7 and carries its power straps on M7 to M9, joining the
+partitions' M6 pins from M7. The SRAMs' supply pins on M4 are joined from
+straps above them.
+
+7. Clock trees
+==============
+
+CCLK enters at the north centre. The top's tree reaches its own registers,
+the four partition ``cclk`` pins and the SRAM clock pins. Each partition's
+CCLK tree is built first and its insertion delay is given to the top's tree
+builder, so that partition and top registers are balanced flat. LCLKk goes
+from its south pin straight into partition k and has no top-level sinks, so
+the top times the link ports from the partition's clock pin. The targets of
+the trees are given in the following table.
+
+===========================================================  ==================================
+Item                                                         Target
+===========================================================  ==================================
+Skew within a partition's domain (CCLK, LCLK)                at most 60 ps
+Skew of CCLK across the hierarchy, flat                      at most 120 ps
+Insertion delay of CCLK from the block pin                   at most 650 ps
+Insertion delay of LCLKk from the block pin                  at most 650 ps, about 250 ps
+                                                             inside the partition
+Insertion delay of PCLK from the block pin                   at most 450 ps
+South-strip registers to the partition registers they face   within about 30 ps
+SRAM clock pins                                              own branch, about 50 ps early
+PCLK registers to the CCLK registers they exchange with      within about 50 ps
+===========================================================  ==================================
+
+The south-strip registers are held to 30 ps because the 512-bit buses
+between them and the partitions cannot afford the hold padding of a larger
+skew. With 120 ps of skew at those buses, about 69 ps at the fast corner,
+each bit would need about 109 ps of hold against 44 ps available. The SRAM
+clock pins are built early, off the balance, so that the macros' 55 ps of
+derated hold time is covered by the clock-to-output of the registers that
+drive them. PCLK is built off the balance as well, and the CCLK registers
+that exchange data with it therefore sit at no more than about 500 ps.
+
+8. Scan
+=======
+
+Sixteen chains cross domains and partitions. Chain j runs from
+``scan_in[j]`` through a top segment, then through segment j of ``u_port0``
+to ``u_port3`` (entering each partition's ``scan_in[j]`` on its west edge and
+leaving by ``scan_out[j]`` on its east edge), to ``scan_out[j]``. A lockup
+latch (``DLLx1``) follows every change of clock tree in a chain, including
+every partition boundary. The reset synchronizers are left out of the chains.
+
+Flip-flops are swapped for their ``SDFHx*`` twins after the floorplan and
+stitched by location after the first global placement. Until stitching, the
+scan ports stand in the RTL and the outputs are tied low. The planned chain
+lengths are given in the following table.
+
+===========================================  ===========================
+Item                                         Planned
+===========================================  ===========================
+Scan flip-flops per partition segment        17,800 / 16, about 1,110
+Scan flip-flops per top segment              14,700 / 16, about 920
+Chain length                                 about 5,370 flip-flops
+Lockup latches per chain                     about 10
+Shift time per load at 200 MHz               about 27 us
+===========================================  ===========================
+
+In ``shift`` six trees of different insertion delay become one clock. The
+lockup latches carry the shift paths across each change of tree, and every
+other path between the trees is left out by the mode's case analysis.
+
+9. Timing budgets
+=================
+
+9.1 Setup
+---------
+
+The main setup budgets at the slow corner, before the 5% on-chip variation
+derate, are given in the following table. Port budgets count from the mean
+clock arrival at the port registers. At the top, the registers behind the
+link ports lie inside the partition, so the link budgets count from the
+partition's ``lclk`` pin, and the partition's LCLK insertion (L, about
+250 ps) lies inside the budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Path
+     - Available
+     - Expected use
+   * - mesh input pin to register
+     - 740.7 - 480 - 22.2 = 238.5 ps
+     - buffer and register setup, about 60 ps
+   * - register to mesh output pin
+     - 238.5 ps
+     - clock to output and buffer, about 80 ps
+   * - link input pin to partition register
+     - 1000 - 450 - 30 + L = 770 ps
+     - channel wire and partition input, about 100 ps
+   * - partition LCLK register to link output pin
+     - 1000 - 450 - 30 - L = 270 ps
+     - clock to output and wire, about 120 ps
+   * - partition register to south-strip register, and back (512-bit buses)
+     - 718.5 - 30 (skew) = 688.5 ps
+     - about 20 um of wire, about 100 ps
+   * - ROB bank to the far port's completion register
+     - two stages of 718.5 ps
+     - up to 420 um of wire, about 210 um a stage
+   * - SRAM clock to read-data register
+     - 718.5 - 240 (derated) + 50 (early clock) = 528.5 ps
+     - wire and bank mux, about 250 ps
+   * - register to SRAM input
+     - 718.5 - 50 (early clock) - 55 (derated setup) = 613.5 ps
+     - wire and address logic
+   * - CCLK register to PCLK register
+     - 740.7 - 44.4 - 50 (skew) = 646.3 ps
+     - register to register
+   * - AXI input pin to register, register to AXI output pin
+     - 1481.4 - 740 - 44.4 = 697 ps
+     - buffer and register, about 80 ps
+   * - register to ``pclk_phase``
+     - 740.7 - 370 - 22.2 = 348.5 ps
+     - clock to output and buffer
+   * - ``scan_in`` to first flop, last flop to ``scan_out``
+     - 5000 - 2000 - 150 = 2850 ps
+     - buffers along the west or east edge
+
+The link rows take the partition's insertion into account in both
+directions. The insertion delays the capture of a link input and adds to its
+setup budget, and it delays the launch of a link output and comes out of its
+budget. The SRAM read path gains the 50 ps by which the SRAM clock is early,
+and the path into the SRAM loses them.
+
+9.2 Hold
+--------
+
+Hold is checked at SS, TT and FF in both modes, with 8 ps of uncertainty.
+The hold cases that decide the design are the following:
+
+* The mesh inputs have a minimum input delay of 40 ps, which covers the
+  register's hold time and 8 ps of uncertainty without padding. Padding on
+  these inputs would come out of their 238.5 ps of setup budget.
+* The mesh outputs hold for 30 ps after the clock, so clock to output and
+  the output buffer must give at least 38 ps at the fast corner.
+* A link input may change at its pin at the LCLK edge (minimum input delay
+  0 ps), while the partition's input register is clocked L later. The input
+  path must therefore be at least L at the fast corner plus the register's
+  hold time and 8 ps. The padding is placed inside the partition, next to its
+  link input registers, and is reported in the partition's port row. At
+  about 150 ps of insertion at the fast corner and about 12 ps a hold buffer,
+  this is about 12 buffers on each of 159 inputs, about 110 um2, 1% of the
+  partition's cell area.
+* The 512-bit buses between partition and south strip are held by the 30 ps
+  skew target (section 7).
+* The SRAM inputs are held by the early SRAM clock branch (section 7).
+* In ``shift``, the chains cross trees only through lockup latches, and the
+  scan segments within one tree are held by hold repair, reported in the
+  scan-segment row.
+
+Hold-repair cells must stay under 7% of the standard-cell area at each
+level, reported by cause: domain crossing, SRAM pin, scan segment and port.
+
+10. Power and IR drop
+=====================
+
+Static IR drop stays within 3% of the supply on each rail. Because the drops
+of the two levels add, the budget is shared out between them as in the
+following table, at the typical supply of 0.70 V.
+
+===============  ==============  ======================  ==========================================
+Level            Share           At 0.70 V, per rail     Grid
+===============  ==============  ======================  ==========================================
+``qcab_port``    1.0%            7 mV                    rails and straps to M6, power pins on M6
+``qcab_top``     2.0%            14 mV                   straps on M7 to M9, partitions joined from
+                                                         M7, SRAM pins on M4 joined from above
+Block            3.0%            21 mV
+===============  ==============  ======================  ==========================================
+
+The macro powers used for the IR-drop analysis are given in the following
+table. The power of the standard cells is taken from the activity of the
+testbench's sustained workload.
+
+==========================  =====  =================  ===========
+Macro                       Count  Power per macro    Total
+==========================  =====  =================  ===========
+``fakeram_256x128``         8      2.5 mW             20.0 mW
+``fakeregfile_128x64``      8      1.5 mW             12.0 mW
+All macros                  16                        32.0 mW
+==========================  =====  =================  ===========
+
+11. Targets
+===========
+
+The targets of the block are listed in the following table. They are held in
+the sign-off limits of each level or measured by the project's own scripts,
+and none is relaxed.
+
+===============================================  ===========================================  ================
+Target                                           Limit                                        Level
+===============================================  ===========================================  ================
+Setup                                            met at SS (0.63 V, 100 C), both modes        each level
+Hold                                             met at SS, TT and FF, both modes             each level
+Hold at TT                                       met, checked by the project's own script     each level
+Hold-repair cells, by cause                      under 7% of standard-cell area               each level
+SLVT cells                                       at most 35% of cells                         each level
+Clock skew                                       60 ps within a partition's domain,           partition, flat
+                                                 120 ps CCLK across the hierarchy
+Clock insertion delay                            650 ps CCLK and LCLK, 450 ps PCLK            flat
+Static IR drop                                   1.0% partition, 2.0% top, 3.0% in all        each level
+Starting utilization                             64%                                          partition
+Routing layers                                   M6 partition, M7 top                         each level
+Channels between partitions                      at most 12 um                                top
+Throughput (``slot_rate_pct``)                   100%, the lowest of the eight port           block
+                                                 directions
+Write latency (``write_latency_cycles``)         at most 15 core cycles from the last data    block
+                                                 slot at the link pins to the line on
+                                                 ``mesh_wdat``, uncontended
+Crossings and asynchronous resets                at most 740.7 ps, no hold check              each level
+===============================================  ===========================================  ================

@@ -1,0 +1,292 @@
+.. ------------------------------------------------------------------
+.. verification.rst     Verification plan and status
+.. ------------------------------------------------------------------
+
+===========================================================
+Quetzal-CAB Packed-Beat Repacker and Reorder Bridge
+===========================================================
+
+-----------------------------------------------------------
+Verification Plan
+-----------------------------------------------------------
+
+1. Approach
+===========
+
+The block is verified against the Quetzal-CAB Interface Specification by a
+self-checking testbench of ``qcab_top``, written from that specification by
+an engineer other than the author of the RTL. The stream-order, credit and
+flush rules are model-checked before the RTL of ``top_order``, ``top_rob``,
+``port_request`` and ``port_merge`` is written. The implementation is then
+held to the specification's targets by sign-off at every level and by the
+project's own scripts for the targets that sign-off does not measure. Every
+item below is planned, and its status is updated as it runs.
+
+2. Testbench
+============
+
+The testbench ``qcab_tb`` drives all four link ports, the mesh and the AXI
+port, and predicts every output with a reference model. It contains the
+following parts:
+
+* a link-layer driver for each port, which keeps the link layer rules,
+  counts credits in both directions and follows ``linkN_ready``
+* a mesh model with its own memory and credits, which answers in a random
+  order and delays write data, but applies one port's requests to one line in
+  arrival order across both lanes, as the mesh must
+* an AXI4-Lite master clocked by ``cclk``, which uses ``pclk_phase`` as its
+  clock enable
+* a scoreboard, which compares the outbound stream of each port, the mesh
+  traffic and the registers with the reference model
+* a watchdog on every run.
+
+The bench clocks ``cclk`` at 0.7407 ns and each ``lclkN`` at 1.0 ns, with
+start offsets of 0.11, 0.37, 0.59 and 0.83 ns so that the four link clocks
+drift against CCLK. The bench uses no DPI, writes no files, overrides no
+parameters and does not reach inside the design. Every run ends with the
+line ``BENCH PASS`` or ``BENCH FAIL``, and every mismatch prints its reason.
+The twelve runs take under 40 s together.
+
+2.1 Runs
+--------
+
+The runs of the testbench are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62 10 8
+
+   * - Run
+     - Stimulus and checks
+     - Figure
+     - Status
+   * - ``test=workload``
+     - Every port busy in both directions with a read and write mix that
+       keeps all eight port directions saturated, for a steady window of a few
+       thousand core cycles. Checks every response and line. Gives the
+       activity for power analysis.
+     - ``slot_rate_pct``
+     - planned
+   * - ``test=latency``
+     - Single one-line writes with no other traffic and every credit
+       available. Measures the core cycles from the last data slot at the
+       link pins to the line on ``mesh_wdat``.
+     - ``write_latency_cycles``
+     - planned
+   * - ``test=reset_cclk``
+     - CCLK reset alone in mid-traffic, with the mesh stop reset with it.
+       Checks that no old response or credit survives, a link access in the
+       first cycle after ``linkN_ready`` rises, and an AXI access in the
+       first PCLK cycle after the reset ends.
+     -
+     - planned
+   * - ``test=reset_lclk``
+     - Each LCLKk reset alone in mid-traffic, one port at a time, including a
+       reset between the two lines of a two-line write. The outstanding tags
+       are reused as soon as ``linkN_ready`` rises. Checks that no old
+       response reaches a new request and that the other ports are
+       unaffected.
+     -
+     - planned
+   * - ``test=reset_pclk``
+     - PCLK reset alone during AXI traffic. Checks that the AXI port accepts
+       nothing during the reset, that the registers return to their
+       defaults, an access in the first PCLK cycle after the reset, and that
+       link traffic is unaffected.
+     -
+     - planned
+   * - ``test=order``
+     - Read after write, write after read and write after write on one line
+       of one port, with request and mesh credits withheld and write data
+       delayed by the mesh model. Checks the data of every read.
+     -
+     - planned
+   * - ``test=even_tags``
+     - One-line reads on even tags only, on every port. Checks the data and
+       the outbound slot rate, which a bank chosen from the tag would halve.
+     - ``slot_rate_pct``
+     - planned
+   * - ``test=contexts``
+     - Interleaved one-line and two-line writes that use every merge
+       context, with chunks out of order and partial byte enables. Checks
+       every line and mask on ``mesh_wdat``.
+     -
+     - planned
+   * - ``test=unexpected``
+     - Mesh responses with an unknown tag, the wrong kind or a repeated half,
+       and data slots with no write, an unnamed chunk or no credit. Checks
+       DROPS_k and RSP_DROPS over AXI and that traffic continues.
+     -
+     - planned
+   * - ``test=csr``
+     - Every register of the map, CREDIT_CFG changed and a port reset to see
+       the new number of credits advertised, SCRATCH byte strobes, unmapped
+       addresses, PORT_STATUS and ``pclk_phase``.
+     -
+     - planned
+   * - ``test=random,seed=1``
+     - A random mix of lengths, masks, tags, reserved opcodes and credit
+       stalls on every port.
+     -
+     - planned
+   * - ``test=random,seed=2``
+     - As above with a second seed.
+     -
+     - planned
+
+Each counterexample found by the protocol models becomes a directed case in
+one of these runs.
+
+2.2 Reference model
+-------------------
+
+The reference model is a set of SystemVerilog classes, one for each concern.
+For each port it predicts the outbound stream: the response words in stream
+order with their tag, opcode, length and status, and the data slots of each
+READ with the line as the mesh held it when the read was applied. It predicts
+the mesh traffic of each port in stream order, the write lines with the data
+and masks built from the data slots, byte enables and chunk masks, the drop
+counts, and the effect of each reset. Where the specification leaves an
+order free, the model accepts every legal outcome.
+
+3. Protocol models
+==================
+
+The protocol is checked by two Murphi models at the smallest size at which
+requests collide, run by ``make model`` outside CI. A message that a state
+does not expect is an error in both. Each model must finish within five
+minutes, and a model that does not is cut down, with what it leaves out
+written beside it. Each property is shown failing once on a deliberately
+broken variant that is not kept in the design. The models are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 22 8
+
+   * - Model
+     - Scope
+     - Properties
+     - Status
+   * - Message model
+     - One or two ports with two tags, two lines and two merge contexts.
+       Link requests and data slots under credits taken in header order,
+       request queue, merge contexts, issue in stream order, both mesh
+       request lanes with credits, pending write data, the mesh ordering
+       rule, responses, ordering table, ROB, completions in stream order,
+       tag reuse after the response word, an LCLK reset with flush at any
+       point and a CCLK reset with the mesh stop.
+     - ownership, data, order, deadlock
+     - planned
+   * - Pipeline model
+     - The merge and ordering pipelines cycle by cycle with all their tables:
+       merge contexts matched by tag and half, chunk counts, issue at the
+       queue head, the ordering table with its bank bits, two ROB banks with
+       one access each per cycle, the ROB write queue, the read scheduler
+       with its priority for an empty completion buffer, and the completion
+       buffer credits. Only the stalls and bypasses that the specification
+       states.
+     - ownership, data, order, deadlock
+     - planned
+
+Ownership means that a tag, context, credit or ROB line has at most one
+owner and that credits are conserved. Data means that a READ returns the
+value of the latest earlier WRITE of the same port to that line, or of any
+write that the order leaves free. Order means that responses leave in stream
+order. Deadlock freedom means that some rule is always enabled unless the
+system is idle.
+
+4. Netlists
+===========
+
+Sign-off runs the testbench on the RTL and on the netlists of each level. In
+CI the equivalence checker proves the last netlist of the flow equal to the
+RTL at every level. The checks are listed in the following table.
+
+==========================================  ==========================================  ===========
+Check                                       Scope                                       Status
+==========================================  ==========================================  ===========
+Testbench on the synthesized netlist        every run of section 2.1                    planned
+Testbench on the final netlist              every run of section 2.1                    planned
+Equivalence, RTL to last netlist            ``qcab_port`` and ``qcab_top``              planned
+==========================================  ==========================================  ===========
+
+5. Coverage and mutants
+=======================
+
+Mutants are run from the first landing whose testbench passes, and every
+mutant that survives is answered by a better test. Coverage is collected
+from RTL freeze on. Both are run by sign-off on the testbench of section 2
+and are planned.
+
+6. Own scripts
+==============
+
+The project's own scripts cover the targets that sign-off does not measure.
+Each is seen to fail once on a bad input kept under ``tests/cases/``, and a
+script that cannot run, or meets a line it cannot read, fails. The scripts
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 10 10
+
+   * - Script
+     - Check
+     - Level
+     - Status
+   * - Scan shift simulation
+     - Shifts a pattern through every one of the 16 chains of the final
+       netlist with ``test_mode`` and ``scan_en`` at 1 and one clock on
+       every clock pin, and checks the length and content of each chain at
+       ``scan_out``.
+     - top, flat
+     - planned
+   * - Four-state simulation
+     - A short simulation after each reset in which no control output
+       (valids, readies, credits, ``linkN_ready``, ``pclk_phase``) is
+       unknown once the reset has ended.
+     - top
+     - planned
+   * - Flat timing
+     - Setup and hold across the hierarchy with the partitions' netlists and
+       parasitics in place, in ``func`` and ``shift``, including the link
+       ports, the 512-bit buses and the shift paths between trees.
+     - top, flat
+     - planned
+   * - Skew
+     - CCLK skew of at most 120 ps across the hierarchy and 60 ps within a
+       partition's domain, insertion delays of at most 650 ps (CCLK, LCLK)
+       and 450 ps (PCLK), south-strip registers within 30 ps of the
+       partition port registers, and the early SRAM branch.
+     - each level, flat
+     - planned
+   * - Hold repair by cause
+     - Hold-repair cells under 7% of standard-cell area, reported by cause:
+       domain crossing, SRAM pin, scan segment and port.
+     - each level
+     - planned
+   * - SLVT share
+     - SLVT cells at most 35% of the cells.
+     - each level
+     - planned
+   * - TT hold
+     - Hold met at the typical corner in both modes.
+     - each level
+     - planned
+   * - Floorplan check
+     - The placed design and the flow's settings against the floorplan and
+       scan targets: utilization, keep-outs, pin sides, macro orientation,
+       chains and routing layers. Runs in CI.
+     - each level
+     - planned
+
+7. Sign-off and open items
+==========================
+
+CI runs the lock, design and bench checks of sign-off on every landing, the
+flow at full size through detailed routing at every level, the early
+sign-off checks and the floorplan check. A full sign-off rebuilds every level
+from a clean checkout and runs every check and the scripts of section 6. A
+check or script that fails stays in the list of open items with its figure
+and cause, and no test is replaced by one that passes.
