@@ -1,0 +1,7 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+qcab_port_synth_1,qcab_port,synth,-20,,,,,7477,36453,slow-corner estimate of synthesis; 31944 cells without buffers and inverters
+qcab_port_place_1,qcab_port,4_place,-13.9,-52.8,-257.4,,,9159,39068,core sized on the synthesized area; 78.4% utilization after the scan swap
+qcab_port_place_2,qcab_port,4_place,-28.4,-53.1,-257.4,,,9185,39257,core sized on the scan area; M5 straps every 5.4 um; drop 0.82% VDD 0.95% VSS
+qcab_port_place_3,qcab_port,4_place,-29.5,-61.6,-257.4,,,9185,39257,scan swap without supply pins; 18986 flip-flops drew no current
+qcab_port_place_4,qcab_port,4_place,-29.5,-61.6,-257.4,,,9185,39257,M5 straps every 2.7 um; drop 0.49% VDD 0.52% VSS; CCLK -29.5 LCLK +114.9
+qcab_port_place_5,qcab_port,4_place,-8.5,-22.2,-257.4,,,9190,39307,134 M5 pins moved to M3 clear of the straps; CCLK -8.5 LCLK +84.7; drop 0.48% VDD 0.54% VSS
