@@ -1,0 +1,715 @@
+// ------------------------------------------------------------------
+// top_rob.v      Reorder buffer, bank scheduler and completion path
+// ------------------------------------------------------------------
+
+module top_rob (
+    input  wire          cclk,
+    input  wire          reset,
+    input  wire          credit_start,
+    input  wire          scan_en,
+
+    // Mesh read data
+    input  wire          mesh_rsp_rd_valid,
+    input  wire [7:0]    mesh_rsp_rd_tag,
+    input  wire          mesh_rsp_rd_half,
+    input  wire [1:0]    mesh_rsp_rd_status,
+    input  wire [511:0]  mesh_rsp_rd_data,
+    output wire          mesh_rsp_rd_crd,
+
+    // Mesh write acknowledgement
+    input  wire          mesh_rsp_wr_valid,
+    input  wire [7:0]    mesh_rsp_wr_tag,
+    input  wire [1:0]    mesh_rsp_wr_status,
+    output wire          mesh_rsp_wr_crd,
+
+    // Ordering table
+    output wire [7:0]    rd_lookup_tag,
+    input  wire          rd_entry_valid,
+    input  wire          rd_entry_read,
+    input  wire          rd_entry_len,
+    input  wire          rd_entry_got0,
+    input  wire          rd_entry_got1,
+    output wire          rd_accept,
+    output wire          rd_accept_half,
+    output wire [1:0]    rd_accept_status,
+    output wire          rd_accept_bank,
+    output wire [7:0]    wr_lookup_tag,
+    input  wire          wr_entry_valid,
+    input  wire          wr_entry_read,
+    input  wire          wr_entry_got0,
+    output wire          wr_accept,
+    output wire [1:0]    wr_accept_status,
+    output wire [3:0]    queue_valid,
+    output wire [31:0]   queue_tag,
+    input  wire [3:0]    head_read_ready,
+    input  wire [3:0]    head_ack_ready,
+    input  wire [23:0]   head_tag,
+    input  wire [3:0]    head_half,
+    input  wire [3:0]    head_bank,
+    input  wire [3:0]    head_last,
+    input  wire [3:0]    head_len,
+    input  wire [7:0]    head_status,
+    output wire [3:0]    head_pop,
+    output wire [3:0]    head_advance,
+
+    // Partition completions
+    output wire [3:0]    cpl_valid,
+    output wire [3:0]    cpl_kind,
+    output wire [23:0]   cpl_tag,
+    output wire [3:0]    cpl_half,
+    output wire [3:0]    cpl_len,
+    output wire [7:0]    cpl_status,
+    output wire [2047:0] cpl_data,
+    input  wire [3:0]    cpl_crd_line,
+    input  wire [3:0]    cpl_crd_ack,
+
+    // Unexpected responses
+    output reg  [15:0]   rsp_drops
+);
+
+    integer index;
+
+    // ==================================================================
+    // Response registers
+    // ==================================================================
+
+    reg          rsp_valid;
+    reg  [7:0]   rsp_tag;
+    reg          rsp_half;
+    reg  [1:0]   rsp_status;
+    reg  [511:0] rsp_data;
+    reg          write_ack_valid;
+    reg  [7:0]   write_ack_tag;
+    reg  [1:0]   write_ack_status;
+
+    always @(posedge cclk) begin
+        if (reset) begin
+            rsp_valid       <= 1'b0;
+            write_ack_valid <= 1'b0;
+        end else begin
+            rsp_valid       <= mesh_rsp_rd_valid;
+            write_ack_valid <= mesh_rsp_wr_valid;
+        end
+        rsp_tag          <= mesh_rsp_rd_tag;
+        rsp_half         <= mesh_rsp_rd_half;
+        rsp_status       <= mesh_rsp_rd_status;
+        rsp_data         <= mesh_rsp_rd_data;
+        write_ack_tag    <= mesh_rsp_wr_tag;
+        write_ack_status <= mesh_rsp_wr_status;
+    end
+
+    // ==================================================================
+    // Response checks
+    // ==================================================================
+
+    wire rsp_ok;
+    wire rsp_drop;
+    wire write_ack_ok;
+    wire write_ack_drop;
+
+    assign rd_lookup_tag = rsp_tag;
+    assign wr_lookup_tag = write_ack_tag;
+
+    assign rsp_ok         = rsp_valid & rd_entry_valid & rd_entry_read & (~rsp_half | rd_entry_len)
+                          & ~(rsp_half ? rd_entry_got1 : rd_entry_got0);
+    assign rsp_drop       = rsp_valid & ~rsp_ok;
+    assign write_ack_ok   = write_ack_valid & wr_entry_valid & ~wr_entry_read & ~wr_entry_got0;
+    assign write_ack_drop = write_ack_valid & ~write_ack_ok;
+
+    assign wr_accept        = write_ack_ok;
+    assign wr_accept_status = write_ack_status;
+
+    always @(posedge cclk) begin
+        if (reset) begin
+            rsp_drops <= 16'd0;
+        end else if (rsp_drops != 16'hFFFF) begin
+            if (rsp_drop && write_ack_drop && rsp_drops != 16'hFFFE) begin
+                rsp_drops <= rsp_drops + 16'd2;
+            end else if (rsp_drop || write_ack_drop) begin
+                rsp_drops <= rsp_drops + 16'd1;
+            end
+        end
+    end
+
+    // ==================================================================
+    // Two-line write queue
+    // ==================================================================
+
+    reg  [3:0]    queue_entry_valid;
+    wire [31:0]   queue_entry_tag;
+    wire [3:0]    queue_entry_bank;
+    wire [2047:0] queue_entry_data;
+    reg  [1:0]    queue_write_ptr;
+    reg  [1:0]    queue_read_ptr;
+    wire          queue_head_valid;
+    wire          queue_head_bank;
+    wire [7:0]    queue_head_tag;
+    wire [511:0]  queue_head_data;
+    wire          queue_go;
+    wire          queue_push;
+
+    assign queue_head_valid = queue_entry_valid[queue_read_ptr];
+    assign queue_head_bank  = queue_entry_bank[queue_read_ptr];
+    assign queue_head_tag   = queue_entry_tag[queue_read_ptr*8 +: 8];
+    assign queue_head_data  = queue_entry_data[queue_read_ptr*512 +: 512];
+
+    assign queue_valid = queue_entry_valid;
+    assign queue_tag   = queue_entry_tag;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : g_queue
+            reg  [511:0] data;
+            reg  [7:0]   tag;
+            reg          bank;
+            wire         write_entry;
+            wire         clk_entry;
+
+            // Every response is copied into the entry at the write pointer,
+            // which is always free while a response waits, so the gate enable
+            // does not wait for the table lookup.
+            assign write_entry = rsp_valid & (queue_write_ptr == entry);
+
+            qcab_clk_gate u_queue_gate (
+                .clk         (cclk),
+                .enable      (write_entry),
+                .test_enable (scan_en),
+                .gated_clk   (clk_entry)
+            );
+
+            always @(posedge clk_entry) begin
+                data <= rsp_data;
+                tag  <= rsp_tag;
+                bank <= rsp_half;
+            end
+
+            assign queue_entry_data[entry*512 +: 512] = data;
+            assign queue_entry_tag[entry*8 +: 8]      = tag;
+            assign queue_entry_bank[entry]            = bank;
+        end
+    endgenerate
+
+    always @(posedge cclk) begin
+        if (reset) begin
+            queue_entry_valid <= 4'd0;
+            queue_write_ptr   <= 2'd0;
+            queue_read_ptr    <= 2'd0;
+        end else begin
+            for (index = 0; index < 4; index = index + 1) begin
+                if (queue_push && queue_write_ptr == index[1:0]) begin
+                    queue_entry_valid[index] <= 1'b1;
+                end else if (queue_go && queue_read_ptr == index[1:0]) begin
+                    queue_entry_valid[index] <= 1'b0;
+                end
+            end
+            if (queue_push) begin
+                queue_write_ptr <= queue_write_ptr + 2'd1;
+            end
+            if (queue_go) begin
+                queue_read_ptr <= queue_read_ptr + 2'd1;
+            end
+        end
+    end
+
+    // ==================================================================
+    // Read scheduler
+    // ==================================================================
+
+    reg  [1:0]  line_credits [0:3];
+    reg  [2:0]  ack_credits [0:3];
+    reg  [3:0]  credit_line_in;
+    reg  [3:0]  credit_ack_in;
+    reg  [3:0]  issued_last;
+    wire [3:0]  read_candidate;
+    wire [3:0]  read_grant;
+    wire [3:0]  ack_go;
+    wire        read_go;
+    wire [1:0]  read_port;
+    wire        read_bank;
+    reg  [5:0]  read_tag;
+    reg         read_half;
+    reg         read_len;
+    reg  [1:0]  read_status;
+
+    // A port whose completion buffer is empty may take the queued line's
+    // bank. Any other port leaves that bank to the queue.
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : g_port
+            wire has_line_credit;
+            wire buffer_empty;
+            wire bank_blocked;
+
+            assign has_line_credit       = (line_credits[entry] != 2'd0);
+            assign buffer_empty          = (line_credits[entry] == 2'd3);
+            assign bank_blocked          = queue_head_valid & (queue_head_bank == head_bank[entry]) & ~buffer_empty;
+            assign read_candidate[entry] = head_read_ready[entry] & ~issued_last[entry] & has_line_credit & ~bank_blocked;
+            assign ack_go[entry]         = head_ack_ready[entry] & ~issued_last[entry] & (ack_credits[entry] != 3'd0);
+        end
+    endgenerate
+
+    top_rr_arbiter #(
+        .WIDTH (4)
+    ) u_read_arbiter (
+        .clk     (cclk),
+        .reset   (reset),
+        .request (read_candidate),
+        .grant   (read_grant)
+    );
+
+    assign read_go   = |read_grant;
+    assign read_port = {read_grant[3] | read_grant[2], read_grant[3] | read_grant[1]};
+    assign read_bank = |(read_grant & head_bank);
+
+    always @* begin
+        read_tag    = 6'd0;
+        read_half   = 1'b0;
+        read_len    = 1'b0;
+        read_status = 2'd0;
+        for (index = 0; index < 4; index = index + 1) begin
+            read_tag    = read_tag    | (head_tag[index*6 +: 6] & {6{read_grant[index]}});
+            read_half   = read_half   | (head_half[index] & read_grant[index]);
+            read_len    = read_len    | (head_len[index] & read_grant[index]);
+            read_status = read_status | (head_status[index*2 +: 2] & {2{read_grant[index]}});
+        end
+    end
+
+    assign head_pop     = ack_go | (read_grant & head_last);
+    assign head_advance = read_grant & ~head_last;
+
+    always @(posedge cclk) begin
+        if (reset) begin
+            issued_last    <= 4'd0;
+            credit_line_in <= 4'd0;
+            credit_ack_in  <= 4'd0;
+            for (index = 0; index < 4; index = index + 1) begin
+                line_credits[index] <= 2'd0;
+                ack_credits[index]  <= 3'd0;
+            end
+        end else begin
+            issued_last    <= read_grant | ack_go;
+            credit_line_in <= cpl_crd_line;
+            credit_ack_in  <= cpl_crd_ack;
+            for (index = 0; index < 4; index = index + 1) begin
+                line_credits[index] <= line_credits[index] + {1'b0, credit_line_in[index]} - {1'b0, read_grant[index]};
+                ack_credits[index]  <= ack_credits[index] + {2'd0, credit_ack_in[index]} - {2'd0, ack_go[index]};
+            end
+        end
+    end
+
+    // ==================================================================
+    // Bank allocation
+    // ==================================================================
+
+    // The queue head is written only in a cycle with no response in the
+    // response register, so the bank data select is that register's valid
+    // bit. A one-line response takes the bank that is not read.
+    wire       rsp_bank;
+    wire       rsp_bank_free;
+    wire       rsp_write;
+    wire       queue_empty;
+    wire       rsp_release;
+    reg  [2:0] credits_held;
+    wire [2:0] read_credit_release;
+
+    assign queue_empty   = ~|queue_entry_valid;
+    assign queue_go      = queue_head_valid & ~rsp_valid & ~(read_go & (read_bank == queue_head_bank));
+    assign rsp_bank      = rd_entry_len ? rsp_half : (read_go & ~read_bank);
+    assign rsp_bank_free = ~(read_go & (read_bank == rsp_bank));
+    assign rsp_write     = rsp_ok & rsp_bank_free;
+    assign queue_push    = rsp_ok & ~rsp_bank_free;
+
+    assign rd_accept        = rsp_ok;
+    assign rd_accept_half   = rsp_half;
+    assign rd_accept_status = rsp_status;
+    assign rd_accept_bank   = rsp_bank;
+
+    // Mesh credits
+    // A credit goes back once its line is in a bank or dropped. While the
+    // queue holds lines, the credits of other responses are held back, so
+    // the mesh soon leaves a cycle free for the queue.
+    assign rsp_release = rsp_valid & ~queue_push;
+
+    always @(posedge cclk) begin
+        if (reset) begin
+            credits_held <= 3'd0;
+        end else if (!queue_empty) begin
+            credits_held <= credits_held + {2'd0, rsp_release};
+        end else begin
+            credits_held <= 3'd0;
+        end
+    end
+
+    assign read_credit_release = queue_empty ? credits_held + {2'd0, rsp_release} : {2'd0, queue_go};
+
+    top_credit_return #(
+        .INITIAL (4),
+        .WIDTH   (3)
+    ) u_rsp_rd_credit (
+        .clk           (cclk),
+        .reset         (reset),
+        .start         (credit_start),
+        .release_count (read_credit_release),
+        .credit        (mesh_rsp_rd_crd)
+    );
+
+    top_credit_return #(
+        .INITIAL (8),
+        .WIDTH   (4)
+    ) u_rsp_wr_credit (
+        .clk           (cclk),
+        .reset         (reset),
+        .start         (credit_start),
+        .release_count ({2'b00, write_ack_valid}),
+        .credit        (mesh_rsp_wr_crd)
+    );
+
+    // ==================================================================
+    // Bank command registers and ROB SRAMs
+    // ==================================================================
+
+    reg  [1:0]   bank_enable;
+    reg  [1:0]   bank_write;
+    reg  [7:0]   bank0_addr;
+    reg  [7:0]   bank1_addr;
+    reg  [511:0] bank0_write_data;
+    reg  [511:0] bank1_write_data;
+    wire [1:0]   bank_read_next;
+    wire [1:0]   bank_queue_next;
+    wire [1:0]   bank_rsp_next;
+    wire [7:0]   read_addr;
+    wire         clk_bank0_write;
+    wire         clk_bank1_write;
+    wire [511:0] bank0_read_data;
+    wire [511:0] bank1_read_data;
+
+    assign read_addr = {read_port, read_tag};
+
+    assign bank_read_next[0]  = read_go & ~read_bank;
+    assign bank_read_next[1]  = read_go & read_bank;
+    assign bank_queue_next[0] = queue_go & ~queue_head_bank;
+    assign bank_queue_next[1] = queue_go & queue_head_bank;
+    assign bank_rsp_next[0]   = rsp_write & ~rsp_bank;
+    assign bank_rsp_next[1]   = rsp_write & rsp_bank;
+
+    always @(posedge cclk) begin
+        if (reset) begin
+            bank_enable <= 2'b00;
+            bank_write  <= 2'b00;
+        end else begin
+            bank_enable <= bank_read_next | bank_queue_next | bank_rsp_next;
+            bank_write  <= bank_queue_next | bank_rsp_next;
+        end
+        bank0_addr <= bank_read_next[0] ? read_addr : (bank_queue_next[0] ? queue_head_tag : rsp_tag);
+        bank1_addr <= bank_read_next[1] ? read_addr : (bank_queue_next[1] ? queue_head_tag : rsp_tag);
+    end
+
+    qcab_clk_gate u_bank0_write_gate (
+        .clk         (cclk),
+        .enable      (rsp_valid | (queue_head_valid & ~queue_head_bank)),
+        .test_enable (scan_en),
+        .gated_clk   (clk_bank0_write)
+    );
+
+    qcab_clk_gate u_bank1_write_gate (
+        .clk         (cclk),
+        .enable      (rsp_valid | (queue_head_valid & queue_head_bank)),
+        .test_enable (scan_en),
+        .gated_clk   (clk_bank1_write)
+    );
+
+    always @(posedge clk_bank0_write) begin
+        bank0_write_data <= rsp_valid ? rsp_data : queue_head_data;
+    end
+
+    always @(posedge clk_bank1_write) begin
+        bank1_write_data <= rsp_valid ? rsp_data : queue_head_data;
+    end
+
+    qcab_sram_sp256x128 u_rob_bank0_sram0 (
+        .clk          (cclk),
+        .enable       (bank_enable[0]),
+        .write_enable (bank_write[0]),
+        .addr         (bank0_addr),
+        .write_data   (bank0_write_data[127:0]),
+        .read_data    (bank0_read_data[127:0])
+    );
+
+    qcab_sram_sp256x128 u_rob_bank0_sram1 (
+        .clk          (cclk),
+        .enable       (bank_enable[0]),
+        .write_enable (bank_write[0]),
+        .addr         (bank0_addr),
+        .write_data   (bank0_write_data[255:128]),
+        .read_data    (bank0_read_data[255:128])
+    );
+
+    qcab_sram_sp256x128 u_rob_bank0_sram2 (
+        .clk          (cclk),
+        .enable       (bank_enable[0]),
+        .write_enable (bank_write[0]),
+        .addr         (bank0_addr),
+        .write_data   (bank0_write_data[383:256]),
+        .read_data    (bank0_read_data[383:256])
+    );
+
+    qcab_sram_sp256x128 u_rob_bank0_sram3 (
+        .clk          (cclk),
+        .enable       (bank_enable[0]),
+        .write_enable (bank_write[0]),
+        .addr         (bank0_addr),
+        .write_data   (bank0_write_data[511:384]),
+        .read_data    (bank0_read_data[511:384])
+    );
+
+    qcab_sram_sp256x128 u_rob_bank1_sram0 (
+        .clk          (cclk),
+        .enable       (bank_enable[1]),
+        .write_enable (bank_write[1]),
+        .addr         (bank1_addr),
+        .write_data   (bank1_write_data[127:0]),
+        .read_data    (bank1_read_data[127:0])
+    );
+
+    qcab_sram_sp256x128 u_rob_bank1_sram1 (
+        .clk          (cclk),
+        .enable       (bank_enable[1]),
+        .write_enable (bank_write[1]),
+        .addr         (bank1_addr),
+        .write_data   (bank1_write_data[255:128]),
+        .read_data    (bank1_read_data[255:128])
+    );
+
+    qcab_sram_sp256x128 u_rob_bank1_sram2 (
+        .clk          (cclk),
+        .enable       (bank_enable[1]),
+        .write_enable (bank_write[1]),
+        .addr         (bank1_addr),
+        .write_data   (bank1_write_data[383:256]),
+        .read_data    (bank1_read_data[383:256])
+    );
+
+    qcab_sram_sp256x128 u_rob_bank1_sram3 (
+        .clk          (cclk),
+        .enable       (bank_enable[1]),
+        .write_enable (bank_write[1]),
+        .addr         (bank1_addr),
+        .write_data   (bank1_write_data[511:384]),
+        .read_data    (bank1_read_data[511:384])
+    );
+
+    // ==================================================================
+    // Read side pipeline
+    // ==================================================================
+
+    // Side information travels with each read: command, macro output,
+    // read register, centre register, completion register.
+    reg        command_valid;
+    reg        command_bank;
+    reg  [1:0] command_port;
+    reg  [5:0] command_tag;
+    reg        command_half;
+    reg        command_len;
+    reg  [1:0] command_status;
+    reg        macro_valid;
+    reg        macro_bank;
+    reg  [1:0] macro_port;
+    reg  [5:0] macro_tag;
+    reg        macro_half;
+    reg        macro_len;
+    reg  [1:0] macro_status;
+    reg        held_valid;
+    reg        held_bank;
+    reg  [1:0] held_port;
+    reg  [5:0] held_tag;
+    reg        held_half;
+    reg        held_len;
+    reg  [1:0] held_status;
+    reg        centre_valid;
+    reg  [1:0] centre_port;
+    reg  [5:0] centre_tag;
+    reg        centre_half;
+    reg        centre_len;
+    reg  [1:0] centre_status;
+
+    always @(posedge cclk) begin
+        if (reset) begin
+            command_valid <= 1'b0;
+            macro_valid   <= 1'b0;
+            held_valid    <= 1'b0;
+            centre_valid  <= 1'b0;
+        end else begin
+            command_valid <= read_go;
+            macro_valid   <= command_valid;
+            held_valid    <= macro_valid;
+            centre_valid  <= held_valid;
+        end
+        command_bank   <= read_bank;
+        command_port   <= read_port;
+        command_tag    <= read_tag;
+        command_half   <= read_half;
+        command_len    <= read_len;
+        command_status <= read_status;
+        macro_bank     <= command_bank;
+        macro_port     <= command_port;
+        macro_tag      <= command_tag;
+        macro_half     <= command_half;
+        macro_len      <= command_len;
+        macro_status   <= command_status;
+        held_bank      <= macro_bank;
+        held_port      <= macro_port;
+        held_tag       <= macro_tag;
+        held_half      <= macro_half;
+        held_len       <= macro_len;
+        held_status    <= macro_status;
+        centre_port    <= held_port;
+        centre_tag     <= held_tag;
+        centre_half    <= held_half;
+        centre_len     <= held_len;
+        centre_status  <= held_status;
+    end
+
+    // Read registers at each bank, no logic after the macro outputs
+    reg  [511:0] bank0_held_data;
+    reg  [511:0] bank1_held_data;
+    reg  [511:0] centre_data;
+    wire         clk_bank0_read;
+    wire         clk_bank1_read;
+    wire         clk_centre;
+
+    qcab_clk_gate u_bank0_read_gate (
+        .clk         (cclk),
+        .enable      (macro_valid & ~macro_bank),
+        .test_enable (scan_en),
+        .gated_clk   (clk_bank0_read)
+    );
+
+    qcab_clk_gate u_bank1_read_gate (
+        .clk         (cclk),
+        .enable      (macro_valid & macro_bank),
+        .test_enable (scan_en),
+        .gated_clk   (clk_bank1_read)
+    );
+
+    always @(posedge clk_bank0_read) begin
+        bank0_held_data <= bank0_read_data;
+    end
+
+    always @(posedge clk_bank1_read) begin
+        bank1_held_data <= bank1_read_data;
+    end
+
+    // Centre register selects the bank
+    qcab_clk_gate u_centre_gate (
+        .clk         (cclk),
+        .enable      (held_valid),
+        .test_enable (scan_en),
+        .gated_clk   (clk_centre)
+    );
+
+    always @(posedge clk_centre) begin
+        centre_data <= held_bank ? bank1_held_data : bank0_held_data;
+    end
+
+    // ==================================================================
+    // Acknowledgements, delayed to the read latency
+    // ==================================================================
+
+    // Equal latency keeps each port's completions in stream order and
+    // never lets a read and an acknowledgement meet at one port.
+    reg  [3:0]  ack_stage_valid [0:3];
+    reg  [35:0] ack_stage_info [0:3];
+    wire [35:0] ack_info_next;
+
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : g_ack_info
+            assign ack_info_next[entry*9 +: 9] = {head_tag[entry*6 +: 6], head_len[entry], head_status[entry*2 +: 2]};
+        end
+    endgenerate
+
+    always @(posedge cclk) begin
+        if (reset) begin
+            for (index = 0; index < 4; index = index + 1) begin
+                ack_stage_valid[index] <= 4'd0;
+            end
+        end else begin
+            ack_stage_valid[0] <= ack_go;
+            for (index = 1; index < 4; index = index + 1) begin
+                ack_stage_valid[index] <= ack_stage_valid[index - 1];
+            end
+        end
+        ack_stage_info[0] <= ack_info_next;
+        for (index = 1; index < 4; index = index + 1) begin
+            ack_stage_info[index] <= ack_stage_info[index - 1];
+        end
+    end
+
+    // ==================================================================
+    // Completion registers (south strip)
+    // ==================================================================
+
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : g_cpl
+            reg          out_valid;
+            reg          out_kind;
+            reg  [5:0]   out_tag;
+            reg          out_half;
+            reg          out_len;
+            reg  [1:0]   out_status;
+            reg  [511:0] out_data;
+            wire         read_here;
+            wire         ack_here;
+            wire [8:0]   ack_info;
+            wire         clk_out;
+
+            assign read_here = centre_valid & (centre_port == entry);
+            assign ack_here  = ack_stage_valid[3][entry];
+            assign ack_info  = ack_stage_info[3][entry*9 +: 9];
+
+            always @(posedge cclk) begin
+                if (reset) begin
+                    out_valid  <= 1'b0;
+                    out_kind   <= 1'b0;
+                    out_tag    <= 6'd0;
+                    out_half   <= 1'b0;
+                    out_len    <= 1'b0;
+                    out_status <= 2'd0;
+                end else begin
+                    out_valid <= read_here | ack_here;
+                    if (read_here) begin
+                        out_kind   <= 1'b0;
+                        out_tag    <= centre_tag;
+                        out_half   <= centre_half;
+                        out_len    <= centre_len;
+                        out_status <= centre_status;
+                    end else if (ack_here) begin
+                        out_kind   <= 1'b1;
+                        out_tag    <= ack_info[8:3];
+                        out_half   <= 1'b0;
+                        out_len    <= ack_info[2];
+                        out_status <= ack_info[1:0];
+                    end
+                end
+            end
+
+            qcab_clk_gate u_cpl_gate (
+                .clk         (cclk),
+                .enable      (read_here),
+                .test_enable (scan_en),
+                .gated_clk   (clk_out)
+            );
+
+            always @(posedge clk_out) begin
+                out_data <= centre_data;
+            end
+
+            assign cpl_valid[entry]            = out_valid;
+            assign cpl_kind[entry]             = out_kind;
+            assign cpl_tag[entry*6 +: 6]       = out_tag;
+            assign cpl_half[entry]             = out_half;
+            assign cpl_len[entry]              = out_len;
+            assign cpl_status[entry*2 +: 2]    = out_status;
+            assign cpl_data[entry*512 +: 512]  = out_data;
+        end
+    endgenerate
+
+endmodule
