@@ -29,13 +29,15 @@ module port_complete (
 
     // Oldest read line, to the packer
     output wire [511:0] line_data,
+    output wire         line_ready,
     input  wire         line_release,
 
     // A request finished at the top
     output wire         completed
 );
 
-    localparam WORDS = 7;
+    // Three read words and eight acknowledgements at most
+    localparam WORDS = 11;
 
     // ------------------------------------------------------------------
     // Completion input registers
@@ -67,61 +69,46 @@ module port_complete (
 
     wire in_ack;
     wire in_read_first;
-    wire in_read_second;
     wire in_read;
 
-    assign in_ack         = in_valid & in_kind;
-    assign in_read        = in_valid & ~in_kind;
-    assign in_read_first  = in_read & ~in_half;
-    assign in_read_second = in_read & in_half;
+    assign in_ack        = in_valid & in_kind;
+    assign in_read       = in_valid & ~in_kind;
+    assign in_read_first = in_read & ~in_half;
 
     assign completed = in_ack | (in_read & (in_half | ~in_len));
 
     // ------------------------------------------------------------------
     // Response order queue, shifted as words leave
     // ------------------------------------------------------------------
-    reg  [2:0]         word_count;
-    reg  [WORDS-1:0]   queue_complete;
+    // A two-line read's word is pushed with its first line. The top sends
+    // that line only once both have reached the ROB, with the status of
+    // both, so the header can leave while the second line is on its way.
+    reg  [3:0]         word_count;
     reg  [WORDS-1:0]   queue_ack;
     reg  [WORDS-1:0]   queue_len;
     reg  [6*WORDS-1:0] queue_tag;
     reg  [2*WORDS-1:0] queue_status;
-    reg  [WORDS-1:0]   mark_complete;
-    reg  [2*WORDS-1:0] mark_status;
-    reg  [WORDS-1:0]   next_complete;
     reg  [WORDS-1:0]   next_ack;
     reg  [WORDS-1:0]   next_len;
     reg  [6*WORDS-1:0] next_tag;
     reg  [2*WORDS-1:0] next_status;
-    wire [2:0]         push_slot;
+    wire [3:0]         push_slot;
     wire               push_word;
 
     assign push_word = in_ack | in_read_first;
-    assign push_slot = word_count - word_pop;
+    assign push_slot = word_count - {1'b0, word_pop};
 
     integer slot;
     always @* begin
-        // Second line of a two-line read completes the youngest word
-        mark_complete = queue_complete;
-        mark_status   = queue_status;
-        for (slot = 0; slot < WORDS; slot = slot + 1) begin
-            if (in_read_second & ({29'd0, word_count} == slot + 1)) begin
-                mark_complete[slot]      = 1'b1;
-                mark_status[2*slot +: 2] = queue_status[2*slot +: 2] | in_status;
-            end
-        end
-
         // Shift out the words taken by the packer
-        next_complete = mark_complete >> word_pop;
-        next_ack      = queue_ack >> word_pop;
-        next_len      = queue_len >> word_pop;
-        next_tag      = queue_tag >> (6 * word_pop);
-        next_status   = mark_status >> (2 * word_pop);
+        next_ack    = queue_ack >> word_pop;
+        next_len    = queue_len >> word_pop;
+        next_tag    = queue_tag >> (6 * word_pop);
+        next_status = queue_status >> (2 * word_pop);
 
         // Push the new word behind the others
         for (slot = 0; slot < WORDS; slot = slot + 1) begin
-            if (push_word & ({29'd0, push_slot} == slot)) begin
-                next_complete[slot]      = in_ack | ~in_len;
+            if (push_word & ({28'd0, push_slot} == slot)) begin
                 next_ack[slot]           = in_ack;
                 next_len[slot]           = in_len;
                 next_tag[6*slot +: 6]    = in_tag;
@@ -132,11 +119,9 @@ module port_complete (
 
     always @(posedge clk) begin
         if (rst | flush) begin
-            word_count     <= 3'd0;
-            queue_complete <= {WORDS{1'b0}};
+            word_count <= 4'd0;
         end else begin
-            word_count     <= push_slot + {2'b00, push_word};
-            queue_complete <= next_complete;
+            word_count <= push_slot + {3'b000, push_word};
         end
     end
 
@@ -150,7 +135,7 @@ module port_complete (
     genvar word;
     generate
         for (word = 0; word < 4; word = word + 1) begin : g_word
-            assign word_ready[word] = queue_complete[word] & (word_count > word);
+            assign word_ready[word] = (word_count > word);
         end
     endgenerate
 
@@ -207,6 +192,8 @@ module port_complete (
         end
     endgenerate
 
+    assign line_ready = (line_count != 2'd0);
+
     assign line_data = (line_read == 2'd2) ? entry_data[2] :
                        (line_read == 2'd1) ? entry_data[1] :
                                              entry_data[0];
@@ -220,25 +207,25 @@ module port_complete (
     // A flush empties the buffer and returns every entry, and completions
     // that arrive while flushing are dropped with their credit returned.
     reg  [2:0] line_credits;
-    reg  [2:0] ack_credits;
+    reg  [3:0] ack_credits;
     reg  [1:0] start_delay;
     wire       line_return;
     wire       ack_return;
-    reg  [2:0] acks_popped;
-    reg  [2:0] acks_held;
+    reg  [3:0] acks_popped;
+    reg  [3:0] acks_held;
     wire [2:0] line_add;
-    reg  [2:0] ack_add;
+    reg  [3:0] ack_add;
 
     integer count_index;
     always @* begin
-        acks_popped = 3'd0;
-        acks_held   = 3'd0;
+        acks_popped = 4'd0;
+        acks_held   = 4'd0;
         for (count_index = 0; count_index < WORDS; count_index = count_index + 1) begin
             if (count_index < word_pop) begin
-                acks_popped = acks_popped + {2'b00, queue_ack[count_index]};
+                acks_popped = acks_popped + {3'b000, queue_ack[count_index]};
             end
             if (count_index < word_count) begin
-                acks_held = acks_held + {2'b00, queue_ack[count_index]};
+                acks_held = acks_held + {3'b000, queue_ack[count_index]};
             end
         end
     end
@@ -249,26 +236,26 @@ module port_complete (
 
     always @(posedge clk) begin
         if (rst) begin
-            ack_add <= 3'd0;
+            ack_add <= 4'd0;
         end else begin
-            ack_add <= flush ? acks_held + {2'b00, in_ack} : acks_popped;
+            ack_add <= flush ? acks_held + {3'b000, in_ack} : acks_popped;
         end
     end
 
     assign line_return = start_delay[1] & ((line_credits != 3'd0) | (line_add != 3'd0));
-    assign ack_return  = start_delay[1] & (ack_credits != 3'd0);
+    assign ack_return  = start_delay[1] & (ack_credits != 4'd0);
 
     always @(posedge clk) begin
         if (rst) begin
             start_delay  <= 2'b00;
             line_credits <= 3'd3;
-            ack_credits  <= 3'd4;
+            ack_credits  <= 4'd8;
             cpl_crd_line <= 1'b0;
             cpl_crd_ack  <= 1'b0;
         end else begin
             start_delay  <= {start_delay[0], 1'b1};
             line_credits <= line_credits + line_add - {2'b00, line_return};
-            ack_credits  <= ack_credits + ack_add - {2'b00, ack_return};
+            ack_credits  <= ack_credits + ack_add - {3'b000, ack_return};
             cpl_crd_line <= line_return;
             cpl_crd_ack  <= ack_return;
         end

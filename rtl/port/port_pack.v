@@ -20,6 +20,7 @@ module port_pack #(
 
     // Oldest read line
     input  wire [511:0]            line_data,
+    input  wire                    line_ready,
     output wire                    line_release,
 
     // Link transmit credits
@@ -68,8 +69,10 @@ module port_pack #(
     assign fifo_room = fifo_space != 4'd0;
 
     // A header slot is formed only between reads, so that its reads' data
-    // slots follow it and come ahead of any later read's.
-    assign send_data   = ~flush & (|pending) & (dat_avail != {CREDIT_WIDTH{1'b0}}) & fifo_room;
+    // slots follow it and come ahead of any later read's. The second line of
+    // a two-line read can still be on its way when its first chunk is due.
+    assign send_data   = ~flush & (|pending) & (dat_avail != {CREDIT_WIDTH{1'b0}}) & fifo_room
+                       & ((current_chunk != 2'd0) | line_ready);
     assign send_header = ~flush & ~(|pending) & (ready_words != 3'd0) & (hdr_avail != {CREDIT_WIDTH{1'b0}}) & fifo_room;
 
     assign hdr_take = {1'b0, send_header};

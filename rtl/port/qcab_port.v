@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module qcab_port #(
-    parameter MERGE_CONTEXTS = 16
+    parameter MERGE_CONTEXTS = 18
 ) (
     input  wire         cclk,
     input  wire         cclk_rst_n,
@@ -150,7 +150,10 @@ module qcab_port #(
     end
 
     assign req_initial = ((req_config == 5'd0) | (req_config > 5'd16)) ? 5'd16 : req_config;
-    assign wd_initial  = ((wd_config == 5'd0) | (wd_config > CONTEXT_COUNT)) ? CONTEXT_COUNT : wd_config;
+    // One write-data credit would deadlock a two-line write, so 1 reads as 2
+    assign wd_initial  = ((wd_config == 5'd0) | (wd_config > CONTEXT_COUNT)) ? CONTEXT_COUNT :
+                         (wd_config == 5'd1)                                 ? 5'd2          :
+                                                                               wd_config;
 
     // ------------------------------------------------------------------
     // Link side
@@ -457,6 +460,7 @@ module qcab_port #(
     wire [7:0]   word_status;
     wire [2:0]   word_pop;
     wire [511:0] line_data;
+    wire         line_ready;
     wire         line_release;
 
     port_complete u_complete (
@@ -480,6 +484,7 @@ module qcab_port #(
         .word_status  (word_status),
         .word_pop     (word_pop),
         .line_data    (line_data),
+        .line_ready   (line_ready),
         .line_release (line_release),
         .completed    (completed)
     );
@@ -496,6 +501,7 @@ module qcab_port #(
         .word_status  (word_status),
         .word_pop     (word_pop),
         .line_data    (line_data),
+        .line_ready   (line_ready),
         .line_release (line_release),
         .hdr_avail    (hdr_avail),
         .dat_avail    (dat_avail),

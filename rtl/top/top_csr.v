@@ -144,7 +144,7 @@ module top_csr (
     always @(posedge pclk) begin
         if (pclk_reset) begin
             credit_req <= 5'h10;
-            credit_wd  <= 5'h10;
+            credit_wd  <= 5'h1F;
             scratch    <= 32'h0;
         end else if (write_go) begin
             if (write_addr == ADDR_CREDIT_CFG) begin
@@ -212,7 +212,7 @@ module top_csr (
     always @(posedge cclk) begin
         if (cclk_reset) begin
             config_req <= 5'h10;
-            config_wd  <= 5'h10;
+            config_wd  <= 5'h1F;
         end else begin
             config_req <= credit_req;
             config_wd  <= credit_wd;

@@ -226,8 +226,9 @@ module top_order (
     // Stream queues and head precompute
     // ==================================================================
 
-    // Head state is registered, so a port that issued in one cycle is
-    // skipped by the ROB scheduler in the next.
+    // Head state is registered. The entry behind the head is looked up as
+    // well, so that a port can be scheduled again in the cycle after its
+    // head leaves.
     genvar port;
     generate
         for (port = 0; port < 4; port = port + 1) begin : g_port
@@ -237,7 +238,8 @@ module top_order (
             reg  [6:0] count;
             reg        next_half;
             reg  [5:0] head_register;
-            wire [5:0] after_head;
+            reg  [5:0] after_register;
+            wire [5:0] after_next;
             wire       push_read;
             wire       push_write;
             wire       push;
@@ -247,6 +249,11 @@ module top_order (
             wire       head_valid;
             wire       head_queued;
             wire       head_complete;
+            wire [7:0] after_index;
+            wire       after_valid;
+            wire       after_queued;
+            wire       after_complete;
+            wire       half_next;
             reg        read_ready;
             reg        ack_ready;
             reg  [5:0] ready_tag;
@@ -289,19 +296,31 @@ module top_order (
                 end
             end
 
-            // The head tag is kept in a register, so the table lookup is the
-            // only wide mux ahead of the ready flags
-            assign after_head = stream[read_ptr + 6'd1];
+            // The head tag and the tag behind it are kept in registers, so the
+            // table lookups are the only wide muxes ahead of the ready flags
+            assign after_next = stream[read_ptr + 6'd2];
 
             always @(posedge cclk) begin
                 if (head_pop[port]) begin
                     if (count > 7'd1) begin
-                        head_register <= after_head;
+                        head_register <= after_register;
                     end else if (push) begin
                         head_register <= push_tag;
                     end
                 end else if (count == 7'd0 && push) begin
                     head_register <= push_tag;
+                end
+            end
+
+            always @(posedge cclk) begin
+                if (head_pop[port]) begin
+                    if (count > 7'd2) begin
+                        after_register <= after_next;
+                    end else if (push) begin
+                        after_register <= push_tag;
+                    end
+                end else if (count == 7'd1 && push) begin
+                    after_register <= push_tag;
                 end
             end
 
@@ -315,20 +334,47 @@ module top_order (
                                  | (queue_valid[2] & (queue_tag[23:16] == entry_index))
                                  | (queue_valid[3] & (queue_tag[31:24] == entry_index));
 
+            assign after_index    = {port[1:0], after_register};
+            assign after_valid    = (count > 7'd1) & entry_valid[after_index];
+            assign after_complete = entry_len[after_index] ? (entry_got0[after_index] & entry_got1[after_index])
+                                                           : entry_got0[after_index];
+            assign after_queued   = (queue_valid[0] & (queue_tag[7:0] == after_index))
+                                  | (queue_valid[1] & (queue_tag[15:8] == after_index))
+                                  | (queue_valid[2] & (queue_tag[23:16] == after_index))
+                                  | (queue_valid[3] & (queue_tag[31:24] == after_index));
+
+            // Ready flags of the head in the next cycle
+            assign half_next = head_advance[port] | (next_half & ~head_pop[port]);
+
             always @(posedge cclk) begin
                 if (reset) begin
                     read_ready <= 1'b0;
                     ack_ready  <= 1'b0;
+                end else if (head_pop[port]) begin
+                    read_ready <= after_valid & entry_read[after_index] & after_complete & ~after_queued;
+                    ack_ready  <= after_valid & ~entry_read[after_index] & entry_got0[after_index];
                 end else begin
                     read_ready <= head_valid & entry_read[entry_index] & head_complete & ~head_queued;
                     ack_ready  <= head_valid & ~entry_read[entry_index] & entry_got0[entry_index];
                 end
-                ready_tag    <= stream_head;
-                ready_half   <= next_half;
-                ready_bank   <= entry_len[entry_index] ? next_half : entry_bank[entry_index];
-                ready_last   <= ~entry_len[entry_index] | next_half;
-                ready_len    <= entry_len[entry_index];
-                ready_status <= {entry_status1[entry_index], entry_status0[entry_index]};
+            end
+
+            always @(posedge cclk) begin
+                if (head_pop[port]) begin
+                    ready_tag    <= after_register;
+                    ready_half   <= 1'b0;
+                    ready_bank   <= ~entry_len[after_index] & entry_bank[after_index];
+                    ready_last   <= ~entry_len[after_index];
+                    ready_len    <= entry_len[after_index];
+                    ready_status <= {entry_status1[after_index], entry_status0[after_index]};
+                end else begin
+                    ready_tag    <= stream_head;
+                    ready_half   <= half_next;
+                    ready_bank   <= entry_len[entry_index] ? half_next : entry_bank[entry_index];
+                    ready_last   <= ~entry_len[entry_index] | half_next;
+                    ready_len    <= entry_len[entry_index];
+                    ready_status <= {entry_status1[entry_index], entry_status0[entry_index]};
+                end
             end
 
             assign head_read_ready[port]    = read_ready;

@@ -216,10 +216,9 @@ module top_rob (
     // ==================================================================
 
     reg  [1:0]  line_credits [0:3];
-    reg  [2:0]  ack_credits [0:3];
+    reg  [3:0]  ack_credits [0:3];
     reg  [3:0]  credit_line_in;
     reg  [3:0]  credit_ack_in;
-    reg  [3:0]  issued_last;
     wire [3:0]  read_candidate;
     wire [3:0]  read_grant;
     wire [3:0]  ack_go;
@@ -242,8 +241,8 @@ module top_rob (
             assign has_line_credit       = (line_credits[entry] != 2'd0);
             assign buffer_empty          = (line_credits[entry] == 2'd3);
             assign bank_blocked          = queue_head_valid & (queue_head_bank == head_bank[entry]) & ~buffer_empty;
-            assign read_candidate[entry] = head_read_ready[entry] & ~issued_last[entry] & has_line_credit & ~bank_blocked;
-            assign ack_go[entry]         = head_ack_ready[entry] & ~issued_last[entry] & (ack_credits[entry] != 3'd0);
+            assign read_candidate[entry] = head_read_ready[entry] & has_line_credit & ~bank_blocked;
+            assign ack_go[entry]         = head_ack_ready[entry] & (ack_credits[entry] != 4'd0);
         end
     endgenerate
 
@@ -278,20 +277,18 @@ module top_rob (
 
     always @(posedge cclk) begin
         if (reset) begin
-            issued_last    <= 4'd0;
             credit_line_in <= 4'd0;
             credit_ack_in  <= 4'd0;
             for (index = 0; index < 4; index = index + 1) begin
                 line_credits[index] <= 2'd0;
-                ack_credits[index]  <= 3'd0;
+                ack_credits[index]  <= 4'd0;
             end
         end else begin
-            issued_last    <= read_grant | ack_go;
             credit_line_in <= cpl_crd_line;
             credit_ack_in  <= cpl_crd_ack;
             for (index = 0; index < 4; index = index + 1) begin
                 line_credits[index] <= line_credits[index] + {1'b0, credit_line_in[index]} - {1'b0, read_grant[index]};
-                ack_credits[index]  <= ack_credits[index] + {2'd0, credit_ack_in[index]} - {2'd0, ack_go[index]};
+                ack_credits[index]  <= ack_credits[index] + {3'd0, credit_ack_in[index]} - {3'd0, ack_go[index]};
             end
         end
     end
