@@ -1,0 +1,76 @@
+# ------------------------------------------------------------------
+# qcab_top.toml             Sign-off of the top level
+# ------------------------------------------------------------------
+
+include = "signoff/qcab_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/qcab_top/synth/synth.v"
+def   = "build/qcab_top/layout/final.def"
+gds   = "build/qcab_top/layout/final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/qcab_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/qcab_top_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+# The kit's LEF and Liberty serve the SRAMs, with models of our own.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["model/sram/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["model/sram/fakeregfile_128x64.v"]
+
+# The link port partition, hardened and placed four times.
+[[macro]]
+name = "qcab_port"
+lef  = "build/qcab_port/views/qcab_port.lef"
+gds  = "build/qcab_port/views/qcab_port.gds"
+lib  = { slow = "build/qcab_port/views/qcab_port_ss.lib", typical = "build/qcab_port/views/qcab_port_tt.lib", fast = "build/qcab_port/views/qcab_port_ff.lib" }
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["cclk_rst_n", "pclk_rst_n", "lclk0_rst_n", "lclk1_rst_n", "lclk2_rst_n", "lclk3_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, synchronized at the top and inside each partition"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cclk_rst_n", "pclk_rst_n", "lclk0_rst_n", "lclk1_rst_n", "lclk2_rst_n", "lclk3_rst_n"]
+modes  = ["shift"]
+reason = "asynchronous resets, whose synchronizer outputs test_mode holds inactive"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "scan inputs, which change only in scan shift"
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+[[allow]]
+what   = "latch"
+names  = ["*lockup*"]
+reason = "lockup latches (DLLx1) follow every change of clock tree in a chain"
