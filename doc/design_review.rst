@@ -18,13 +18,16 @@ reviewers who had no part in it. They worked concrete cases through full-rate
 operation, limits, errors, mode changes and the budgets, and reported only
 faults that a failing case showed. Findings R1 to R16 come from
 that review. Cases C1 to C4 concern the ordering and reset rules of the
-interface specification and were settled there. A finding is serious when
-its case breaks function, throughput or a target, and minor when it costs
-area or margin.
+interface specification and were settled there. Finding M1 comes from the
+pipeline protocol model. A finding is serious when its case breaks
+function, throughput or a target, and minor when it costs area or margin.
 
 Each row gives the failing case, the fix now in the design and the tests or
 runs that cover it. A cover marked "run" has been run on the design as it
-stands, and one marked "pending" is planned.
+stands, and one marked "pending" is planned. Every testbench run marked
+"run" passes in both simulators used for the testbench, on the RTL of
+revision ef9a7df. ``make model`` passes for both protocol models. The
+sign-off runs are all pending.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +46,7 @@ stands, and one marked "pending" is planned.
      - serious
      - ``mesh_req`` has a read lane and a write lane, and ``mesh_rsp`` a
        read-data lane and an acknowledgement lane, each with its own credit.
-     - ``test=workload`` (pending)
+     - ``test=workload``, ``slot_rate_pct`` 100.0 (run)
    * - R2
      - With the bank taken as tag[0] XOR half, writes on odd tags and
        one-line reads on even tags put every read line in bank 0, which then
@@ -53,7 +56,7 @@ stands, and one marked "pending" is planned.
      - Each tag owns one line in each bank. A one-line response is written
        into the bank not being read in that cycle, and the ordering table
        keeps the choice.
-     - ``test=even_tags`` (pending)
+     - ``test=even_tags``, ``even_tags_slot_rate_pct`` 100.0 (run)
    * - R3
      - A header slot carries a READ of line A and then a WRITE of line A. The
        READ waits for a request credit while the WRITE's line completes and,
@@ -63,8 +66,8 @@ stands, and one marked "pending" is planned.
      - Every request of a port leaves ``port_request`` in stream order on
        ``preq``. A WRITE issues at the head only with its complete line,
        which leaves on ``wline`` in the same cycle.
-     - ``test=order`` (pending), ``make model`` order property of the
-       message model (pending)
+     - ``test=order`` (run), ``make model`` order property of the message
+       model (run)
    * - R4
      - Nine two-line write headers find sixteen contexts taken by eight
        writes. The ninth header stalls the unpacker at the FIFO head, and the
@@ -75,7 +78,7 @@ stands, and one marked "pending" is planned.
        order and are returned when the line issues. A context opens on the
        first data slot of its line.
      - ``make model`` deadlock check of the message model at two contexts
-       (pending), ``test=contexts`` (pending)
+       (run), ``test=contexts`` (run)
    * - R5
      - With both pointers of port 0's receive FIFO at 5, a CCLK reset clears
        only the read side. After release the reader sees Gray(5), replays
@@ -84,7 +87,7 @@ stands, and one marked "pending" is planned.
      - A reset of either domain resets both halves of the port's FIFOs and
        credit converters, passed at once to the other domain's
        synchronizer. ``linkN_ready`` falls with it.
-     - ``test=reset_cclk`` (pending)
+     - ``test=reset_cclk`` (run)
    * - R6
      - Port 0 has read tag 5 at the mesh when LCLK0 is reset. Its credits
        return before the old response, the link layer reuses tag 5, and the
@@ -92,7 +95,7 @@ stands, and one marked "pending" is planned.
      - serious
      - ``linkN_ready`` stays low until the port has no request outstanding,
        and the port advertises its credits only then.
-     - ``test=reset_lclk`` (pending), ``make model`` (pending)
+     - ``test=reset_lclk`` (run), ``make model`` (run)
    * - R7
      - With ``scan_en`` free in ``shift``, the partition's LCLK to CCLK
        functional paths are timed on TCLK. At the top ``lclkk`` arrives about
@@ -114,8 +117,7 @@ stands, and one marked "pending" is planned.
      - The receive FIFO has 16 slots, and credits reserve request queue
        entries and merge contexts, so the FIFO is never held by the core
        side.
-     - ``test=workload`` with write-heavy inbound traffic (pending),
-       ``test=contexts`` (pending)
+     - ``test=workload``, inbound slot rate (run), ``test=contexts`` (run)
    * - R9
      - The top has no LCLK registers, so its link output budget of 1000 -
        450 - 30 = 520 ps holds the partition's LCLK insertion. At an
@@ -162,7 +164,7 @@ stands, and one marked "pending" is planned.
      - minor
      - The completion buffer holds three lines, and a port whose buffer is
        empty is served ahead of a queued ROB write.
-     - ``test=workload``, outbound slot rate (pending)
+     - ``test=workload``, outbound slot rate (run)
    * - R14
      - The SRAM macros need 50 ps of hold at every corner on 2,256 inputs,
        about 230 um2 of padding with the SRAM clock at the register balance.
@@ -173,10 +175,10 @@ stands, and one marked "pending" is planned.
      - The ROB control's registers alone come to about 3,650 flip-flops, not
        2,000, and the partition's unit table summed to 66,800 cells.
      - minor
-     - The unit tables were corrected, and the first synthesis replaces
-       them.
-     - cell counts of the first synthesis (pending), floorplan check
-       (pending)
+     - The unit tables were corrected, and the first synthesis replaced
+       them. The partition came to 36,453 cells at 16 merge contexts and
+       38,041 at 18, and the top's own logic to about 52,300 and 55,673.
+     - cell counts of the first synthesis (run), floorplan check (pending)
    * - R16
      - About 1,210 pins over 112 um of the partition's north edge is 0.093 um
        a pin, more than M5 holds at two tracks a pin (about 1,170 pins).
@@ -194,8 +196,8 @@ stands, and one marked "pending" is planned.
        order across both lanes, even while write data is pending. The top
        sends at most one request of a port per cycle, so that order is
        defined.
-     - ``test=order`` with a mesh model that delays write data (pending),
-       ``make model`` (pending)
+     - ``test=order`` with a mesh model that delays write data (run),
+       ``make model`` (run)
    * - C2
      - After a CCLK reset alone, an old mesh response can be taken for a
        reused tag, a write's line can be lost, and the mesh credits restart
@@ -204,7 +206,7 @@ stands, and one marked "pending" is planned.
      - ``cclk_rst_n`` is also the mesh stop's reset, so both sides drop the
        traffic and restart their credits together. ``linkN_ready`` falls and
        the link layer treats its outstanding requests as lost.
-     - ``test=reset_cclk`` (pending), ``make model`` (pending)
+     - ``test=reset_cclk`` (run), ``make model`` (run)
    * - C3
      - An asynchronous reset assertion that reaches synchronously reset
        registers in a running domain can land inside their setup window and
@@ -213,7 +215,7 @@ stands, and one marked "pending" is planned.
      - Each reset synchronizer has two asynchronously cleared stages
        followed by two plain stages. Every synchronous reset and the start
        of every flush are taken from the last plain stage.
-     - ``test=reset_lclk`` (pending), ``signoff run`` crossings check
+     - ``test=reset_lclk`` (run), ``signoff run`` crossings check
        (pending)
    * - C4
      - An LCLK reset that falls between the two lines of a two-line write
@@ -222,4 +224,17 @@ stands, and one marked "pending" is planned.
      - A two-line write issues only when both lines are complete and both
        ``wline`` credits are held. Once issued, its second line is sent in
        the next cycle even if a flush starts.
-     - ``test=reset_lclk`` (pending), ``make model`` (pending)
+     - ``test=reset_lclk`` (run), ``make model`` (run)
+   * - M1
+     - On one port, two two-line reads and then a one-line read, answered
+       back to back, bring a read of one ROB bank, a queued half of the
+       second read and the new one-line response into one cycle. Under the
+       plan's rule the one-line response finds no free bank.
+     - serious
+     - The ROB write queue drains only in cycles with no new response, and
+       ``mesh_rsp_rd`` credits are held back while it holds lines, so a
+       one-line response always finds the bank that is not being read.
+     - ``make model``, pipeline model with the plan's rule reproduces the
+       conflict (run), ``test=workload`` and ``test=even_tags`` (run),
+       directed case in the testbench (pending), model of the design's rule
+       at three tags (pending)

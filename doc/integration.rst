@@ -65,7 +65,8 @@ the block. Its phase leaves on ``pclk_phase`` (section 6). The mesh stop
 must be clocked by the same ``cclk`` as the block, because the mesh ports are
 timed as synchronous to it. Each link port's signals are timed against its
 own ``lclkN``, which the link layer must drive from the clock that launches
-and captures them.
+and captures them. ``cclk`` must never be slower than any ``lclkN``,
+because the block does not hold its inbound link FIFOs.
 
 4. Resets
 =========
@@ -91,7 +92,9 @@ mesh stop drops every request and response of this block and restarts its
 credits, so no mesh response from before the reset can reach the block. A
 mesh stop that could be reset apart from the block, or not reset with it,
 would break the tag and credit rules of the interface specification,
-section 6.1.
+section 6.1. The mesh stop must return its first credit no earlier than the
+fifth ``cclk`` rising edge after ``cclk_rst_n`` rises, because the block
+loses credits returned earlier.
 
 5. Link layer
 =============
@@ -106,11 +109,14 @@ most:
 * when ``linkN_ready`` falls, the link layer zeroes its request and
   write-data credits and treats every outstanding request of the port as
   lost
-* after every rise of ``linkN_ready``, and only while it is 1, the link
-  layer advertises its transmit credits again
+* after every fall of ``linkN_ready`` the link layer advertises its
+  transmit credits again, once the port's link side is out of reset, and
+  after a CCLK reset alone it returns no credit for slots received before
+  that reset
 
 The link layer must return at least 16 header-slot and 16 data-slot credits
-for a port to send one slot per link cycle. ``linkN_ready`` can stay low
+for a port to send one slot per link cycle, and the block counts at most
+255 of each. ``linkN_ready`` can stay low
 after an LCLKN reset until every request that the port had already issued
 has been answered by the mesh.
 

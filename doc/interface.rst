@@ -80,12 +80,17 @@ Port                                    Dir    Width  Description
 ``scan_out[15:0]``                      out    16     scan chain outputs, driven low by the RTL, which has no chains
 ======================================  =====  =====  ==================================================================
 
+``cclk`` must not be slower than any ``lclkN``, because the block does not
+hold its inbound link FIFOs. The block's behaviour with a slower ``cclk``
+is not specified.
+
 PCLK is CCLK divided by two inside the block, and its rising edges fall on
-every second rising edge of ``cclk``. From the first CCLK cycle after the
-CCLK reset is released, ``pclk_phase`` is 1 in exactly the CCLK cycles that
-end on a PCLK rising edge. The divider may be realigned when the CCLK reset
-ends, so its value while that reset is asserted carries no meaning, and the
-AXI port accepts nothing then.
+every second rising edge of ``cclk``. The divider keeps running through a
+CCLK reset and is aligned once when that reset ends, which stretches one
+low phase of PCLK. ``pclk_phase`` carries no meaning while the CCLK reset is
+asserted. From the first CCLK cycle after the CCLK reset is released, it is
+1 in exactly the CCLK cycles that end on a PCLK rising edge. The AXI port
+accepts nothing during a CCLK reset and for 6 further CCLK cycles.
 
 3. Link ports
 =============
@@ -114,10 +119,10 @@ Port                       Dir    Width  Description
 ``linkN_ready``            out    1      the port accepts traffic (section 3.9)
 =========================  =====  =====  =============================================================
 
-The receive channel has no ready. A slot is taken in every cycle in which
-``linkN_rx_valid`` and ``linkN_ready`` are both 1, and ignored while
-``linkN_ready`` is 0. ``linkN_rx_tag``, ``_half``, ``_chunk`` and ``_be``
-are read only for data slots.
+The receive channel has no ready. A slot is taken at every LCLK rising edge
+at which ``linkN_rx_valid`` is 1 and ``linkN_ready``, sampled at the same
+edge, is 1. It is ignored while ``linkN_ready`` is 0. ``linkN_rx_tag``,
+``_half``, ``_chunk`` and ``_be`` are read only for data slots.
 
 3.2 Transmit channel
 --------------------
@@ -229,21 +234,27 @@ Class          Credit port                 Unit                               In
 =============  ==========================  =================================  ==========================================
 Requests       ``linkN_rx_crd_req``, out   one non-empty request              CREDIT_CFG.REQ, default 16, with 0 or a value
                                                                               above 16 taken as 16
-Write data     ``linkN_rx_crd_wd``, out    one line of a WRITE                CREDIT_CFG.WD, default 16, with 0 or a value
-                                                                              above ``MERGE_CONTEXTS`` taken as
-                                                                              ``MERGE_CONTEXTS``
+Write data     ``linkN_rx_crd_wd``, out    one line of a WRITE                CREDIT_CFG.WD, default 0x1F, with 0 or a
+                                                                              value above ``MERGE_CONTEXTS`` taken as
+                                                                              ``MERGE_CONTEXTS`` (18) and 1 taken as 2
 Header slots   ``linkN_tx_crd_hdr``, in    one transmit header slot           set by the link layer, at least 16 for full
-                                                                              rate
+                                                                              rate, at most 255
 Data slots     ``linkN_tx_crd_dat``, in    one transmit data slot             set by the link layer, at least 16 for full
-                                                                              rate
+                                                                              rate, at most 255
 =============  ==========================  =================================  ==========================================
 
 The block returns request and write-data credits only in cycles in which
-``linkN_ready`` is 1. It advertises its initial counts each time
-``linkN_ready`` rises, using the values of CREDIT_CFG at that time. A
-request credit returns when its request leaves the port's request queue, and
-a write-data credit when its line leaves the port for the top. The block
-ignores ``linkN_tx_crd_*`` while ``linkN_ready`` is 0.
+``linkN_ready`` is 1. It advertises its initial counts, up to 3 credits a
+cycle, each time ``linkN_ready`` rises, using the values of CREDIT_CFG when
+the port became ready. A request credit returns when its request leaves the
+port's request queue, and a write-data credit when its line leaves the port
+for the top, line 1 of a two-line write one core cycle after line 0.
+
+The block counts the transmit credits returned in every LCLK cycle in which
+the port's link side is out of reset, whether ``linkN_ready`` is 1 or not.
+A CCLK reset or an LCLKN reset clears both counts, and the link side leaves
+reset 4 LCLK cycles after ``cclk_rst_n`` and ``lclkN_rst_n`` are both high.
+Credits returned before then are lost.
 
 3.8 Link layer rules
 --------------------
@@ -252,26 +263,33 @@ The link layer must keep the following rules on every port:
 
 #. A header slot is sent only while the link layer holds a request credit
    for each non-empty request in it.
-#. A tag is not reused until the response word of its request has been
-   received on the transmit channel. Every tag is free again when
-   ``linkN_ready`` rises after a fall.
-#. A WRITE names at least one chunk in each of its lines.
+#. Reads and writes of a port share one space of 64 tags. A tag is not
+   reused until the response word of its request has been received on the
+   transmit channel, and it may be reused in the next cycle. Every tag is
+   free again when ``linkN_ready`` rises after a fall.
+#. A WRITE names at least one chunk in each of its lines. A line that names
+   none never completes and stalls the port until a reset.
 #. A write's header slot is sent before any of its data slots.
 #. A write-data credit is taken for each line, in the order of the write
    headers, line 0 before line 1.
 #. Data slots are sent only for lines that hold a write-data credit. The
    data slots of the writes that hold credits may interleave in any order.
-#. A chunk is sent at most once for each line.
+#. A chunk is sent at most once for each line. A chunk sent twice can
+   complete its line early.
 #. When ``linkN_ready`` falls, the link layer sets both its request and
    write-data credit counts to zero and treats every request outstanding on
    that port as lost. A READ whose data slots have not all been received is
    outstanding. No response will come for a lost request, and its tag is
    free once ``linkN_ready`` rises again.
-#. The link layer returns transmit credits only while ``linkN_ready`` is 1.
-   After every rise of ``linkN_ready`` it advertises all its transmit
-   credits again.
+#. After every fall of ``linkN_ready`` the link layer advertises all its
+   transmit credits again, while the port's link side is out of reset
+   (section 3.7). It may do so right after its own reset when that reset
+   ends no earlier than the port's link side leaves reset, and it always
+   may once ``linkN_ready`` has risen. After a CCLK reset alone it returns
+   no credit for slots received before that reset, because the full
+   advertisement already covers them.
 
-The sizes of 16 request and 16 write-data credits, and at least 16 header
+The sizes of 16 request and 18 write-data credits, and at least 16 header
 and 16 data-slot credits, keep every port at one slot per link cycle in each
 direction.
 
@@ -280,11 +298,12 @@ direction.
 
 ``linkN_ready`` is an LCLK register. It is 1 only when the port's link reset
 is released, its core side is out of reset and not flushing, and the port has
-no request outstanding from before a flush. It falls within 4 LCLK cycles
-after ``cclk_rst_n`` or ``lclkN_rst_n`` falls. While it is 0 the port ignores
-the receive channel, sends nothing and returns no credit. Slots sent on the
-receive channel between the fall of a reset input and the fall of
-``linkN_ready`` may be ignored, and the requests they carry count as lost.
+no request outstanding from before a flush. It is 0 at the latest at the
+fifth LCLK rising edge after ``cclk_rst_n`` or ``lclkN_rst_n`` falls. While
+it is 0 the port ignores the receive channel, sends nothing and returns no
+credit. Slots sent on the receive channel between the fall of a reset input
+and the fall of ``linkN_ready`` may be ignored, and the requests they carry
+count as lost.
 
 3.10 Dropped data slots
 -----------------------
@@ -381,15 +400,22 @@ are given in the following table.
 =====================  =======================  ======================  ==============================
 Credit port            Returned by              Unit                    Initial count
 =====================  =======================  ======================  ==============================
-``mesh_req_rd_crd``    mesh                     one read request        set by the mesh
-``mesh_req_wr_crd``    mesh                     one write request       set by the mesh
-``mesh_wdat_crd``      mesh                     one line                set by the mesh
+``mesh_req_rd_crd``    mesh                     one read request        set by the mesh, at most 63
+``mesh_req_wr_crd``    mesh                     one write request       set by the mesh, at most 63
+``mesh_wdat_crd``      mesh                     one line                set by the mesh, at most 63
 ``mesh_rsp_rd_crd``    block                    one read line           4
 ``mesh_rsp_wr_crd``    block                    one acknowledgement     8
 =====================  =======================  ======================  ==============================
 
-The block returns a response credit when it has taken the beat from its
-response registers, including a beat that it drops.
+The block starts its initial response credits 8 CCLK cycles after its
+CCLK reset synchronizer releases, one credit a cycle on each lane. The mesh
+stop must return its first credit no earlier than the fifth CCLK rising
+edge after ``cclk_rst_n`` rises, because credits returned earlier are lost.
+
+The block returns an acknowledgement credit when it has taken the beat from
+its response registers, and a read-data credit once the line is in the ROB.
+While the block's ROB write queue holds lines, it holds back the read-data
+credits of later beats, so that the mesh leaves gaps on ``mesh_rsp_rd``.
 
 4.5 The block's rules
 ---------------------
@@ -432,10 +458,12 @@ The mesh must keep the following rules:
 
 A response beat is dropped, and RSP_DROPS is incremented, when its tag has no
 outstanding request, when its request is of the other kind, or when its half
-is not expected or has already been received. Half 1 of a one-line read is
-not expected. RSP_DROPS saturates at 0xFFFF and counts two in a cycle in
-which both lanes carry a dropped beat. A dropped beat changes nothing else,
-and its credit is returned.
+is not expected or has already been received. A tag is outstanding from the
+cycle after its request leaves on ``mesh_req`` until its last completion is
+scheduled inside the block. Half 1 of a one-line read is not expected.
+RSP_DROPS saturates at 0xFFFF and counts two in a cycle in which both lanes
+carry a dropped beat. A dropped beat changes nothing else, and its credit is
+returned.
 
 5. AXI4-Lite register port
 ==========================
@@ -494,33 +522,37 @@ The registers are listed in the following table. Bits not named read as 0.
 Address         Name                 Access  Reset value   Fields                                    Cleared by
 ==============  ===================  ======  ============  ========================================  =========================
 0x000           ID                   RO      0x51CA0100    identification                            constant
-0x004           CREDIT_CFG           RW      0x00001010    [4:0] REQ, initial request credits,       PCLK or CCLK reset
+0x004           CREDIT_CFG           RW      0x00001F10    [4:0] REQ, initial request credits,       PCLK or CCLK reset
                                                            [12:8] WD, initial write-data credits
 0x008           PORT_STATUS          RO      0x0000000F    [k] port k's core side in reset or        follows the ports
                                              during reset  flushing
-0x010 + 4k      DROPS_k, k = 0..3    RO      0             [15:0] dropped data slots of port k,      CCLK reset
+0x010 + 4k      DROPS_k, k = 0..3    RO      0             [15:0] dropped data slots of port k,      CCLK reset only
                                                            saturating
 0x020 + 4k      OUTSTANDING_k        RO      0             [6:0] requests of port k issued to the    CCLK reset
                                                            top and not yet completed
-0x030           RSP_DROPS            RO      0             [15:0] dropped mesh response beats,       CCLK reset
+0x030           RSP_DROPS            RO      0             [15:0] dropped mesh response beats,       CCLK reset only
                                                            saturating
 0x034           SCRATCH              RW      0             [31:0] free for software                  PCLK or CCLK reset
 ==============  ===================  ======  ============  ========================================  =========================
 
-CREDIT_CFG reads back the values as written. A port takes the values in
-force when it next advertises its initial credits, after a reset or a flush,
-and interprets them as section 3.7 gives. The read-only registers follow
-counters in the CCLK domain, so a reset of PCLK alone leaves them as they
-are. DROPS_k keeps its count through an LCLKk reset.
+CREDIT_CFG stores and reads back the values as written. A port takes the
+values in force when it next advertises its initial credits, after a reset
+or a flush, and interprets them as section 3.7 gives. At the reset value
+REQ is 16 and WD is 0x1F, which a port takes as ``MERGE_CONTEXTS``, 18
+write-data credits. The read-only registers follow counters and state in the
+CCLK domain, so a reset of PCLK alone leaves them as they are. DROPS_k keeps
+its count through an LCLKk reset and its flush.
 
 6. Resets at the ports
 ======================
 
 Each reset input is asynchronous and active low, and is synchronized inside
-the block. The effect of each reset on the ports is given below. The outputs
-in the following table take the value shown within 4 cycles of their own
-clock after a reset input falls, and hold it for as long as the condition in
-the last column lasts.
+the block. A reset pulse is at least 4 PCLK cycles long on ``cclk_rst_n``
+and ``pclk_rst_n`` and at least 4 LCLK cycles long on ``lclkN_rst_n``, and
+the clocks run during the pulse. The effect of each reset on the ports is
+given below. The outputs in the following table take the value shown within
+4 cycles of their own clock after a reset input falls, and hold it for as
+long as the condition in the last column lasts.
 
 .. list-table::
    :header-rows: 1
@@ -544,7 +576,7 @@ the last column lasts.
    * - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
        ``axi_rvalid``
      - 0
-     - PCLK reset or CCLK reset
+     - PCLK reset, or CCLK reset and 6 CCLK cycles after it
 
 6.1 CCLK reset
 --------------
@@ -555,12 +587,13 @@ Every ``linkN_ready`` falls and stays low until the CCLK and LCLKN resets
 have both been released. The mesh stop is reset with the block, so no mesh
 response from before the reset arrives afterwards, and both sides restart
 their mesh credits from zero. After the reset the block returns 4 read-data
-and 8 acknowledgement credits on ``mesh_rsp_*_crd``.
+and 8 acknowledgement credits on ``mesh_rsp_*_crd``, as section 4.4 gives.
 
 Requests that the block accepted before a CCLK reset may or may not have
 been applied by the mesh. Each line of a write is applied whole or not at
 all, and a two-line write may have only its first line applied. The link
-layer must re-advertise its transmit credits after ``linkN_ready`` rises.
+layer must re-advertise its transmit credits as rule 9 of section 3.8
+gives.
 
 6.2 LCLKN reset alone
 ---------------------
@@ -633,8 +666,11 @@ is free, each outcome listed is legal and a checker must accept any of them.
      - Allowed for writes that hold write-data credits. Each line is
        assembled by its tag and half.
    * - Two data slots for one chunk of one line
-     - Forbidden to the link layer. The outcome for that write is not
-       specified.
+     - Forbidden to the link layer. The second can complete the line early,
+       and the outcome for that write is not specified.
+   * - WRITE whose chunk mask names no chunk of a line
+     - Forbidden to the link layer. The line never completes, and the port
+       stalls until a CCLK or LCLK reset.
    * - Data slot with every byte enable at 0
      - Counts as the arrival of the chunk. Its bytes have mask 0.
    * - Data slot for a READ's tag, an unnamed chunk, half 1 of a one-line
@@ -753,11 +789,12 @@ Credit port         Returned    Unit                          Initial count
 ``preq_crd``        top         one request                   4
 ``wline_crd``       top         one line                      2
 ``cpl_crd_line``    partition   one read line                 3
-``cpl_crd_ack``     partition   one acknowledgement           4
+``cpl_crd_ack``     partition   one acknowledgement           8
 ==================  ==========  ============================  ==============
 
-These credits are advertised after a CCLK reset. An LCLK reset of the port
-changes none of them.
+These credits are advertised after a CCLK reset, at the times that the
+Quetzal-CAB Block Specification gives in section 2.5. An LCLK reset of the
+port changes none of them.
 
 8.4 Partition rules
 -------------------
@@ -771,9 +808,10 @@ The partition and the top keep the following rules:
    ``preq`` credit and one ``wline`` credit for each line are held. Line 0
    leaves on ``wline`` in the same cycle as the request, and line 1 of a
    two-line write in the next cycle.
-#. Issue frees the merge contexts, returns one write-data credit per line to
-   the link layer and frees the request queue entry, which returns a request
-   credit.
+#. Issue frees the request queue entry, which returns a request credit.
+   Each line frees its merge context and returns its write-data credit to
+   the link layer as it leaves, line 0 at issue and line 1 in the next
+   cycle.
 #. A two-line write whose request has issued always sends its second line in
    the next cycle, even if a flush starts.
 #. Completions arrive in each port's stream order, a two-line read as half 0
@@ -790,7 +828,8 @@ Figure                         Definition                                       
 ``slot_rate_pct``              slots moved per link cycle in the steady window of the      at least
                                sustained workload, in percent, the lowest over the eight   100
                                port directions
-``write_latency_cycles``       CCLK cycles from the last data slot of a one-line write at  at most 15
-                               the link pins to its line on ``mesh_wdat``, the largest
-                               over the writes of an uncontended run
+``write_latency_cycles``       CCLK rising edges from the LCLK edge that takes the last    at most 15
+                               data slot of a one-line write to the CCLK edge that takes
+                               its line from ``mesh_wdat``, the largest over the writes
+                               of an uncontended run
 =============================  ==========================================================  ===========

@@ -23,8 +23,9 @@ ordering table, the reorder buffer (ROB), the mesh-bound buffer (MBB), the
 crossbar to the mesh's 512-bit channels and the AXI4-Lite register port.
 
 The ports, registers and rules seen from outside the block are specified in
-the Quetzal-CAB Interface Specification. All sizes below are estimates until
-the first synthesis replaces them.
+the Quetzal-CAB Interface Specification. Cell counts are synthesis
+estimates at the slow corner (section 2.4), which the placed and routed
+figures will replace.
 
 1.1 Inbound data flow
 ---------------------
@@ -36,28 +37,37 @@ with byte enables. The link layer sends against credits kept per message
 class. Request credits reserve entries of the port's request queue, and
 write-data credits reserve merge contexts, one per line. The receive FIFO is
 therefore never held by the core side, and its depth only has to cover the
-pointer synchronization.
+pointer synchronization. The core side takes one slot a core cycle and
+cannot hold the FIFO, so CCLK must not be slower than LCLK. A slower CCLK
+lies outside this specification.
 
 In the partition the slots cross from LCLK to CCLK through a 16-slot
 Gray-pointer FIFO. The unpacker sends every request to the stream-order
 request queue, which also keeps the chunk mask of every waiting write, and
 every data slot to the merge engine. A data slot whose tag and half match no
 context opens a free one. The merge engine matches the tag, writes the chunk,
-updates the context's count and frees a context in one core cycle. When every
-chunk named in the request has arrived, the line is marked complete.
+updates the context's count and frees a context in one core cycle. A context
+freed in a cycle can be opened again from the next cycle. When every chunk
+named in the request has arrived, the line is marked complete, and it can
+issue from the next cycle at the earliest, because there is no bypass from
+the merge stage to issue.
 
 The head of the request queue issues on ``preq`` when it holds a ``preq``
 credit. A WRITE issues only when all its lines are complete and a ``wline``
 credit is held for each line. Line 0 leaves on ``wline`` in the same cycle as
 the request and line 1 of a two-line write in the next cycle. Issue frees the
-contexts, returns one write-data credit per line and frees the queue entry,
-which returns a request credit.
+queue entry, which returns a request credit. Each line frees its context and
+returns its write-data credit as it leaves, line 0 at issue and line 1 one
+cycle later. A READ may issue in the cycle in which the second line of a
+write leaves, because ``preq`` is free then, but a WRITE may not.
 
 At the top the request arbiter keeps a queue of four requests for each port.
 It sends reads on the read lane and writes on the write lane of ``mesh_req``,
 at most one request of a port per cycle and in that port's stream order. A
 write's lines are committed to the MBB before its request is sent, and
-``mesh_wdat`` carries the lines in the order of the write requests.
+``mesh_wdat`` carries the lines in the order of the write requests. The
+top's units and their rules towards the partitions are given in sections
+2.3 and 2.5.
 
 1.2 Outbound data flow
 ----------------------
@@ -68,12 +78,20 @@ response against the ordering table, writes read lines into the ROB and marks
 acknowledgements in the table. The ROB scheduler returns the completions of
 each port in stream order, through a two-stage centre pipeline, to the
 port's completion registers in the south strip, and from there on ``cpl``.
+A two-line read is returned only when both its lines are in the ROB. A
+write acknowledgement takes a scheduler slot and an acknowledgement credit
+but no ROB bank.
 
-The partition's completion buffer holds three lines and four
-acknowledgements. The packer puts response words into header slots (up to
-four a slot) and read lines into data slots (four a line). The slots cross
-back to LCLK through an 8-slot Gray-pointer FIFO and leave against the link
-layer's header-slot and data-slot credits.
+The partition's completion buffer holds three lines and eight
+acknowledgements. The packer puts the response words that are complete into
+a header slot, up to four a slot, and read lines into data slots, four a
+line. The response word of a two-line read leaves with its first line, and
+the first data slot of a line waits until the line is in the completion
+buffer. The packer keeps chunks 1 to 3 of the line being sent in a copy
+register, so the line's entry and its credit are returned three slots before
+its last chunk leaves. The slots cross back to LCLK through an 8-slot
+Gray-pointer FIFO and leave against the link layer's header-slot and
+data-slot credits.
 
 1.3 Order
 ---------
@@ -134,7 +152,7 @@ Item                     Name
 Top level                ``qcab_top``
 Partition                ``qcab_port``, instances ``u_port0`` to ``u_port3``,
                          west to east, no parameter override
-Sizing parameter         ``MERGE_CONTEXTS`` of ``qcab_port``, default 16,
+Sizing parameter         ``MERGE_CONTEXTS`` of ``qcab_port``, default 18,
                          accepted 6 to 18
 Top units                ``u_req_arb``, ``u_mbb``, ``u_order``, ``u_rob``,
                          ``u_csr``, ``u_clkrst``
@@ -150,71 +168,82 @@ Scan shift mode          ``shift``
 2.2 Partition units
 -------------------
 
-The partition contains the units in the following table. The cell figures
-are estimates, and the unit estimates add up to 71,300 cells against the
-level's planned 70,000.
+The partition contains the units in the following table. The planned cells
+are the plan's estimates, which added up to 71,300 against the level's
+planned 70,000. The synthesized cells and flip-flops are those of the first
+synthesis, at 16 merge contexts and with four acknowledgement entries in the
+completion buffer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 8 40 18 12
+   :widths: 22 8 40 10 10 10
 
    * - Unit
      - Clock
      - Function
-     - Storage
-     - Cells
-   * - ``port_link_rx``, ``port_link_tx``
-     - LCLK
-     - link registers, credit return and credit count
-     - about 600 flops
-     - 2,000
+     - Planned cells
+     - Synthesized cells
+     - Flip-flops
    * - ``port_slot_fifo`` (two)
      - both
      - Gray-pointer FIFOs with sideband, 16 slots inbound and 8 outbound
-     - about 3,700 flops
      - 11,000
-   * - ``port_credit`` (four)
-     - both
-     - credit converter, one per message class
-     - counters
-     - 2,000
+     - 4,097
+     - 3,638
    * - ``port_unpack``
      - CCLK
      - header slot into up to two requests, data slot to the merge engine
-     - about 500 flops
      - 3,500
+     - 2,356
+     - 433
    * - ``port_request``
      - CCLK
      - stream-order request queue of 16, chunk masks per tag
-     - about 1,500 flops
      - 4,500
+     - 5,560
+     - 1,670
    * - ``port_merge``
      - CCLK
      - merge contexts of 512 data bits, 64 mask bits, tag, half and count,
        tag match
-     - 590 flops a context
      - 37,300
+     - 16,031
+     - 9,986
    * - ``port_complete``, ``port_pack``
      - CCLK
-     - completion buffer of three lines and four acknowledgements, response
+     - completion buffer of three lines and eight acknowledgements, response
        and data slot packing
-     - about 1,900 flops
      - 9,500
-   * - control, resets, clock gates
+     - 4,988
+     - 2,721
+   * - ``port_link_rx``, ``port_link_tx``, ``port_credit`` (four), control,
+       resets, clock gates
      - both
+     - link registers, credit return and count, credit converters, one per
+       message class
+     - 5,500
+     - 3,421
+     - 550
+   * - Total
      -
      -
-     - 1,500
+     - 71,300
+     - 36,453
+     - 18,998
 
-The merge contexts hold about 9,440 of the partition's 17,800 flip-flops at
-the default of 16 contexts. Each context costs about 2,330 cells, so six
-contexts take about a third off the partition.
+The merge contexts hold about half of the partition's flip-flops. Each
+context's 512 data and 64 mask bits are written through one clock gate a
+chunk, so they need no hold multiplexers. A context costs about 970 cells
+in the study of section 2.4, not the planned 2,330, so the sizing parameter
+moves the partition far less than the plan expected.
 
 2.3 Top units
 -------------
 
 The top contains the units in the following table. The unit estimates add
-up to 39,000 cells against the level's planned 38,000.
+up to 39,000 cells against the level's planned 38,000. Synthesis gives
+about 55,700 cells for the top's own logic (section 2.4), and the unit
+figures below are still the plan's.
 
 .. list-table::
    :header-rows: 1
@@ -227,13 +256,14 @@ up to 39,000 cells against the level's planned 38,000.
      - Cells
    * - ``top_req_arb``
      - CCLK
-     - request queues of four per port, read and write lanes of ``mesh_req``
+     - request queues of four per port, read and write lanes of ``mesh_req``,
+       mesh request credits
      - about 1,000 flops
      - 4,000
    * - ``top_mbb``
      - CCLK
      - write-line input registers, MBB free list, line tags, partial-mask
-       table of 16 x 64 bits, ``mesh_wdat``
+       table of 16 x 64 bits, ``mesh_wdat`` queue of eight writes
      - about 5,500 flops
      - 13,000
    * - ``top_order``
@@ -244,8 +274,8 @@ up to 39,000 cells against the level's planned 38,000.
      - 8,000
    * - ``top_rob``
      - CCLK
-     - response registers, ROB write queue of two lines, bank scheduler,
-       centre pipeline, completion registers
+     - response registers, ROB write queue of four lines, bank scheduler,
+       centre pipeline, completion registers, response credits
      - about 4,700 flops
      - 11,000
    * - ``top_csr``
@@ -255,29 +285,116 @@ up to 39,000 cells against the level's planned 38,000.
      - 2,500
    * - ``top_clkrst``
      - CCLK
-     - divider, clock mux, reset synchronizers, ``pclk_phase``
+     - divider, clock mux, reset synchronizers, ``pclk_phase``, start of
+       the credit advertisement
      -
      - 500
 
 Mesh responses and data slots that the block does not expect are dropped and
 counted in status registers. The interface specification lists the cases.
 
-2.4 Planned sizes
------------------
+2.4 Sizes
+---------
 
-The following table holds the planned size of each level. Every figure in it
-is planned, and the measured figures of the first synthesis replace them.
-Areas count every flip-flop at the area of its scan twin, because the scan
-swap follows the floorplan (section 6.1).
+The plan sized the partition at 70,000 cells and the top's own logic at
+38,000. The first synthesis at the slow corner measured both, and the
+figures are given in the following table. Every figure in it is a
+synthesis estimate, which the placed and routed figures will replace. The
+partition at 16 contexts is from flow run ``qcab_port_synth_1``, and the
+other measured figures are from trial syntheses.
 
-========================  =========  ========  ==========  ===============  ===========
-Level                     Instances  Cells     Flip-flops  Cell area (um2)  Utilization
-========================  =========  ========  ==========  ===============  ===========
-``qcab_port``             4          70,000    17,800      10,850           64%
-``qcab_top``, own logic   1          38,000    14,700       7,300           see 6.3
-Block                                318,000   85,900      50,700
-SRAM macros               16                               13,480
-========================  =========  ========  ==========  ===============  ===========
+==========================  =========  ========  =====================  =====================
+Level                       Instances  Planned   Synthesis, 16 merge    Synthesis, 18 merge
+                                                 contexts               contexts
+==========================  =========  ========  =====================  =====================
+``qcab_port``               4          70,000    36,453                 38,041
+``qcab_top``, own logic     1          38,000    about 52,300           55,673
+Block                                  318,000   about 198,100          207,837
+==========================  =========  ========  =====================  =====================
+
+The 18-context column includes the changes made with the default of 18
+contexts, among them the eight acknowledgement entries of the completion
+buffer. The partition comes to about half its planned size because the
+merge contexts' data flip-flops are clock-gated and need no hold
+multiplexers. Nothing was padded to approach the planned size. The top's
+own logic comes to about 46% more than planned at 18 contexts.
+
+``MERGE_CONTEXTS`` was set from the study in the following table, which
+synthesized the partition at each even value of the accepted range. The
+default of 18 is the value nearest the planned 70,000 cells, and the top
+passes no override.
+
+==================  ========
+MERGE_CONTEXTS      Cells
+==================  ========
+6                   26,133
+8                   28,013
+10                  30,598
+12                  31,991
+14                  33,769
+16                  36,453
+18                  37,804
+==================  ========
+
+The planned flip-flops and areas in the following table are the basis of the
+floorplan (section 6). Areas count every flip-flop at the area of its scan
+twin, because the scan swap follows the floorplan (section 6.1). The first
+synthesis has 18,998 flip-flops in the partition at 16 contexts.
+
+========================  =========  ==========  ===============  ===========
+Level                     Instances  Flip-flops  Cell area (um2)  Utilization
+========================  =========  ==========  ===============  ===========
+``qcab_port``             4          17,800      10,850           64%
+``qcab_top``, own logic   1          14,700       7,300           see 6.3
+Block                                85,900      50,700
+SRAM macros               16                     13,480
+========================  =========  ==========  ===============  ===========
+
+2.5 Partition and top
+---------------------
+
+Besides the partition rules of the interface specification, the partition
+and the top keep the following rules:
+
+#. The partition's and the top's reset synchronizers can release one cycle
+   apart. The partition holds back its first completion credits for two
+   cycles. The top starts its own initial credits 8 CCLK cycles after its
+   reset synchronizer releases, one credit a cycle on each credit port,
+   4 on ``preq_crd`` and 2 on ``wline_crd`` of every port, and the mesh
+   response credits that the interface specification gives.
+#. The completion buffer has 3 line entries and 8 acknowledgement entries,
+   advertised on ``cpl_crd_line`` and ``cpl_crd_ack``. The protocol models
+   require at least two line entries (section 12).
+#. A two-line read is delivered to the port only after both of its lines
+   are in the ROB, half 0 then half 1, and both beats carry the OR of the
+   two lines' status. An acknowledgement carries ``cpl_half`` = 0 and
+   ``cpl_len`` equal to the write's length.
+#. A request with ``preq_op`` other than 2 is sent on the read lane. The
+   read lane always carries opcode 1 and the write lane opcode 2.
+#. ``wline_data`` and ``wline_mask`` are qualified by ``wline_valid``, and
+   the bytes of ``wline_data`` whose mask bit is 0 are driven as 0.
+   ``wline_half`` travels with the line to ``mesh_wdat_half``.
+#. ``csr_outstanding`` counts a request from the cycle after it issues and
+   counts it down on its acknowledgement, on the beat of a one-line read or
+   on the half 1 beat of a two-line read.
+
+2.6 Latencies
+-------------
+
+The latencies through the top are given in the following table in CCLK
+cycles, without credit stalls. A port can take a completion every core
+cycle.
+
+=====================================================  ===============
+Path                                                   Cycles
+=====================================================  ===============
+``preq`` to ``mesh_req``, READ and one-line WRITE      3
+``preq`` to ``mesh_req``, two-line WRITE               4
+Line 0 on ``wline`` to ``mesh_wdat``, one-line WRITE   5
+Line 0 on ``wline`` to the two lines on ``mesh_wdat``  6 and 7
+of a two-line WRITE
+``mesh_rsp`` to ``cpl_valid``                          9
+=====================================================  ===============
 
 3. Clocks and modes
 ===================
@@ -349,12 +466,18 @@ clock mux, ``u_pclk_mux``, built of kit cells so that the generated clock
 stands on a fixed pin. The mux selects CCLK when ``test_mode`` is 1. The
 divider is never stopped by a reset, so PCLK runs whenever CCLK runs and the
 PCLK reset synchronizer can pass an assertion while the CCLK reset is held.
+The divider is aligned once, in the cycle after the CCLK reset
+synchronizer releases, which stretches one low phase of PCLK. The PCLK
+register block is held in reset for 6 CCLK cycles after that release, to
+cover the PCLK edges after the alignment. In a four-state simulation PCLK
+is unknown during the power-up CCLK reset and known from its release.
 
 A port on a divided clock gets that clock or its phase at the boundary. The
 AXI master outside the block runs on CCLK and is told the phase of PCLK by
 ``pclk_phase``, a CCLK register that is 1 in the CCLK cycle that ends on a
 PCLK rising edge. The master uses it as a clock enable, as the integration
-notes describe.
+notes describe. ``pclk_phase`` carries no meaning while the CCLK reset is
+asserted.
 
 3.3 Modes
 ---------
@@ -451,6 +574,9 @@ CCLK and the LCLK synchronizers of the port have released. Because
 ``cclk_rst_n`` is also the reset of the mesh stop, the mesh stop drops every
 request and response of this block in the same reset and restarts its
 credits, so no mesh response from before the reset can reach the block.
+After the release the credits between the partitions and the top restart
+as section 2.5 gives. DROPS_k and RSP_DROPS are cleared only by a CCLK
+reset.
 
 4.3 LCLKk reset alone
 ---------------------
@@ -464,7 +590,8 @@ has already left on ``preq`` still sends its second line in the next cycle,
 because both its lines were complete before it issued. Completions that arrive
 later for requests already at the top or the mesh are discarded by
 ``port_complete``, which returns their credits to the top. The partition's
-credits towards the top are not changed by the flush.
+credits towards the top are not changed by the flush, and the port's drop
+counter keeps its count.
 
 ``linkN_ready`` stays low until the port reset has been released and the
 port has no request outstanding at the top or the mesh, that is until the count of
@@ -509,20 +636,32 @@ figure that rests on them is an estimate.
 
 The ROB holds 512 lines. A ROB line address is {port, link tag} within a
 bank, so each of the 256 tags owns one line in each bank and no free list is
-needed. A two-line read writes half 0 into bank 0 and half 1 into bank 1.
-The line of a one-line read is written into whichever bank is not being read
-in that cycle, and the ordering table keeps the choice in the tag's bank bit.
-A bank takes one access per cycle, either a response written or a line read
-out for a completion. A response waits in the two-line ROB write queue only
-when the fixed bank of a two-line read is busy. With one-line reads on even
-tags only, this rule keeps both banks in use, where a bank chosen from the
-tag would carry every read line.
+needed. A bank takes one access per cycle, either a response written or a
+line read out for a completion. A two-line read writes half 0 into bank 0
+and half 1 into bank 1. The line of a one-line read is written into
+whichever bank is not being read in that cycle, and the ordering table keeps
+the choice in the tag's bank bit. With one-line reads on even tags only,
+this rule keeps both banks in use, where a bank chosen from the tag would
+carry every read line.
+
+A half of a two-line read whose bank is being read waits in the ROB write
+queue of four lines, as deep as the ``mesh_rsp_rd`` credits. The queue head
+is written only in a cycle with no new response, into its bank when that
+bank is not being read. A new one-line response therefore always finds the
+bank that is not being read free, which answers the protocol models' finding
+of section 12. While the queue holds lines, the top holds back the
+``mesh_rsp_rd`` credits of the other responses, so that the mesh soon
+leaves a cycle free for the queue. A credit is returned once its line is in
+a bank or has been dropped.
 
 Lines are read out by round robin over the ports whose stream head is
-complete and whose completion buffer has room. A port whose completion buffer
-is empty is served ahead of a response waiting in the ROB write queue. The
-read line passes through the
-two stages of the centre pipeline to the port's completion registers.
+complete and whose completion buffer has room. A read waits while the head
+of the write queue is for the bank it needs, unless its port is starving.
+A port is starving when its completion buffer is empty and none of its
+completion credits is in flight. The read line passes through the two stages
+of the centre pipeline to the port's completion registers. A tag's entry in
+the ordering table is freed when its last completion is scheduled, which is
+always before the link layer can reuse the tag at its response word.
 
 5.3 Mesh-bound buffer
 ---------------------
@@ -530,9 +669,12 @@ two stages of the centre pipeline to the port's completion registers.
 The MBB holds 128 lines, written from the write-line input registers (two per
 port) and read towards ``mesh_wdat``, one line per cycle through each of its
 two macro ports. A free list hands out line addresses, and the line tags
-record the owner and order. The byte mask of a line with every byte enabled needs no storage. A partial
-line takes one of the 16 entries of the 64-bit partial-mask table, and a line
-waits in its input register while the table is full.
+record the owner and order. The byte mask of a line with every byte enabled
+needs no storage. A partial line takes one of the 16 entries of the 64-bit
+partial-mask table. While all 16 are in use, the next partial line waits in
+its input register and its ``wline`` credit is held. The ``mesh_wdat`` queue
+holds eight writes in the order of their requests, and the write lane of
+``mesh_req`` stops issuing while it is full.
 
 6. Floorplan
 ============
@@ -571,8 +713,11 @@ Outline at a width of 120 um                          16,950 / 120 = 141 um, so 
 ====================================================  ======================================
 
 The width of 120 um lets four partitions and three channels fit along the
-south edge. The first synthesis replaces the cell count, and the outline is
-then set from the measured area at the same utilization and width.
+south edge. The first synthesis came to about half the planned cell count
+(section 2.4), so the core is sized from the synthesized cell area, with
+every flip-flop counted at its scan twin, at the same utilization and with
+the planned aspect ratio. The die of section 6.2 is derived from the
+planned outline.
 
 6.2 Die
 -------
@@ -701,7 +846,11 @@ every partition boundary. The reset synchronizers are left out of the chains.
 
 Flip-flops are swapped for their ``SDFHx*`` twins after the floorplan and
 stitched by location after the first global placement. Until stitching, the
-scan ports stand in the RTL and the outputs are tied low. The planned chain
+scan ports stand in the RTL and the outputs are tied low. The top already
+joins the ports in chain order. ``scan_in`` feeds ``u_port0``, each
+partition feeds the next from west to east, and ``scan_out`` is taken from
+``u_port3``. The top's own segment will be placed between ``scan_in`` and
+``u_port0``. The planned chain
 lengths are given in the following table.
 
 ===========================================  ===========================
@@ -867,3 +1016,71 @@ Write latency (``write_latency_cycles``)         at most 15 core cycles from the
                                                  ``mesh_wdat``, uncontended
 Crossings and asynchronous resets                at most 740.7 ps, no hold check              each level
 ===============================================  ===========================================  ================
+
+12. Protocol models
+===================
+
+The stream-order, credit and flush rules are checked by two Murphi models,
+each explored to the end of its state space by ``make model`` within five
+minutes. The message model follows the messages between the link layer, one
+port, the top and the mesh, with free interleaving and with LCLK and CCLK
+resets at any step. The pipeline model moves the merge and ordering
+pipelines of one port and the top one core cycle at a time. Both check
+ownership of tags, contexts, table entries and ROB lines, credit
+conservation, read data, stream order at the link and freedom from
+deadlock. Their sizes and the last runs of ``make model`` are given in the
+following table.
+
+==============  =========================================================  ==========  ======
+Model           Size                                                       States      Time
+==============  =========================================================  ==========  ======
+Message         1 port, 2 tags, 2 lines of 2 chunks, 2 request credits,    8,850,528   133 s
+                2 contexts, 1 ``preq`` credit, 1 credit on each mesh
+                request lane and ``mesh_wdat``, 2 completion line entries
+                and 1 ack entry, 2 data values
+Pipeline        2 tags, 2 contexts, 2 request credits, 1 ``preq`` credit,  63,976      89 s
+                2 mesh response credits, 2 completion line entries and
+                1 ack entry, 2 chunks a line
+==============  =========================================================  ==========  ======
+
+The message model leaves out a second port, the slot FIFOs, two requests in
+one header slot, the outbound link credits and header packing, the mesh
+response credits, the response status, chunk masks that name only some
+chunks, changes of CREDIT_CFG and PCLK resets. The pipeline model leaves
+out a second port and the read scheduler's round robin, the MBB and
+``mesh_wdat``, the ``wline`` credits, resets, the slot FIFOs, the status and
+the header packing.
+
+The models settled the points below, which the design follows:
+
+#. A merge context freed in a cycle is opened again from the next cycle only.
+#. A line marked complete issues from the next cycle at the earliest.
+#. A READ may issue in the cycle in which the second line of a write leaves,
+   and a WRITE may not.
+#. A write acknowledgement takes a scheduler slot and an acknowledgement
+   credit but no ROB bank.
+#. A port's read goes ahead of a queued half for the same bank only when the
+   port is starving.
+#. The link layer frees a tag at its response word and may reuse it in the
+   next cycle. The ordering table entry is freed earlier.
+#. In the models a two-line read's response word leaves only when both of
+   its lines are in the completion buffer, and with one line entry the
+   system deadlocks. The design sends the word with the first line instead,
+   because the top delivers a two-line read only when both lines are in the
+   ROB and the first beat already carries both statuses. The completion
+   buffer keeps at least two line entries in either case.
+
+The pipeline model found that the plan's ROB bank rule, which writes a
+one-line response into the bank not being read and queues only two-line
+halves, can leave a one-line response with no free bank. On one port, two
+two-line reads and then a one-line read, answered back to back, bring a read
+of one bank, the queued half of the second read and the new one-line
+response into the same cycle. The model's fix lets any response that finds
+no free bank join the write queue and writes the queue head ahead of a new
+response. The design answers the finding differently (section 5.2). Its
+queue drains only in cycles with no new response, and ``mesh_rsp_rd``
+credits are held back while the queue holds lines, so a one-line response
+always finds the bank that is not being read. The seeded fault that keeps the
+plan's rule reproduces the conflict after 128,140 states. The model with its
+fix has not been run to the end at three tags, because that run does not
+finish within five minutes, and the design's own rule is not modelled.
