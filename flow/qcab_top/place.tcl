@@ -1,0 +1,340 @@
+# ------------------------------------------------------------------
+# place.tcl         Top placement, repair and placed timing
+# ------------------------------------------------------------------
+
+source $::env(FLOW_COMMON)/setup.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------
+# Channel blockages
+# ------------------------------------------------------------------
+# SRAM channels and the channels between partitions take at most half
+# their area in cells during global placement, so that the wires at
+# their mouths still route. The blockages are removed before
+# legalization, because check_placement counts every tap under a
+# blockage as a fault.
+
+set channel_blockages {}
+proc channel_blockage {x0 y0 x1 y1} {
+    set blockage [odb::dbBlockage_create $::block $x0 $y0 $x1 $y1]
+    $blockage setMaxDensity 50
+    lappend ::channel_blockages $blockage
+}
+
+# Blocks in rows, west to east, and the channels between neighbours
+# that face each other over at most 12 um
+proc block_channels {insts} {
+    set boxes [lsort -integer -index 0 [lmap inst $insts {
+        set box [$inst getBBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]]
+    foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+        lassign $left  lx0 ly0 lx1 ly1
+        lassign $right rx0 ry0 rx1 ry1
+        set gap [expr {$rx0 - $lx1}]
+        if {$gap > 0 && $gap <= 12 * $::dbu && $ly0 == $ry0 && $ly1 == $ry1} {
+            channel_blockage $lx1 $ly0 $rx0 $ly1
+        }
+    }
+}
+
+set macros_by_master [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        dict lappend macros_by_master [$master getName] $inst
+    }
+}
+dict for {master insts} $macros_by_master {
+    block_channels $insts
+}
+puts "place: [llength $channel_blockages] channel blockages at 50%"
+
+# ------------------------------------------------------------------
+# Anchored registers
+# ------------------------------------------------------------------
+# The registers that face a pin are put at it before global placement
+# and held there while the other cells spread around them: those of the
+# top's data ports, which must sit next to their pins, and those of each
+# SRAM pin, which fill the SRAM channels. Pins stand closer than a
+# register is long, so the registers of an edge stack several deep, each
+# row or column taking every n-th pin. The stack is made deep enough
+# that its registers fill half of it, which leaves their wires room.
+#
+# The registers that face the partitions' north edges are left to the
+# placer. Held in a strip along those edges, they drew every bus between
+# the ports, the MBB and the ROB centre into the strip, and a fifth of
+# the die came out over its routing capacity at global routing.
+
+set port_pattern {^(mesh_|axi_|pclk_phase$)}
+set port_reach     5.0
+set anchor_density 0.5
+set halo           1.08
+set site           [expr {round(0.054 * $dbu)}]
+set row            [expr {round(0.270 * $dbu)}]
+
+proc is_register {inst} {
+    return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc is_buffer {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# Register at the other end of a pin's net, through buffers, inverters
+# and at most one other cell (the enable select or reset gate of the
+# register). A pin that drives its net looks for the register it feeds,
+# a pin that is driven looks for the register that drives it.
+proc pin_register {net drives {levels 0}} {
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set next  "NULL"
+        set logic {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {$drives ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+                continue
+            }
+            if {[is_register $inst]} {
+                return $inst
+            }
+            foreach other [$inst getITerms] {
+                if {$drives ? [$other isOutputSignal] : [$other isInputSignal]} {
+                    if {[is_buffer $inst]} {
+                        set next [$other getNet]
+                    } elseif {$levels == 0 && [$other getNet] ne "NULL"} {
+                        lappend logic [$other getNet]
+                    }
+                }
+            }
+        }
+        if {$next eq "NULL" && [llength $logic] == 1} {
+            return [pin_register [lindex $logic 0] $drives 1]
+        }
+        set net $next
+    }
+    return "NULL"
+}
+
+proc port_register {bterm} {
+    return [pin_register [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]]
+}
+
+# Registers of the pins on one edge, as {position register} by position
+proc edge_registers {pins} {
+    set entries {}
+    foreach pin $pins {
+        lassign $pin position register
+        if {$register ne "NULL" && ![dict exists $::anchored $register]} {
+            dict set ::anchored $register 1
+            lappend entries [list $position $register]
+        }
+    }
+    return [lsort -integer -index 0 $entries]
+}
+
+# Puts the registers of one edge into rows under a horizontal edge at
+# y = edge, or into columns east or west of a vertical edge at x = edge
+proc anchor_edge {entries side edge} {
+    if {[llength $entries] == 0} {
+        return 0
+    }
+    set core  [$::block getCoreArea]
+    set first [lindex $entries 0 0]
+    set last  [lindex $entries end 0]
+    set pitch [expr {max(1.0, double($last - $first) / max(1, [llength $entries] - 1))}]
+    set width 0
+    foreach entry $entries {
+        set width [expr {max($width, [[[lindex $entry 1] getMaster] getWidth])}]
+    }
+    set extent [expr {$side eq "south" ? $width : $::row}]
+    set depth  [expr {int(ceil($extent / $pitch / $::anchor_density))}]
+
+    set index 0
+    foreach entry $entries {
+        lassign $entry position register
+        set slot [expr {$index % $depth}]
+        if {$side eq "south"} {
+            set x [expr {[$core xMin] + round(double($position - $width / 2 - [$core xMin]) / $::site) * $::site}]
+            set top_row [expr {int(floor(double($edge - [$core yMin]) / $::row))}]
+            set y [expr {[$core yMin] + ($top_row - $slot - 1) * $::row}]
+        } else {
+            set y [expr {[$core yMin] + int(double($position - [$core yMin]) / $::row) * $::row}]
+            set base [expr {double($edge - [$core xMin]) / $::site}]
+            if {$side eq "east"} {
+                set x [expr {[$core xMin] + int(ceil($base)) * $::site + $slot * $width}]
+            } else {
+                set x [expr {[$core xMin] + int(floor($base)) * $::site - ($slot + 1) * $width}]
+            }
+        }
+        $register setLocation $x $y
+        $register setPlacementStatus FIRM
+        incr index
+    }
+    return [llength $entries]
+}
+
+set anchored [dict create]
+set die      [$block getDieArea]
+set halo_dbu [expr {round($halo * $dbu)}]
+
+# Top ports on the north and west edges
+set north_pins {}
+set west_pins  {}
+foreach bterm [$block getBTerms] {
+    if {![regexp $port_pattern [$bterm getName]] || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set register [port_register $bterm]
+    if {[$box yMax] == [$die yMax]} {
+        lappend north_pins [list [expr {([$box xMin] + [$box xMax]) / 2}] $register]
+    } elseif {[$box xMin] == [$die xMin]} {
+        lappend west_pins [list [expr {([$box yMin] + [$box yMax]) / 2}] $register]
+    }
+}
+set core [$block getCoreArea]
+set north_entries  [edge_registers $north_pins]
+set west_entries   [edge_registers $west_pins]
+set port_registers [lmap entry [concat $north_entries $west_entries] {lindex $entry 1}]
+set port_count [expr {[anchor_edge $north_entries south [$core yMax]] + \
+                      [anchor_edge $west_entries east [$core xMin]]}]
+
+# The pin edge of each SRAM: west for N, east for the mirrored FN
+set sram_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "qcab_port"} {
+        continue
+    }
+    set box  [$inst getBBox]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set position [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        lappend pins [list $position [pin_register [$iterm getNet] [$iterm isOutputSignal]]]
+    }
+    if {[$inst getOrient] eq "MY"} {
+        incr sram_count [anchor_edge [edge_registers $pins] east [expr {[$box xMax] + $halo_dbu}]]
+    } else {
+        incr sram_count [anchor_edge [edge_registers $pins] west [expr {[$box xMin] - $halo_dbu}]]
+    }
+}
+puts "place: registers put at their pins: $port_count at ports, $sram_count at SRAMs"
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+# Partitions and SRAMs stay where the floorplan put them (FIRM). The
+# band is about a fifth full, and a target density of 0.5 spreads its
+# crossbar logic over more tracks than 0.6 does (2.9% of the die over
+# capacity at global routing, against 7.3%).
+
+global_placement -timing_driven -density 0.5
+foreach blockage $channel_blockages {
+    odb::dbBlockage_destroy $blockage
+}
+dict for {register flag} $anchored {
+    $register setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Timing repair
+# The band's buses run up to 300 um in one stage, which slew repair
+# leaves on chains of small buffers. The port registers are held where
+# legalization put them, because repair moves late registers toward
+# their loads. Area is cheap in a band a fifth full, and repair goes on
+# to the ends within reach, so that paths bounded by a partition's view
+# do not stop it early.
+foreach register $port_registers {
+    $register setPlacementStatus FIRM
+}
+set_opt_config -area_per_period 20 -close_reachable 1
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+foreach register $port_registers {
+    $register setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ------------------------------------------------------------------
+# Port register distances
+# ------------------------------------------------------------------
+
+# Why a port has no register: nothing reads it, a tie cell drives it
+# (through buffers), or it meets logic first
+proc port_use {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+        return "unconnected"
+    }
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^TIE} [[$inst getMaster] getName]]} {
+                return "tied"
+            }
+            if {[is_buffer $inst]} {
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal]} {
+                        set next [$input getNet]
+                    }
+                }
+            }
+        }
+        set net $next
+    }
+    return "logic"
+}
+
+set report [open $::env(REPORT_DIR)/4_place_port_registers.rpt w]
+puts $report [format "%-28s %-48s %10s" port register distance_um]
+set far     0
+set missing 0
+set worst   0.0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp $port_pattern $name] || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set register [port_register $bterm]
+    if {$register eq "NULL"} {
+        puts $report [format "%-28s %-48s %10s" $name "none: [port_use $bterm]" "-"]
+        incr missing
+        continue
+    }
+    set pin [$bterm getBBox]
+    set box [$register getBBox]
+    set dx [expr {max(0, max([$box xMin] - [$pin xMax], [$pin xMin] - [$box xMax]))}]
+    set dy [expr {max(0, max([$box yMin] - [$pin yMax], [$pin yMin] - [$box yMax]))}]
+    set distance [expr {double($dx + $dy) / $dbu}]
+    set worst [expr {max($worst, $distance)}]
+    if {$distance > $port_reach} {
+        incr far
+    }
+    puts $report [format "%-28s %-48s %10.2f" $name [$register getName] $distance]
+}
+puts $report [format "\nworst %.2f um, %d beyond %.1f um, %d without a register" $worst $far $port_reach $missing]
+close $report
+puts [format "place: port registers worst %.2f um, %d beyond %.1f um, %d without a register" \
+    $worst $far $port_reach $missing]
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+source $::env(FLOW_COMMON)/reports.tcl
+
+write_db  $::env(LAYOUT_OUTPUT).odb
+write_def $::env(LAYOUT_OUTPUT).def
