@@ -95,6 +95,7 @@ sdc_files = $(sort $($(1)_SDC) $(wildcard $(basename $($(1)_SDC))*.sdc))
 
 # Common scripts that the stages source
 LAYOUT_COMMON := flow/common/setup.tcl flow/common/scan_swap.tcl flow/common/scan.tcl \
+                 flow/common/ports.tcl \
                  flow/common/reports.tcl
 
 # Script of each stage: the level's own, or the common one
@@ -210,33 +211,54 @@ top:  $(BUILD)/qcab_top/layout/4_place.odb
 # Partition views for the top
 # ------------------------------------------------------------------
 
-$(eval $(call stamp_rule,$(BUILD)/qcab_port/stamps/views.sha, \
-    $(BUILD)/qcab_port/layout/4_place.odb flow/common/views.tcl flow/common/setup.tcl \
-    $(call sdc_files,qcab_port), \
-    $(call layout_env,qcab_port)))
-
-# The timing model is written from copies of the constraints without
+# The timing models are written from copies of the constraints without
 # driving cells, which would otherwise count into every arc. The files
 # that the SDC sources from beside it are copied alike.
-VIEW_SDC_DIR := $(PORT_VIEWS)/constraints
+VIEW_SDC_DIR  := $(PORT_VIEWS)/constraints
+VIEW_SDC      := $(VIEW_SDC_DIR)/$(notdir $(qcab_port_SDC))
+VIEW_CORNERS  := ss tt ff
 
-$(PORT_VIEWS)/qcab_port.lef $(PORT_VIEWS)/qcab_port_ss.lib &: $(BUILD)/qcab_port/stamps/views.sha
-	@mkdir -p $(VIEW_SDC_DIR) $(BUILD)/qcab_port/logs
-	@echo "qcab_port views"
+$(eval $(call stamp_rule,$(BUILD)/qcab_port/stamps/view_constraints.sha,$(call sdc_files,qcab_port),))
+
+$(VIEW_SDC): $(BUILD)/qcab_port/stamps/view_constraints.sha
+	@mkdir -p $(VIEW_SDC_DIR)
 	@for sdc in $(call sdc_files,qcab_port); do \
 	    grep -v '^[[:space:]]*set_driving_cell' $$sdc > $(VIEW_SDC_DIR)/$$(basename $$sdc); \
 	done
-	@$(call layout_env,qcab_port) VIEW_DIR=$(PORT_VIEWS) \
-	    SDC_FILE=$(VIEW_SDC_DIR)/$(notdir $(qcab_port_SDC)) \
-	    LAYOUT_INPUT=$(BUILD)/qcab_port/layout/4_place.odb \
-	    $(LAYOUT) -exit flow/common/views.tcl > $(BUILD)/qcab_port/logs/views_ss.log 2>&1 \
-	    || { tail -30 $(BUILD)/qcab_port/logs/views_ss.log; exit 1; }
 
-views: $(PORT_VIEWS)/qcab_port.lef $(PORT_VIEWS)/qcab_port_ss.lib
+# One corner a session, because with several loaded the fast model takes
+# the slow clock to output. The abstract comes with the slow model.
+# $(call view_rules,CORNER)
+define view_rules
+$(eval $(call stamp_rule,$(BUILD)/qcab_port/stamps/views_$(1).sha, \
+    $(BUILD)/qcab_port/layout/4_place.odb flow/common/views.tcl flow/common/setup.tcl \
+    $(call sdc_files,qcab_port), \
+    $(call layout_env,qcab_port) CORNERS=$(1)))
+
+$(if $(filter ss,$(1)),$(PORT_VIEWS)/qcab_port.lef) $(PORT_VIEWS)/qcab_port_$(1).lib &: \
+        $(BUILD)/qcab_port/stamps/views_$(1).sha $(VIEW_SDC)
+	@mkdir -p $(BUILD)/qcab_port/logs
+	@echo "qcab_port views, $(1)"
+	@$(call layout_env,qcab_port) CORNERS=$(1) \
+	    LIBS_$(call upper,$(1))='$(LIBS_$(call upper,$(1)))' MACRO_LIBS_$(call upper,$(1))= \
+	    VIEW_DIR=$(PORT_VIEWS) VIEW_ABSTRACT=$(if $(filter ss,$(1)),1,0) SDC_FILE=$(VIEW_SDC) \
+	    LAYOUT_INPUT=$(BUILD)/qcab_port/layout/4_place.odb \
+	    $(LAYOUT) -exit flow/common/views.tcl > $(BUILD)/qcab_port/logs/views_$(1).log 2>&1 \
+	    || { tail -30 $(BUILD)/qcab_port/logs/views_$(1).log; exit 1; }
+endef
+
+upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(corner))))
+
+# The abstract's GDS comes only from a routed partition.
+views: $(PORT_VIEWS)/qcab_port.lef $(foreach corner,$(VIEW_CORNERS),$(PORT_VIEWS)/qcab_port_$(corner).lib)
 
 # ------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------
+
+# A palette of 32 colours keeps a picture near 100 KB.
 
 $(BUILD)/%/reports/4_place.png: $(BUILD)/%/layout/4_place.odb flow/common/picture.tcl
 	@echo "picture of $*"
@@ -245,6 +267,7 @@ $(BUILD)/%/reports/4_place.png: $(BUILD)/%/layout/4_place.odb flow/common/pictur
 	    PICTURE_DEF=$(BUILD)/$*/layout/4_place.def PICTURE=$@ \
 	    timeout 600 openroad -gui -no_init -no_splash flow/common/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
 	    || { tail -30 $(BUILD)/$*/logs/picture.log; exit 1; }
+	@magick $@ -colors 32 PNG8:$@
 
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/4_place.png)
 
@@ -309,3 +332,9 @@ signoff:
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/bench $(BUILD)/model
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+include ci.mk

@@ -5,3 +5,7 @@ qcab_port_place_2,qcab_port,4_place,-28.4,-53.1,-257.4,,,9185,39257,core sized o
 qcab_port_place_3,qcab_port,4_place,-29.5,-61.6,-257.4,,,9185,39257,scan swap without supply pins; 18986 flip-flops drew no current
 qcab_port_place_4,qcab_port,4_place,-29.5,-61.6,-257.4,,,9185,39257,M5 straps every 2.7 um; drop 0.49% VDD 0.52% VSS; CCLK -29.5 LCLK +114.9
 qcab_port_place_5,qcab_port,4_place,-8.5,-22.2,-257.4,,,9190,39307,134 M5 pins moved to M3 clear of the straps; CCLK -8.5 LCLK +84.7; drop 0.48% VDD 0.54% VSS
+qcab_port_place_6,qcab_port,4_place,-48.3,-269.6,-27.7,,,9712,40942,18 merge contexts; preq_tag registers up to 152 um from their pins; mean port register distance 39.0 um
+qcab_port_place_7,qcab_port,4_place,19.3,0.0,-36.7,,,9724,41178,one port band a side without slices; worst port register 53.2 um
+qcab_port_place_8,qcab_port,4_place,38.1,0.0,-37.3,,,9737,41268,port bands in 16 slices and repair_timing; worst port register 15.3 um core side 6.4 um link side; LCLK +247.7
+qcab_port_views_1,qcab_port,views,,,,,,9737,41268,LEF and SS TT FF timing models one corner a session from the placement of qcab_port_place_8; no GDS before routing

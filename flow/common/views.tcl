@@ -15,6 +15,8 @@ estimate_parasitics -placement
 
 # Every layer in use is blocked over the block, so the top routes over
 # it only above the partition's top layer.
-write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
+if {$::env(VIEW_ABSTRACT)} {
+    write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
+}
 
 write_timing_model -library_name $::env(DESIGN)_$corner $views/$::env(DESIGN)_$corner.lib

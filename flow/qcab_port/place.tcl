@@ -3,6 +3,17 @@
 # ------------------------------------------------------------------
 
 source $::env(FLOW_COMMON)/setup.tcl
+source $::env(FLOW_COMMON)/ports.tcl
+
+# Port registers
+# Every port is registered inside the partition. Each register and the
+# repeaters between it and its pin are held in a band along the pin's
+# edge, in the slice of about 7 um that holds the pin, so that the core
+# side's 250 ps cover clock to output and a short pin wire.
+set core_ports {preq_* wline_* cpl_* csr_*}
+set link_ports {link_*}
+port_band core_side north $core_ports 0.5 16
+port_band link_side south $link_ports 0.5 16
 
 # Global placement
 # The target density sits a little above the utilization after the scan
@@ -13,12 +24,17 @@ global_placement -timing_driven -density 0.74
 estimate_parasitics -placement
 repair_design
 
+# Timing repair
+repair_timing -setup
+
 # Legal placement
 detailed_placement
 improve_placement
 check_placement
 
 source $::env(FLOW_COMMON)/reports.tcl
+report_port_registers $core_ports $::env(REPORT_DIR)/4_place_core_ports.rpt
+report_port_registers $link_ports $::env(REPORT_DIR)/4_place_link_ports.rpt
 
 # Static drop of each rail, fed on the M6 pins, at the default activity
 file delete $::env(REPORT_DIR)/4_place_ir.rpt

@@ -1,0 +1,93 @@
+# ------------------------------------------------------------------
+# ci.mk             Checks run on every landing
+# ------------------------------------------------------------------
+
+.PHONY: ci ci-function ci-function-qcab_top ci-function-qcab_port ci-flow \
+        ci-early ci-early-qcab_top ci-early-qcab_port ci-floorplan ci-bench ci-summary
+
+CI_DIR     := $(BUILD)/ci
+CI_SUMMARY := $(CI_DIR)/summary.txt
+CI_JOBS    ?= 4
+
+# $(call ci_record,NAME,COMMAND): runs COMMAND, logs it and records the verdict
+define ci_record
+	@mkdir -p $(CI_DIR)
+	@echo "ci: $(1)"
+	@if $(2) > $(CI_DIR)/$(1).log 2>&1; then \
+	    echo "PASS $(1)" >> $(CI_SUMMARY); \
+	else \
+	    echo "FAIL $(1) (log $(CI_DIR)/$(1).log)" >> $(CI_SUMMARY); \
+	    tail -25 $(CI_DIR)/$(1).log; \
+	fi
+endef
+
+# The function checks need only the sources, so they run beside the flow.
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -j3 ci-function-qcab_top ci-function-qcab_port ci-flow
+	@$(MAKE) --no-print-directory -j3 ci-early-qcab_port ci-early-qcab_top ci-floorplan
+	@$(MAKE) --no-print-directory ci-bench
+	@$(MAKE) --no-print-directory ci-summary
+
+# Sign-off's function group: lock, design, bench and mutants
+ci-function-%:
+	$(call ci_record,function-$*,signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/function-$*)
+
+# The flow at full size, as far as it goes
+ci-flow:
+	$(call ci_record,flow,$(MAKE) --no-print-directory port views top pictures)
+
+# Constraints and taps on each placed layout
+ci-early-%:
+	$(call ci_record,early-$*,signoff run signoff/$*.toml --early $(BUILD)/$*/layout/4_place.def --out $(CI_DIR)/early-$*)
+
+# Floorplan and scan targets of the placed layouts
+ci-floorplan:
+	$(call ci_record,floorplan,$(MAKE) --no-print-directory check-floorplan)
+
+# The bench in the project's simulator
+ci-bench:
+	$(call ci_record,bench,$(MAKE) --no-print-directory bench BUILD=$(CI_DIR)/sim)
+
+ci-summary:
+	@cat $(CI_SUMMARY)
+	@passed=$$(grep -c '^PASS' $(CI_SUMMARY) || true); \
+	failed=$$(grep -c '^FAIL' $(CI_SUMMARY) || true); \
+	echo "$$passed passed, $$failed failed"; \
+	test "$$failed" -eq 0
+
+# ------------------------------------------------------------------
+# Floorplan check
+# ------------------------------------------------------------------
+
+# Each level is checked, and each bad case must fail on the rule that its
+# '# expect:' line names.
+FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_*.def))
+FLOORPLAN_CHECK  = openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+
+define floorplan_check_rule
+check-floorplan-$(1): $(BUILD)/$(1)/layout/4_place.odb
+	@$(call layout_env,$(1)) CHECK_DEF=$(BUILD)/$(1)/layout/4_place.def \
+	    $(FLOORPLAN_CHECK) > $(BUILD)/$(1)/reports/floorplan_check.rpt 2>&1 \
+	    || { cat $(BUILD)/$(1)/reports/floorplan_check.rpt; exit 1; }
+	@grep -E '^(PASS|FAIL|floorplan check)' $(BUILD)/$(1)/reports/floorplan_check.rpt
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call floorplan_check_rule,$(level))))
+
+check-floorplan-cases:
+	@mkdir -p $(BUILD)/cases
+	@for case in $(FLOORPLAN_CASES); do \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    $(call layout_env,qcab_top) MACRO_LEFS='$(SRAM_LEFS) tests/cases/floorplan_qcab_port.lef' \
+	        CHECK_DEF=$$case $(FLOORPLAN_CHECK) > $(BUILD)/cases/$$(basename $$case .def).log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q "^$$expect " $(BUILD)/cases/$$(basename $$case .def).log; then \
+	        echo "case $$case: $$expect, as expected"; \
+	    else \
+	        echo "case $$case: did not fail with '$$expect' (exit $$status)"; exit 1; \
+	    fi; \
+	done
+
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level)) check-floorplan-cases
