@@ -208,6 +208,7 @@ module qcab_top (
     wire             rd_entry_got0;
     wire             rd_entry_got1;
     wire             rd_accept;
+    wire [7:0]       rd_accept_tag;
     wire             rd_accept_half;
     wire [1:0]       rd_accept_status;
     wire             rd_accept_bank;
@@ -216,6 +217,7 @@ module qcab_top (
     wire             wr_entry_read;
     wire             wr_entry_got0;
     wire             wr_accept;
+    wire [7:0]       wr_accept_tag;
     wire [1:0]       wr_accept_status;
     wire [3:0]       queue_valid;
     wire [31:0]      queue_tag;
@@ -559,6 +561,7 @@ module qcab_top (
         .rd_entry_got0    (rd_entry_got0),
         .rd_entry_got1    (rd_entry_got1),
         .rd_accept        (rd_accept),
+        .rd_accept_tag    (rd_accept_tag),
         .rd_accept_half   (rd_accept_half),
         .rd_accept_status (rd_accept_status),
         .rd_accept_bank   (rd_accept_bank),
@@ -567,6 +570,7 @@ module qcab_top (
         .wr_entry_read    (wr_entry_read),
         .wr_entry_got0    (wr_entry_got0),
         .wr_accept        (wr_accept),
+        .wr_accept_tag    (wr_accept_tag),
         .wr_accept_status (wr_accept_status),
         .queue_valid      (queue_valid),
         .queue_tag        (queue_tag),
@@ -608,6 +612,7 @@ module qcab_top (
         .rd_entry_got0      (rd_entry_got0),
         .rd_entry_got1      (rd_entry_got1),
         .rd_accept          (rd_accept),
+        .rd_accept_tag      (rd_accept_tag),
         .rd_accept_half     (rd_accept_half),
         .rd_accept_status   (rd_accept_status),
         .rd_accept_bank     (rd_accept_bank),
@@ -616,6 +621,7 @@ module qcab_top (
         .wr_entry_read      (wr_entry_read),
         .wr_entry_got0      (wr_entry_got0),
         .wr_accept          (wr_accept),
+        .wr_accept_tag      (wr_accept_tag),
         .wr_accept_status   (wr_accept_status),
         .queue_valid        (queue_valid),
         .queue_tag          (queue_tag),

@@ -88,20 +88,19 @@ module top_mbb (
     genvar port;
     generate
         for (port = 0; port < 4; port = port + 1) begin : g_port
-            reg  [1:0]          in_valid;
-            reg                 in_write_sel;
-            reg                 in_read_sel;
-            reg  [1:0]          in_half;
-            reg  [511:0]        in_data_0;
-            reg  [511:0]        in_data_1;
-            reg  [63:0]         in_mask_0;
-            reg  [63:0]         in_mask_1;
-            reg                 in_full_0;
-            reg                 in_full_1;
-            wire                capture_0;
-            wire                capture_1;
-            wire                clk_entry_0;
-            wire                clk_entry_1;
+            reg                 in_valid;
+            reg                 in_half;
+            reg  [511:0]        in_data;
+            reg  [63:0]         in_mask;
+            reg                 in_full;
+            reg                 line_valid;
+            reg                 line_half;
+            reg  [511:0]        line_data;
+            reg  [63:0]         line_mask;
+            reg                 line_full;
+            wire                line_move;
+            wire                clk_in;
+            wire                clk_line;
 
             reg  [TAG_BITS-1:0] committed [0:7];
             reg  [2:0]          committed_write_ptr;
@@ -110,71 +109,58 @@ module top_mbb (
             wire                issue_here;
             wire [3:0]          pop_count;
 
-            // South-strip write-line registers, two per port
-            assign capture_0 = wline_valid[port] & ~in_write_sel;
-            assign capture_1 = wline_valid[port] & in_write_sel;
+            // Write-line register at the partition pins, then the line
+            // register near the MBB
+            // The two registers hold the port's two write-line credits. Only
+            // one line of the port crosses the band at a time, so a port sends
+            // 576 wires to the centre.
+            assign line_move = in_valid & (~line_valid | commit_grant[port]);
 
-            qcab_clk_gate u_entry_0_gate (
+            qcab_clk_gate u_in_gate (
                 .clk         (cclk),
-                .enable      (capture_0),
+                .enable      (wline_valid[port]),
                 .test_enable (scan_en),
-                .gated_clk   (clk_entry_0)
+                .gated_clk   (clk_in)
             );
 
-            qcab_clk_gate u_entry_1_gate (
+            qcab_clk_gate u_line_gate (
                 .clk         (cclk),
-                .enable      (capture_1),
+                .enable      (line_move),
                 .test_enable (scan_en),
-                .gated_clk   (clk_entry_1)
+                .gated_clk   (clk_line)
             );
 
             // The full-mask flag is formed on the way in, to keep it off
             // the commit path
-            always @(posedge clk_entry_0) begin
-                in_data_0 <= wline_data[port*512 +: 512];
-                in_mask_0 <= wline_mask[port*64 +: 64];
-                in_full_0 <= &wline_mask[port*64 +: 64];
+            always @(posedge clk_in) begin
+                in_data <= wline_data[port*512 +: 512];
+                in_mask <= wline_mask[port*64 +: 64];
+                in_full <= &wline_mask[port*64 +: 64];
+                in_half <= wline_half[port];
             end
 
-            always @(posedge clk_entry_1) begin
-                in_data_1 <= wline_data[port*512 +: 512];
-                in_mask_1 <= wline_mask[port*64 +: 64];
-                in_full_1 <= &wline_mask[port*64 +: 64];
+            always @(posedge clk_line) begin
+                line_data <= in_data;
+                line_mask <= in_mask;
+                line_full <= in_full;
+                line_half <= in_half;
             end
 
             always @(posedge cclk) begin
                 if (reset) begin
-                    in_valid     <= 2'b00;
-                    in_write_sel <= 1'b0;
-                    in_read_sel  <= 1'b0;
-                    in_half      <= 2'b00;
+                    in_valid   <= 1'b0;
+                    line_valid <= 1'b0;
                 end else begin
-                    if (capture_0) begin
-                        in_valid[0] <= 1'b1;
-                        in_half[0]  <= wline_half[port];
-                    end else if (commit_grant[port] && !in_read_sel) begin
-                        in_valid[0] <= 1'b0;
-                    end
-                    if (capture_1) begin
-                        in_valid[1] <= 1'b1;
-                        in_half[1]  <= wline_half[port];
-                    end else if (commit_grant[port] && in_read_sel) begin
-                        in_valid[1] <= 1'b0;
-                    end
-                    if (wline_valid[port]) begin
-                        in_write_sel <= ~in_write_sel;
-                    end
-                    if (commit_grant[port]) begin
-                        in_read_sel <= ~in_read_sel;
-                    end
+                    in_valid   <= wline_valid[port] | (in_valid & ~line_move);
+                    line_valid <= line_move | (line_valid & ~commit_grant[port]);
                 end
             end
 
-            assign head_valid[port]          = in_read_sel ? in_valid[1] : in_valid[0];
-            assign head_half[port]           = in_read_sel ? in_half[1] : in_half[0];
-            assign head_data[port*512 +: 512] = in_read_sel ? in_data_1 : in_data_0;
-            assign head_mask[port*64 +: 64]   = in_read_sel ? in_mask_1 : in_mask_0;
-            assign head_full[port]           = in_read_sel ? in_full_1 : in_full_0;
+            assign head_valid[port]           = line_valid;
+            assign head_half[port]            = line_half;
+            assign head_data[port*512 +: 512] = line_data;
+            assign head_mask[port*64 +: 64]   = line_mask;
+            assign head_full[port]            = line_full;
 
             // A line needs a free MBB line, and a mask entry unless full
             assign commit_request[port] = head_valid[port] & line_available & (head_full[port] | mask_available);
@@ -278,6 +264,35 @@ module top_mbb (
     // MBB regfiles, a line is one address of all eight
     // ==================================================================
 
+    // Write registers next to the regfile pins
+    // A line is written one cycle after its commit. Its write request
+    // issues at the earliest in the cycle after the commit, and its read
+    // follows the issue by a cycle, so the read always finds it written.
+    reg          mbb_write_enable;
+    reg  [6:0]   mbb_write_addr;
+    reg  [511:0] mbb_write_data;
+    wire         clk_mbb_write;
+
+    always @(posedge cclk) begin
+        if (reset) begin
+            mbb_write_enable <= 1'b0;
+        end else begin
+            mbb_write_enable <= commit;
+        end
+        mbb_write_addr <= line_alloc;
+    end
+
+    qcab_clk_gate u_mbb_write_gate (
+        .clk         (cclk),
+        .enable      (commit),
+        .test_enable (scan_en),
+        .gated_clk   (clk_mbb_write)
+    );
+
+    always @(posedge clk_mbb_write) begin
+        mbb_write_data <= commit_data;
+    end
+
     wire         mbb_read_enable;
     wire [6:0]   mbb_read_addr;
     wire [511:0] mbb_read_data;
@@ -287,9 +302,9 @@ module top_mbb (
         .read_enable  (mbb_read_enable),
         .read_addr    (mbb_read_addr),
         .read_data    (mbb_read_data[63:0]),
-        .write_enable (commit),
-        .write_addr   (line_alloc),
-        .write_data   (commit_data[63:0]),
+        .write_enable (mbb_write_enable),
+        .write_addr   (mbb_write_addr),
+        .write_data   (mbb_write_data[63:0]),
         .write_mask   ({64{1'b1}})
     );
 
@@ -298,9 +313,9 @@ module top_mbb (
         .read_enable  (mbb_read_enable),
         .read_addr    (mbb_read_addr),
         .read_data    (mbb_read_data[127:64]),
-        .write_enable (commit),
-        .write_addr   (line_alloc),
-        .write_data   (commit_data[127:64]),
+        .write_enable (mbb_write_enable),
+        .write_addr   (mbb_write_addr),
+        .write_data   (mbb_write_data[127:64]),
         .write_mask   ({64{1'b1}})
     );
 
@@ -309,9 +324,9 @@ module top_mbb (
         .read_enable  (mbb_read_enable),
         .read_addr    (mbb_read_addr),
         .read_data    (mbb_read_data[191:128]),
-        .write_enable (commit),
-        .write_addr   (line_alloc),
-        .write_data   (commit_data[191:128]),
+        .write_enable (mbb_write_enable),
+        .write_addr   (mbb_write_addr),
+        .write_data   (mbb_write_data[191:128]),
         .write_mask   ({64{1'b1}})
     );
 
@@ -320,9 +335,9 @@ module top_mbb (
         .read_enable  (mbb_read_enable),
         .read_addr    (mbb_read_addr),
         .read_data    (mbb_read_data[255:192]),
-        .write_enable (commit),
-        .write_addr   (line_alloc),
-        .write_data   (commit_data[255:192]),
+        .write_enable (mbb_write_enable),
+        .write_addr   (mbb_write_addr),
+        .write_data   (mbb_write_data[255:192]),
         .write_mask   ({64{1'b1}})
     );
 
@@ -331,9 +346,9 @@ module top_mbb (
         .read_enable  (mbb_read_enable),
         .read_addr    (mbb_read_addr),
         .read_data    (mbb_read_data[319:256]),
-        .write_enable (commit),
-        .write_addr   (line_alloc),
-        .write_data   (commit_data[319:256]),
+        .write_enable (mbb_write_enable),
+        .write_addr   (mbb_write_addr),
+        .write_data   (mbb_write_data[319:256]),
         .write_mask   ({64{1'b1}})
     );
 
@@ -342,9 +357,9 @@ module top_mbb (
         .read_enable  (mbb_read_enable),
         .read_addr    (mbb_read_addr),
         .read_data    (mbb_read_data[383:320]),
-        .write_enable (commit),
-        .write_addr   (line_alloc),
-        .write_data   (commit_data[383:320]),
+        .write_enable (mbb_write_enable),
+        .write_addr   (mbb_write_addr),
+        .write_data   (mbb_write_data[383:320]),
         .write_mask   ({64{1'b1}})
     );
 
@@ -353,9 +368,9 @@ module top_mbb (
         .read_enable  (mbb_read_enable),
         .read_addr    (mbb_read_addr),
         .read_data    (mbb_read_data[447:384]),
-        .write_enable (commit),
-        .write_addr   (line_alloc),
-        .write_data   (commit_data[447:384]),
+        .write_enable (mbb_write_enable),
+        .write_addr   (mbb_write_addr),
+        .write_data   (mbb_write_data[447:384]),
         .write_mask   ({64{1'b1}})
     );
 
@@ -364,9 +379,9 @@ module top_mbb (
         .read_enable  (mbb_read_enable),
         .read_addr    (mbb_read_addr),
         .read_data    (mbb_read_data[511:448]),
-        .write_enable (commit),
-        .write_addr   (line_alloc),
-        .write_data   (commit_data[511:448]),
+        .write_enable (mbb_write_enable),
+        .write_addr   (mbb_write_addr),
+        .write_data   (mbb_write_data[511:448]),
         .write_mask   ({64{1'b1}})
     );
 

@@ -24,6 +24,7 @@ module top_order (
     output wire        rd_entry_got0,
     output wire        rd_entry_got1,
     input  wire        rd_accept,
+    input  wire [7:0]  rd_accept_tag,
     input  wire        rd_accept_half,
     input  wire [1:0]  rd_accept_status,
     input  wire        rd_accept_bank,
@@ -34,6 +35,7 @@ module top_order (
     output wire        wr_entry_read,
     output wire        wr_entry_got0,
     input  wire        wr_accept,
+    input  wire [7:0]  wr_accept_tag,
     input  wire [1:0]  wr_accept_status,
 
     // Lines still waiting in the ROB write queue
@@ -86,8 +88,8 @@ module top_order (
     integer index;
 
     // Accepted responses are written one cycle later, which keeps the
-    // lookup out of the 256-entry update. The bypass lets a repeated
-    // response in the next cycle see its own update.
+    // check out of the 256-entry update. The bypass lets a lookup in that
+    // cycle see the update.
     always @(posedge cclk) begin
         if (reset) begin
             rd_update_valid <= 1'b0;
@@ -96,11 +98,11 @@ module top_order (
             rd_update_valid <= rd_accept;
             wr_update_valid <= wr_accept;
         end
-        rd_update_tag    <= rd_lookup_tag;
+        rd_update_tag    <= rd_accept_tag;
         rd_update_half   <= rd_accept_half;
         rd_update_status <= rd_accept_status;
         rd_update_bank   <= rd_accept_bank;
-        wr_update_tag    <= wr_lookup_tag;
+        wr_update_tag    <= wr_accept_tag;
         wr_update_status <= wr_accept_status;
     end
 
@@ -158,10 +160,10 @@ module top_order (
             alloc_read_low[index]   <= (read_issue_tag[3:0] == index[3:0]);
             alloc_write_high[index] <= write_issue & ({write_issue_port, write_issue_tag[5:4]} == index[3:0]);
             alloc_write_low[index]  <= (write_issue_tag[3:0] == index[3:0]);
-            rd_update_high[index]   <= rd_accept & (rd_lookup_tag[7:4] == index[3:0]);
-            rd_update_low[index]    <= (rd_lookup_tag[3:0] == index[3:0]);
-            wr_update_high[index]   <= wr_accept & (wr_lookup_tag[7:4] == index[3:0]);
-            wr_update_low[index]    <= (wr_lookup_tag[3:0] == index[3:0]);
+            rd_update_high[index]   <= rd_accept & (rd_accept_tag[7:4] == index[3:0]);
+            rd_update_low[index]    <= (rd_accept_tag[3:0] == index[3:0]);
+            wr_update_high[index]   <= wr_accept & (wr_accept_tag[7:4] == index[3:0]);
+            wr_update_low[index]    <= (wr_accept_tag[3:0] == index[3:0]);
             clear_high[index]       <= head_pop[index / 4] & (head_tag[(index / 4) * 6 + 4 +: 2] == index[1:0]);
         end
         for (index = 0; index < 64; index = index + 1) begin
@@ -222,6 +224,30 @@ module top_order (
         end
     end
 
+    // Ready flags
+    // Each entry keeps whether it is a complete read or an acknowledged
+    // write, formed from the entry's next state, so a stream head needs one
+    // lookup of one bit for each flag.
+    reg [255:0] entry_read_done;
+    reg [255:0] entry_ack_done;
+    reg         got0_next;
+    reg         got1_next;
+
+    always @(posedge cclk) begin
+        for (index = 0; index < 256; index = index + 1) begin
+            got0_next = entry_got0[index] | (rd_update_hit[index] & ~rd_update_half) | wr_update_hit[index];
+            got1_next = entry_got1[index] | (rd_update_hit[index] & rd_update_half);
+            if (reset || alloc_read_hit[index] || alloc_write_hit[index] || clear_hit[index]) begin
+                entry_read_done[index] <= 1'b0;
+                entry_ack_done[index]  <= 1'b0;
+            end else begin
+                entry_read_done[index] <= entry_valid[index] & entry_read[index]
+                                        & (entry_len[index] ? (got0_next & got1_next) : got0_next);
+                entry_ack_done[index]  <= entry_valid[index] & ~entry_read[index] & got0_next;
+            end
+        end
+    end
+
     // ==================================================================
     // Stream queues and head precompute
     // ==================================================================
@@ -248,11 +274,9 @@ module top_order (
             wire [7:0] entry_index;
             wire       head_valid;
             wire       head_queued;
-            wire       head_complete;
             wire [7:0] after_index;
             wire       after_valid;
             wire       after_queued;
-            wire       after_complete;
             wire       half_next;
             reg        read_ready;
             reg        ack_ready;
@@ -326,18 +350,14 @@ module top_order (
 
             assign stream_head   = head_register;
             assign entry_index   = {port[1:0], stream_head};
-            assign head_valid    = (count != 7'd0) & entry_valid[entry_index];
-            assign head_complete = entry_len[entry_index] ? (entry_got0[entry_index] & entry_got1[entry_index])
-                                                          : entry_got0[entry_index];
+            assign head_valid    = (count != 7'd0);
             assign head_queued   = (queue_valid[0] & (queue_tag[7:0] == entry_index))
                                  | (queue_valid[1] & (queue_tag[15:8] == entry_index))
                                  | (queue_valid[2] & (queue_tag[23:16] == entry_index))
                                  | (queue_valid[3] & (queue_tag[31:24] == entry_index));
 
             assign after_index    = {port[1:0], after_register};
-            assign after_valid    = (count > 7'd1) & entry_valid[after_index];
-            assign after_complete = entry_len[after_index] ? (entry_got0[after_index] & entry_got1[after_index])
-                                                           : entry_got0[after_index];
+            assign after_valid    = (count > 7'd1);
             assign after_queued   = (queue_valid[0] & (queue_tag[7:0] == after_index))
                                   | (queue_valid[1] & (queue_tag[15:8] == after_index))
                                   | (queue_valid[2] & (queue_tag[23:16] == after_index))
@@ -351,11 +371,11 @@ module top_order (
                     read_ready <= 1'b0;
                     ack_ready  <= 1'b0;
                 end else if (head_pop[port]) begin
-                    read_ready <= after_valid & entry_read[after_index] & after_complete & ~after_queued;
-                    ack_ready  <= after_valid & ~entry_read[after_index] & entry_got0[after_index];
+                    read_ready <= after_valid & entry_read_done[after_index] & ~after_queued;
+                    ack_ready  <= after_valid & entry_ack_done[after_index];
                 end else begin
-                    read_ready <= head_valid & entry_read[entry_index] & head_complete & ~head_queued;
-                    ack_ready  <= head_valid & ~entry_read[entry_index] & entry_got0[entry_index];
+                    read_ready <= head_valid & entry_read_done[entry_index] & ~head_queued;
+                    ack_ready  <= head_valid & entry_ack_done[entry_index];
                 end
             end
 

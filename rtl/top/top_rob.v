@@ -30,6 +30,7 @@ module top_rob (
     input  wire          rd_entry_got0,
     input  wire          rd_entry_got1,
     output wire          rd_accept,
+    output wire [7:0]    rd_accept_tag,
     output wire          rd_accept_half,
     output wire [1:0]    rd_accept_status,
     output wire          rd_accept_bank,
@@ -38,6 +39,7 @@ module top_rob (
     input  wire          wr_entry_read,
     input  wire          wr_entry_got0,
     output wire          wr_accept,
+    output wire [7:0]    wr_accept_tag,
     output wire [1:0]    wr_accept_status,
     output wire [3:0]    queue_valid,
     output wire [31:0]   queue_tag,
@@ -99,34 +101,128 @@ module top_rob (
     end
 
     // ==================================================================
-    // Response checks
+    // Check registers
     // ==================================================================
 
-    wire rsp_ok;
-    wire rsp_drop;
-    wire write_ack_ok;
-    wire write_ack_drop;
+    // The table lookup of a response is registered with it, and the
+    // response is judged in the next cycle. The lookup already sees the
+    // update of the response accepted two cycles before, through the
+    // table's own bypass. The one accepted in the previous cycle is
+    // bypassed here.
+    reg          check_valid;
+    reg  [7:0]   check_tag;
+    reg          check_half;
+    reg  [1:0]   check_status;
+    reg  [511:0] check_data;
+    reg          check_entry_valid;
+    reg          check_entry_read;
+    reg          check_entry_len;
+    reg          check_entry_got0;
+    reg          check_entry_got1;
+    reg          ack_check_valid;
+    reg  [7:0]   ack_check_tag;
+    reg  [1:0]   ack_check_status;
+    reg          ack_check_entry_valid;
+    reg          ack_check_entry_read;
+    reg          ack_check_entry_got0;
+    reg          last_rd_accept;
+    reg  [7:0]   last_rd_tag;
+    reg          last_rd_half;
+    reg          last_wr_accept;
+    reg  [7:0]   last_wr_tag;
+    wire         clk_check;
 
     assign rd_lookup_tag = rsp_tag;
     assign wr_lookup_tag = write_ack_tag;
 
-    assign rsp_ok         = rsp_valid & rd_entry_valid & rd_entry_read & (~rsp_half | rd_entry_len)
-                          & ~(rsp_half ? rd_entry_got1 : rd_entry_got0);
-    assign rsp_drop       = rsp_valid & ~rsp_ok;
-    assign write_ack_ok   = write_ack_valid & wr_entry_valid & ~wr_entry_read & ~wr_entry_got0;
-    assign write_ack_drop = write_ack_valid & ~write_ack_ok;
-
-    assign wr_accept        = write_ack_ok;
-    assign wr_accept_status = write_ack_status;
-
     always @(posedge cclk) begin
         if (reset) begin
-            rsp_drops <= 16'd0;
-        end else if (rsp_drops != 16'hFFFF) begin
-            if (rsp_drop && write_ack_drop && rsp_drops != 16'hFFFE) begin
-                rsp_drops <= rsp_drops + 16'd2;
-            end else if (rsp_drop || write_ack_drop) begin
-                rsp_drops <= rsp_drops + 16'd1;
+            check_valid     <= 1'b0;
+            ack_check_valid <= 1'b0;
+            last_rd_accept  <= 1'b0;
+            last_wr_accept  <= 1'b0;
+        end else begin
+            check_valid     <= rsp_valid;
+            ack_check_valid <= write_ack_valid;
+            last_rd_accept  <= rd_accept;
+            last_wr_accept  <= wr_accept;
+        end
+        check_tag             <= rsp_tag;
+        check_half            <= rsp_half;
+        check_status          <= rsp_status;
+        check_entry_valid     <= rd_entry_valid;
+        check_entry_read      <= rd_entry_read;
+        check_entry_len       <= rd_entry_len;
+        check_entry_got0      <= rd_entry_got0;
+        check_entry_got1      <= rd_entry_got1;
+        ack_check_tag         <= write_ack_tag;
+        ack_check_status      <= write_ack_status;
+        ack_check_entry_valid <= wr_entry_valid;
+        ack_check_entry_read  <= wr_entry_read;
+        ack_check_entry_got0  <= wr_entry_got0;
+        last_rd_tag           <= check_tag;
+        last_rd_half          <= check_half;
+        last_wr_tag           <= ack_check_tag;
+    end
+
+    qcab_clk_gate u_check_gate (
+        .clk         (cclk),
+        .enable      (rsp_valid),
+        .test_enable (scan_en),
+        .gated_clk   (clk_check)
+    );
+
+    always @(posedge clk_check) begin
+        check_data <= rsp_data;
+    end
+
+    // ==================================================================
+    // Response checks
+    // ==================================================================
+
+    wire rd_repeat;
+    wire wr_repeat;
+    wire check_got0;
+    wire check_got1;
+    wire ack_check_got0;
+    wire rsp_ok;
+    wire rsp_drop;
+    wire write_ack_ok;
+    wire write_ack_drop;
+    reg  rsp_dropped;
+    reg  write_ack_dropped;
+
+    assign rd_repeat      = last_rd_accept & (last_rd_tag == check_tag);
+    assign wr_repeat      = last_wr_accept & (last_wr_tag == ack_check_tag);
+    assign check_got0     = check_entry_got0 | (rd_repeat & ~last_rd_half);
+    assign check_got1     = check_entry_got1 | (rd_repeat & last_rd_half);
+    assign ack_check_got0 = ack_check_entry_got0 | wr_repeat;
+
+    assign rsp_ok         = check_valid & check_entry_valid & check_entry_read & (~check_half | check_entry_len)
+                          & ~(check_half ? check_got1 : check_got0);
+    assign rsp_drop       = check_valid & ~rsp_ok;
+    assign write_ack_ok   = ack_check_valid & ack_check_entry_valid & ~ack_check_entry_read & ~ack_check_got0;
+    assign write_ack_drop = ack_check_valid & ~write_ack_ok;
+
+    assign wr_accept        = write_ack_ok;
+    assign wr_accept_tag    = ack_check_tag;
+    assign wr_accept_status = ack_check_status;
+
+    // Drops are counted a cycle later, off the check path
+    always @(posedge cclk) begin
+        if (reset) begin
+            rsp_dropped       <= 1'b0;
+            write_ack_dropped <= 1'b0;
+            rsp_drops         <= 16'd0;
+        end else begin
+            rsp_dropped       <= rsp_drop;
+            write_ack_dropped <= write_ack_drop;
+            if (rsp_drops != 16'hFFFF) begin
+                if (rsp_dropped && write_ack_dropped && rsp_drops != 16'hFFFE) begin
+                    rsp_drops <= rsp_drops + 16'd2;
+                end else if (rsp_dropped || write_ack_dropped) begin
+                    rsp_drops <= rsp_drops + 16'd1;
+                end
             end
         end
     end
@@ -141,17 +237,21 @@ module top_rob (
     wire [2047:0] queue_entry_data;
     reg  [1:0]    queue_write_ptr;
     reg  [1:0]    queue_read_ptr;
-    wire          queue_head_valid;
-    wire          queue_head_bank;
-    wire [7:0]    queue_head_tag;
+    reg           queue_head_valid;
+    reg           queue_head_bank;
+    reg  [7:0]    queue_head_tag;
     wire [511:0]  queue_head_data;
     wire          queue_go;
     wire          queue_push;
+    wire [1:0]    queue_next_ptr;
+    wire          stay_valid;
+    wire          stay_bank;
+    wire [7:0]    stay_tag;
+    wire          go_valid;
+    wire          go_bank;
+    wire [7:0]    go_tag;
 
-    assign queue_head_valid = queue_entry_valid[queue_read_ptr];
-    assign queue_head_bank  = queue_entry_bank[queue_read_ptr];
-    assign queue_head_tag   = queue_entry_tag[queue_read_ptr*8 +: 8];
-    assign queue_head_data  = queue_entry_data[queue_read_ptr*512 +: 512];
+    assign queue_head_data = queue_entry_data[queue_read_ptr*512 +: 512];
 
     assign queue_valid = queue_entry_valid;
     assign queue_tag   = queue_entry_tag;
@@ -165,10 +265,10 @@ module top_rob (
             wire         write_entry;
             wire         clk_entry;
 
-            // Every response is copied into the entry at the write pointer,
-            // which is always free while a response waits, so the gate enable
-            // does not wait for the table lookup.
-            assign write_entry = rsp_valid & (queue_write_ptr == entry);
+            // Every checked response is copied into the entry at the write
+            // pointer, which is always free while a response waits, so the
+            // gate enable does not wait for the table lookup.
+            assign write_entry = check_valid & (queue_write_ptr == entry);
 
             qcab_clk_gate u_queue_gate (
                 .clk         (cclk),
@@ -178,9 +278,9 @@ module top_rob (
             );
 
             always @(posedge clk_entry) begin
-                data <= rsp_data;
-                tag  <= rsp_tag;
-                bank <= rsp_half;
+                data <= check_data;
+                tag  <= check_tag;
+                bank <= check_half;
             end
 
             assign queue_entry_data[entry*512 +: 512] = data;
@@ -208,6 +308,35 @@ module top_rob (
             if (queue_go) begin
                 queue_read_ptr <= queue_read_ptr + 2'd1;
             end
+        end
+    end
+
+    // Head copy
+    // The head's valid, bank and tag are kept in registers, so the bank
+    // scheduler and the bank address select start from flops. Both
+    // candidates are formed ahead of the late push and go decisions.
+    assign queue_next_ptr = queue_read_ptr + 2'd1;
+    assign stay_valid     = queue_entry_valid[queue_read_ptr];
+    assign stay_bank      = queue_entry_bank[queue_read_ptr];
+    assign stay_tag       = queue_entry_tag[queue_read_ptr*8 +: 8];
+    assign go_valid       = queue_entry_valid[queue_next_ptr];
+    assign go_bank        = queue_entry_bank[queue_next_ptr];
+    assign go_tag         = queue_entry_tag[queue_next_ptr*8 +: 8];
+
+    always @(posedge cclk) begin
+        if (reset) begin
+            queue_head_valid <= 1'b0;
+        end else if (queue_go) begin
+            queue_head_valid <= go_valid | (queue_push & (queue_write_ptr == queue_next_ptr));
+        end else begin
+            queue_head_valid <= stay_valid | (queue_push & (queue_write_ptr == queue_read_ptr));
+        end
+        if (queue_go) begin
+            queue_head_bank <= go_valid ? go_bank : check_half;
+            queue_head_tag  <= go_valid ? go_tag : check_tag;
+        end else begin
+            queue_head_bank <= stay_valid ? stay_bank : check_half;
+            queue_head_tag  <= stay_valid ? stay_tag : check_tag;
         end
     end
 
@@ -298,7 +427,7 @@ module top_rob (
     // ==================================================================
 
     // The queue head is written only in a cycle with no response in the
-    // response register, so the bank data select is that register's valid
+    // check register, so the bank data select is that register's valid
     // bit. A one-line response takes the bank that is not read.
     wire       rsp_bank;
     wire       rsp_bank_free;
@@ -309,22 +438,23 @@ module top_rob (
     wire [2:0] read_credit_release;
 
     assign queue_empty   = ~|queue_entry_valid;
-    assign queue_go      = queue_head_valid & ~rsp_valid & ~(read_go & (read_bank == queue_head_bank));
-    assign rsp_bank      = rd_entry_len ? rsp_half : (read_go & ~read_bank);
+    assign queue_go      = queue_head_valid & ~check_valid & ~(read_go & (read_bank == queue_head_bank));
+    assign rsp_bank      = check_entry_len ? check_half : (read_go & ~read_bank);
     assign rsp_bank_free = ~(read_go & (read_bank == rsp_bank));
     assign rsp_write     = rsp_ok & rsp_bank_free;
     assign queue_push    = rsp_ok & ~rsp_bank_free;
 
     assign rd_accept        = rsp_ok;
-    assign rd_accept_half   = rsp_half;
-    assign rd_accept_status = rsp_status;
+    assign rd_accept_tag    = check_tag;
+    assign rd_accept_half   = check_half;
+    assign rd_accept_status = check_status;
     assign rd_accept_bank   = rsp_bank;
 
     // Mesh credits
     // A credit goes back once its line is in a bank or dropped. While the
     // queue holds lines, the credits of other responses are held back, so
     // the mesh soon leaves a cycle free for the queue.
-    assign rsp_release = rsp_valid & ~queue_push;
+    assign rsp_release = check_valid & ~queue_push;
 
     always @(posedge cclk) begin
         if (reset) begin
@@ -396,30 +526,30 @@ module top_rob (
             bank_enable <= bank_read_next | bank_queue_next | bank_rsp_next;
             bank_write  <= bank_queue_next | bank_rsp_next;
         end
-        bank0_addr <= bank_read_next[0] ? read_addr : (bank_queue_next[0] ? queue_head_tag : rsp_tag);
-        bank1_addr <= bank_read_next[1] ? read_addr : (bank_queue_next[1] ? queue_head_tag : rsp_tag);
+        bank0_addr <= bank_read_next[0] ? read_addr : (bank_queue_next[0] ? queue_head_tag : check_tag);
+        bank1_addr <= bank_read_next[1] ? read_addr : (bank_queue_next[1] ? queue_head_tag : check_tag);
     end
 
     qcab_clk_gate u_bank0_write_gate (
         .clk         (cclk),
-        .enable      (rsp_valid | (queue_head_valid & ~queue_head_bank)),
+        .enable      (check_valid | (queue_head_valid & ~queue_head_bank)),
         .test_enable (scan_en),
         .gated_clk   (clk_bank0_write)
     );
 
     qcab_clk_gate u_bank1_write_gate (
         .clk         (cclk),
-        .enable      (rsp_valid | (queue_head_valid & queue_head_bank)),
+        .enable      (check_valid | (queue_head_valid & queue_head_bank)),
         .test_enable (scan_en),
         .gated_clk   (clk_bank1_write)
     );
 
     always @(posedge clk_bank0_write) begin
-        bank0_write_data <= rsp_valid ? rsp_data : queue_head_data;
+        bank0_write_data <= check_valid ? check_data : queue_head_data;
     end
 
     always @(posedge clk_bank1_write) begin
-        bank1_write_data <= rsp_valid ? rsp_data : queue_head_data;
+        bank1_write_data <= check_valid ? check_data : queue_head_data;
     end
 
     qcab_sram_sp256x128 u_rob_bank0_sram0 (
@@ -499,7 +629,7 @@ module top_rob (
     // ==================================================================
 
     // Side information travels with each read: command, macro output,
-    // read register, centre register, completion register.
+    // read register, centre register, side register, completion register.
     reg        command_valid;
     reg        command_bank;
     reg  [1:0] command_port;
@@ -527,6 +657,12 @@ module top_rob (
     reg        centre_half;
     reg        centre_len;
     reg  [1:0] centre_status;
+    reg        side_valid;
+    reg  [1:0] side_port;
+    reg  [5:0] side_tag;
+    reg        side_half;
+    reg        side_len;
+    reg  [1:0] side_status;
 
     always @(posedge cclk) begin
         if (reset) begin
@@ -534,11 +670,13 @@ module top_rob (
             macro_valid   <= 1'b0;
             held_valid    <= 1'b0;
             centre_valid  <= 1'b0;
+            side_valid    <= 1'b0;
         end else begin
             command_valid <= read_go;
             macro_valid   <= command_valid;
             held_valid    <= macro_valid;
             centre_valid  <= held_valid;
+            side_valid    <= centre_valid;
         end
         command_bank   <= read_bank;
         command_port   <= read_port;
@@ -563,6 +701,11 @@ module top_rob (
         centre_half    <= held_half;
         centre_len     <= held_len;
         centre_status  <= held_status;
+        side_port      <= centre_port;
+        side_tag       <= centre_tag;
+        side_half      <= centre_half;
+        side_len       <= centre_len;
+        side_status    <= centre_status;
     end
 
     // Read registers at each bank, no logic after the macro outputs
@@ -607,14 +750,45 @@ module top_rob (
         centre_data <= held_bank ? bank1_held_data : bank0_held_data;
     end
 
+    // Side registers, one over each pair of ports
+    // A line from a bank at one end to a port at the other crosses most of
+    // the band, so it takes a third register stage after the bank's read
+    // register to keep each stage's wire short.
+    reg  [511:0] west_data;
+    reg  [511:0] east_data;
+    wire         clk_west;
+    wire         clk_east;
+
+    qcab_clk_gate u_west_gate (
+        .clk         (cclk),
+        .enable      (centre_valid & ~centre_port[1]),
+        .test_enable (scan_en),
+        .gated_clk   (clk_west)
+    );
+
+    qcab_clk_gate u_east_gate (
+        .clk         (cclk),
+        .enable      (centre_valid & centre_port[1]),
+        .test_enable (scan_en),
+        .gated_clk   (clk_east)
+    );
+
+    always @(posedge clk_west) begin
+        west_data <= centre_data;
+    end
+
+    always @(posedge clk_east) begin
+        east_data <= centre_data;
+    end
+
     // ==================================================================
     // Acknowledgements, delayed to the read latency
     // ==================================================================
 
     // Equal latency keeps each port's completions in stream order and
     // never lets a read and an acknowledgement meet at one port.
-    reg  [3:0]  ack_stage_valid [0:3];
-    reg  [35:0] ack_stage_info [0:3];
+    reg  [3:0]  ack_stage_valid [0:4];
+    reg  [35:0] ack_stage_info [0:4];
     wire [35:0] ack_info_next;
 
     generate
@@ -625,17 +799,17 @@ module top_rob (
 
     always @(posedge cclk) begin
         if (reset) begin
-            for (index = 0; index < 4; index = index + 1) begin
+            for (index = 0; index < 5; index = index + 1) begin
                 ack_stage_valid[index] <= 4'd0;
             end
         end else begin
             ack_stage_valid[0] <= ack_go;
-            for (index = 1; index < 4; index = index + 1) begin
+            for (index = 1; index < 5; index = index + 1) begin
                 ack_stage_valid[index] <= ack_stage_valid[index - 1];
             end
         end
         ack_stage_info[0] <= ack_info_next;
-        for (index = 1; index < 4; index = index + 1) begin
+        for (index = 1; index < 5; index = index + 1) begin
             ack_stage_info[index] <= ack_stage_info[index - 1];
         end
     end
@@ -658,9 +832,9 @@ module top_rob (
             wire [8:0]   ack_info;
             wire         clk_out;
 
-            assign read_here = centre_valid & (centre_port == entry);
-            assign ack_here  = ack_stage_valid[3][entry];
-            assign ack_info  = ack_stage_info[3][entry*9 +: 9];
+            assign read_here = side_valid & (side_port == entry);
+            assign ack_here  = ack_stage_valid[4][entry];
+            assign ack_info  = ack_stage_info[4][entry*9 +: 9];
 
             always @(posedge cclk) begin
                 if (reset) begin
@@ -674,10 +848,10 @@ module top_rob (
                     out_valid <= read_here | ack_here;
                     if (read_here) begin
                         out_kind   <= 1'b0;
-                        out_tag    <= centre_tag;
-                        out_half   <= centre_half;
-                        out_len    <= centre_len;
-                        out_status <= centre_status;
+                        out_tag    <= side_tag;
+                        out_half   <= side_half;
+                        out_len    <= side_len;
+                        out_status <= side_status;
                     end else if (ack_here) begin
                         out_kind   <= 1'b1;
                         out_tag    <= ack_info[8:3];
@@ -696,7 +870,7 @@ module top_rob (
             );
 
             always @(posedge clk_out) begin
-                out_data <= centre_data;
+                out_data <= (entry < 2) ? west_data : east_data;
             end
 
             assign cpl_valid[entry]            = out_valid;
