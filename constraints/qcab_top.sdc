@@ -22,12 +22,27 @@ source [file join [file dirname [info script]] qcab_top_common.sdc]
 # ------------------------------------------------------------------
 # scan_en and test_mode stay free here, so that placement, the tree builder
 # and hold repair see the shift paths through open clock gates. Sign-off
-# holds them by case analysis in each mode. Both are static while the
-# functional clocks run, so they are timed from the core clock's edge with
-# a whole cycle for their buffer trees.
+# holds them by case analysis in each mode.
 set test_controls [get_ports {scan_en test_mode}]
 
 set_input_delay {*}$core_clock 0.0 $test_controls
+
+# Bound both controls to 1350 ps from this pin to the top's own sinks, in
+# place of the core cycle, because no core edge ever samples a change on
+# them. Both stay at 0 while the functional clocks run. The tester sets
+# test_mode before the first pattern and moves scan_en only between shift
+# and capture, and both shift and capture run on the 5000 ps tester clock.
+# A change comes at most 2000 ps after a tester edge, the input budget of
+# every pin, so it has 5000 - 150 - 2000 = 2850 ps to the next edge. The
+# top takes 1350 ps of that, and each partition 1500 ps from its own pin.
+set_max_delay 1350.0 -ignore_clock_latency -from $test_controls
+
+# Bound them to the whole 2850 ps at the partitions' pins, because there the
+# view's setup arc holds the partition's own share, which its constraints
+# keep within 1500 ps. The wire to a partition pin then has 1350 ps or more.
+set partition_controls [get_pins {u_port*/scan_en u_port*/test_mode}]
+
+set_max_delay 2850.0 -ignore_clock_latency -from $test_controls -to $partition_controls
 
 # Drop their hold checks, so that the flow spends no padding on pins that
 # never change while it times them.

@@ -5,6 +5,14 @@
 include = "signoff/qcab_top.limits.toml"
 design  = "design.json"
 
+# The partition's views at the typical and fast corners. Before they are
+# written, an early run can name the slow view for both with -D. Its sdc
+# check then takes the partitions for macros with a typical view only and
+# fails their 5% derates.
+[vars]
+port_typical = "build/qcab_port/views/qcab_port_tt.lib"
+port_fast    = "build/qcab_port/views/qcab_port_ff.lib"
+
 [files]
 synth = "build/qcab_top/synth/synth.v"
 def   = "build/qcab_top/layout/final.def"
@@ -38,7 +46,7 @@ model = ["model/sram/fakeregfile_128x64.v"]
 name = "qcab_port"
 lef  = "build/qcab_port/views/qcab_port.lef"
 gds  = "build/qcab_port/views/qcab_port.gds"
-lib  = { slow = "build/qcab_port/views/qcab_port_ss.lib", typical = "build/qcab_port/views/qcab_port_tt.lib", fast = "build/qcab_port/views/qcab_port_ff.lib" }
+lib  = { slow = "build/qcab_port/views/qcab_port_ss.lib", typical = "$port_typical", fast = "$port_fast" }
 
 # ------------------------------------------------------------------
 # Clock-domain crossings
