@@ -7,14 +7,15 @@ MODEL_BUILD := build/model
 MODEL_RUMUR := rumur --threads 4 --deadlock-detection stuck --colour off
 MODEL_CC    := cc -O2 -mcx16
 MODEL_LIMIT := 300
-MODELS      := qcab_messages qcab_pipeline
+MODELS      := qcab_messages qcab_pipeline qcab_pipeline_3tags
 
 .PHONY: model model-faults
+.SECONDARY: $(MODEL_BUILD)/qcab_pipeline_3tags.m
 
 model: $(MODELS:%=$(MODEL_BUILD)/%.log)
 
 # A run passes only when the verifier ends within the limit and reports no error.
-$(MODEL_BUILD)/%.log: $(MODEL_DIR)/%.m
+define model_run
 	mkdir -p $(MODEL_BUILD)
 	$(MODEL_RUMUR) --output $(MODEL_BUILD)/$*.c $<
 	$(MODEL_CC) -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
@@ -26,6 +27,33 @@ $(MODEL_BUILD)/%.log: $(MODEL_DIR)/%.m
 	grep -q 'No error found' $(MODEL_BUILD)/$*.out
 	grep -q 'states, .* rules fired' $(MODEL_BUILD)/$*.out
 	mv $(MODEL_BUILD)/$*.out $@
+endef
+
+$(MODEL_BUILD)/%.log: $(MODEL_DIR)/%.m
+	$(model_run)
+
+$(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.m
+	$(model_run)
+
+# ------------------------------------------------------------------
+# Pipeline model at three tags
+# ------------------------------------------------------------------
+
+# Three tags fit the limit only with one chunk per line, no partial writes
+# and one request per header slot. Every edit is checked, so a size that
+# did not change cannot pass as the larger run.
+THREE_TAGS := s/^  TAGS         : 2;/  TAGS         : 3;/; \
+              s/^  CHUNKS       : 2;/  CHUNKS       : 1;/; \
+              s/^  KINDS        : 6;/  KINDS        : 4;/; \
+              s/^  PAIRS        : KINDS \* KINDS;/  PAIRS        : 0;/
+
+$(MODEL_BUILD)/qcab_pipeline_3tags.m: $(MODEL_DIR)/qcab_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e '$(THREE_TAGS)' $< > $@
+	grep -q '^  TAGS         : 3;' $@
+	grep -q '^  CHUNKS       : 1;' $@
+	grep -q '^  KINDS        : 4;' $@
+	grep -q '^  PAIRS        : 0;' $@
 
 # ------------------------------------------------------------------
 # Seeded faults
@@ -35,7 +63,7 @@ $(MODEL_BUILD)/%.log: $(MODEL_DIR)/%.m
 # model-faults passes only when every faulty copy fails in the expected way.
 
 MODEL_FAULTS := credit-return mesh-order stream-order early-ready cpl-one-line \
-                context-match one-line-bank bank-bit cpl-one-line-cycle
+                context-match one-line-bank credit-hold bank-bit cpl-one-line-cycle
 
 FAULT_MODEL_credit-return       := qcab_messages
 FAULT_EDIT_credit-return        := /wd_return := parts\[p\].wd_return + lines_of(r.two);/d
@@ -62,8 +90,12 @@ FAULT_EDIT_context-match        := s/if !found \& q.contexts\[x\].valid \& q.con
 FAULT_EXPECT_context-match      := merge context held once
 
 FAULT_MODEL_one-line-bank       := qcab_pipeline
-FAULT_EDIT_one-line-bank        := s/^  TAGS         : 2;/  TAGS         : 3;/; s/^        assert write_count < RSP_CREDITS "response write queue overflow";/        assert table[t].two "one-line response found no bank";\n&/; /^liveness/,$$d
+FAULT_EDIT_one-line-bank        := $(THREE_TAGS); s/if !read_response.valid \& q.half != read_bank then/if q.half != read_bank then/
 FAULT_EXPECT_one-line-bank      := one-line response found no bank
+
+FAULT_MODEL_credit-hold         := qcab_pipeline
+FAULT_EDIT_credit-hold          := $(THREE_TAGS); s/^  if queue_was_empty then$$/  if true then/
+FAULT_EXPECT_credit-hold        := queued response starved
 
 FAULT_MODEL_bank-bit            := qcab_pipeline
 FAULT_EDIT_bank-bit             := s/table\[t\].bank := new_bank;/table[t].bank := 0;/
@@ -71,7 +103,7 @@ FAULT_EXPECT_bank-bit           := reorder buffer line
 
 FAULT_MODEL_cpl-one-line-cycle  := qcab_pipeline
 FAULT_EDIT_cpl-one-line-cycle   := s/^  CPL_LINES    : 2;/  CPL_LINES    : 1;/
-FAULT_EXPECT_cpl-one-line-cycle := liveness property "pipeline drains" violated
+FAULT_EXPECT_cpl-one-line-cycle := pipeline does not drain
 
 model-faults: $(MODEL_FAULTS:%=model-fault-%)
 
