@@ -2,8 +2,8 @@
 # ci.mk             Checks run on every landing
 # ------------------------------------------------------------------
 
-.PHONY: ci ci-function ci-function-qcab_top ci-function-qcab_port ci-flow \
-        ci-early ci-early-qcab_top ci-early-qcab_port ci-floorplan ci-bench ci-summary
+.PHONY: ci ci-flow ci-floorplan ci-bench ci-summary \
+        $(foreach level,$(LEVELS),ci-function-$(level) ci-early-$(level))
 
 CI_DIR     := $(BUILD)/ci
 CI_SUMMARY := $(CI_DIR)/summary.txt
@@ -30,17 +30,22 @@ ci:
 	@$(MAKE) --no-print-directory ci-bench
 	@$(MAKE) --no-print-directory ci-summary
 
-# Sign-off's function group: lock, design, bench and mutants
-ci-function-%:
-	$(call ci_record,function-$*,signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/function-$*)
+# Sign-off's function group, and its early checks on each placed layout
+CI_FUNCTION_CHECKS := lock,design,bench,mutants
+
+define ci_level_rules
+ci-function-$(1):
+	$$(call ci_record,function-$(1),signoff run signoff/$(1).toml --only $$(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/function-$(1))
+
+ci-early-$(1):
+	$$(call ci_record,early-$(1),signoff run signoff/$(1).toml --early $(BUILD)/$(1)/layout/4_place.def --out $(CI_DIR)/early-$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call ci_level_rules,$(level))))
 
 # The flow at full size, as far as it goes
 ci-flow:
 	$(call ci_record,flow,$(MAKE) --no-print-directory port views top pictures)
-
-# Constraints and taps on each placed layout
-ci-early-%:
-	$(call ci_record,early-$*,signoff run signoff/$*.toml --early $(BUILD)/$*/layout/4_place.def --out $(CI_DIR)/early-$*)
 
 # Floorplan and scan targets of the placed layouts
 ci-floorplan:
@@ -50,7 +55,13 @@ ci-floorplan:
 ci-bench:
 	$(call ci_record,bench,$(MAKE) --no-print-directory bench BUILD=$(CI_DIR)/sim)
 
+# A check that left no verdict counts as failed.
+CI_CHECKS := $(foreach level,$(LEVELS),function-$(level) early-$(level)) flow floorplan bench
+
 ci-summary:
+	@for check in $(CI_CHECKS); do \
+	    grep -q "^[A-Z]* $$check\b" $(CI_SUMMARY) || echo "FAIL $$check (no verdict)" >> $(CI_SUMMARY); \
+	done
 	@cat $(CI_SUMMARY)
 	@passed=$$(grep -c '^PASS' $(CI_SUMMARY) || true); \
 	failed=$$(grep -c '^FAIL' $(CI_SUMMARY) || true); \
