@@ -31,7 +31,7 @@ ci:
 	@$(MAKE) --no-print-directory ci-summary
 
 # Sign-off's function group, and its early checks on each placed layout
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 define ci_level_rules
 ci-function-$(1):
