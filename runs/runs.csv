@@ -9,3 +9,7 @@ qcab_port_place_6,qcab_port,4_place,-48.3,-269.6,-27.7,,,9712,40942,18 merge con
 qcab_port_place_7,qcab_port,4_place,19.3,0.0,-36.7,,,9724,41178,one port band a side without slices; worst port register 53.2 um
 qcab_port_place_8,qcab_port,4_place,38.1,0.0,-37.3,,,9737,41268,port bands in 16 slices and repair_timing; worst port register 15.3 um core side 6.4 um link side; LCLK +247.7
 qcab_port_views_1,qcab_port,views,,,,,,9737,41268,LEF and SS TT FF timing models one corner a session from the placement of qcab_port_place_8; no GDS before routing
+qcab_top_place_1,qcab_top,4_place,-279.2,-15323.0,-7.4,75881,,86006,101346,port and SRAM registers held at their pins; strip registers left to the placer; density 0.5; 16 failing ends are test controls; 10.8% of the die over capacity at global route
+qcab_top_pdn_1,qcab_top,2_pdn,,,,,,,,M5 2.7 M6 5.4 M7 10.8 M8 M9 10.8 um; drop 0.98% VDD 1.47% VSS
+ci_trial_1_port,qcab_port,4_place,43.7,0.0,-36.1,,,9769,41352,commit 1303d1e from a clean checkout; LCLK +228.2
+ci_trial_1_top,qcab_top,4_place,12.8,0.0,-7.4,,,91178,107704,commit 1303d1e from a clean checkout; top RTL timing fixes and test-control budget; PCLK +105.5 LCLK +115.4
