@@ -26,8 +26,12 @@ Each row gives the failing case, the fix now in the design and the tests or
 runs that cover it. A cover marked "run" has been run on the design as it
 stands, and one marked "pending" is planned. Every testbench run marked
 "run" passes in both simulators used for the testbench, on the RTL of
-revision ef9a7df. ``make model`` passes for both protocol models. The
-sign-off runs are all pending.
+revision eb24bcd. ``make model`` passes for both protocol models, the
+pipeline model at two and at three tags. The lock, design and bench checks
+of sign-off pass at both levels. The floorplan check, the first synthesis
+counts and the placement timing have run at revision 1303d1e. Sign-off
+slack, the hold-repair report and the flat timing and skew scripts are
+pending.
 
 .. list-table::
    :header-rows: 1
@@ -125,8 +129,9 @@ sign-off runs are all pending.
      - serious
      - LCLK insertion inside a partition is kept at about 250 ps, and the
        partition's link budgets are derived from the top's.
-     - ``signoff run`` slack in ``func`` on the ``link*`` ports (pending),
-       flat timing script (pending)
+     - placement timing of both levels, LCLK +228.2 ps in the partition
+       and +115.4 ps at the top (run), ``signoff run`` slack in ``func`` on
+       the ``link*`` ports (pending), flat timing script (pending)
    * - R10
      - 120 ps of skew at the 512-bit buses is about 69 ps at the fast corner.
        Each bit then needs about 109 ps of hold against 44 ps available, four
@@ -145,8 +150,11 @@ sign-off runs are all pending.
        vias.
      - serious
      - The banks sit at the west and east ends of the band, over ``u_port0``
-       and ``u_port3``, so no port bus crosses an SRAM column.
-     - global-route congestion of the top (pending)
+       and ``u_port3``, so no port bus crosses an SRAM column. Global
+       routing of the placed top still overflows in the band, and that is
+       being worked on.
+     - floorplan check at placement (run), global-route congestion of the
+       top (pending)
    * - R12
      - A clock gate held open by ``test_mode`` = 1 passes no clock edge in
        the timer, so the flow leaves about 9,400 gated flip-flops per
@@ -175,17 +183,20 @@ sign-off runs are all pending.
      - The ROB control's registers alone come to about 3,650 flip-flops, not
        2,000, and the partition's unit table summed to 66,800 cells.
      - minor
-     - The unit tables were corrected, and the first synthesis replaced
-       them. The partition came to 36,453 cells at 16 merge contexts and
-       38,041 at 18, and the top's own logic to about 52,300 and 55,673.
-     - cell counts of the first synthesis (run), floorplan check (pending)
+     - The unit tables were corrected, and synthesis replaced them. The
+       partition came to 36,453 cells at 16 merge contexts and 38,127 at
+       18, and the top's own logic to about 52,300 and 62,185. The
+       floorplan is derived from the measured partition.
+     - cell counts of the first synthesis (run), floorplan check at
+       placement (run)
    * - R16
      - About 1,210 pins over 112 um of the partition's north edge is 0.093 um
        a pin, more than M5 holds at two tracks a pin (about 1,170 pins).
      - minor
-     - The north-edge pins alternate between M3 and M5.
-     - floorplan check (pending), global-route congestion of the partition
-       (pending)
+     - The north-edge pins alternate between M3 and M5. The 134 M5 pins
+       that stood in line with an M5 strap were moved to M3 at the same
+       place, clear of the straps.
+     - floorplan check (run), DRC of the routed partition (pending)
    * - C1
      - A WRITE of line A leaves on the write lane and its data waits for a
        ``mesh_wdat`` credit. A later READ of line A by the same port leaves
@@ -236,5 +247,5 @@ sign-off runs are all pending.
        one-line response always finds the bank that is not being read.
      - ``make model``, pipeline model with the plan's rule reproduces the
        conflict (run), ``test=workload`` and ``test=even_tags`` (run),
-       directed case in the testbench (pending), model of the design's rule
-       at three tags (pending)
+       directed case in ``test=order`` (run), pipeline model of the design's
+       rule at three tags, 1,497,232 states (run)

@@ -55,7 +55,8 @@ The block takes the clocks in the following table.
 Pin                     Source                      Frequency    Relation
 ======================  ==========================  ===========  =============================================
 ``cclk``                mesh PLL                    1.35 GHz     the mesh stop's clock
-``lclk0`` to ``lclk3``  link layer of port N        1.0 GHz      asynchronous to ``cclk`` and to one another
+``lclk0`` to ``lclk3``  link layer of port N        1.0 GHz at   asynchronous to ``cclk`` and to one another
+                                                    most
 every clock pin         tester clock, ``shift``     200 MHz      one clock on all five pins
                         mode only
 ======================  ==========================  ===========  =============================================
@@ -65,8 +66,9 @@ the block. Its phase leaves on ``pclk_phase`` (section 6). The mesh stop
 must be clocked by the same ``cclk`` as the block, because the mesh ports are
 timed as synchronous to it. Each link port's signals are timed against its
 own ``lclkN``, which the link layer must drive from the clock that launches
-and captures them. ``cclk`` must never be slower than any ``lclkN``,
-because the block does not hold its inbound link FIFOs.
+and captures them. A link clock may run slower than 1.0 GHz, but ``cclk``
+must never be slower than any ``lclkN``, because the block does not hold
+its inbound link FIFOs.
 
 4. Resets
 =========

@@ -65,8 +65,8 @@ table.
 Port                                    Dir    Width  Description
 ======================================  =====  =====  ==================================================================
 ``cclk``                                in     1      core clock, 1.35 GHz (740.7 ps), from the mesh PLL
-``lclk0`` to ``lclk3``                  in     1      link clock of port N, 1.0 GHz, asynchronous to ``cclk`` and to
-                                                      one another
+``lclk0`` to ``lclk3``                  in     1      link clock of port N, at most 1.0 GHz, asynchronous to ``cclk``
+                                                      and to one another
 ``cclk_rst_n``                          in     1      CCLK domain reset, asynchronous, active low, also the mesh stop's
                                                       reset
 ``pclk_rst_n``                          in     1      PCLK domain reset, asynchronous, active low
@@ -80,9 +80,9 @@ Port                                    Dir    Width  Description
 ``scan_out[15:0]``                      out    16     scan chain outputs, driven low by the RTL, which has no chains
 ======================================  =====  =====  ==================================================================
 
-``cclk`` must not be slower than any ``lclkN``, because the block does not
-hold its inbound link FIFOs. The block's behaviour with a slower ``cclk``
-is not specified.
+A link layer may run ``lclkN`` slower than 1.0 GHz. ``cclk`` must not be
+slower than any ``lclkN``, because the block does not hold its inbound link
+FIFOs. The block's behaviour with a slower ``cclk`` is not specified.
 
 PCLK is CCLK divided by two inside the block, and its rising edges fall on
 every second rising edge of ``cclk``. The divider keeps running through a

@@ -23,9 +23,9 @@ ordering table, the reorder buffer (ROB), the mesh-bound buffer (MBB), the
 crossbar to the mesh's 512-bit channels and the AXI4-Lite register port.
 
 The ports, registers and rules seen from outside the block are specified in
-the Quetzal-CAB Interface Specification. Cell counts are synthesis
-estimates at the slow corner (section 2.4), which the placed and routed
-figures will replace.
+the Quetzal-CAB Interface Specification. Cell counts and timing are
+figures of synthesis and placement at the slow corner (section 2.4), which
+the routed figures will replace.
 
 1.1 Inbound data flow
 ---------------------
@@ -64,7 +64,8 @@ write leaves, because ``preq`` is free then, but a WRITE may not.
 At the top the request arbiter keeps a queue of four requests for each port.
 It sends reads on the read lane and writes on the write lane of ``mesh_req``,
 at most one request of a port per cycle and in that port's stream order. A
-write's lines are committed to the MBB before its request is sent, and
+write's lines pass a register at the partition's pins and a second one near
+the MBB, and are committed to the MBB before its request is sent.
 ``mesh_wdat`` carries the lines in the order of the write requests. The
 top's units and their rules towards the partitions are given in sections
 2.3 and 2.5.
@@ -73,14 +74,24 @@ top's units and their rules towards the partitions are given in sections
 ----------------------
 
 The mesh answers each line of a READ on the read-data lane of ``mesh_rsp``
-and each WRITE on the acknowledgement lane, in any order. The top checks each
-response against the ordering table, writes read lines into the ROB and marks
-acknowledgements in the table. The ROB scheduler returns the completions of
-each port in stream order, through a two-stage centre pipeline, to the
-port's completion registers in the south strip, and from there on ``cpl``.
-A two-line read is returned only when both its lines are in the ROB. A
-write acknowledgement takes a scheduler slot and an acknowledgement credit
-but no ROB bank.
+and each WRITE on the acknowledgement lane, in any order. The top registers
+each response and checks it against the ordering table in the next cycle,
+with a bypass for the response accepted in the cycle before. Acknowledgements
+take the same check stage. Read lines are written into the ROB and
+acknowledgements are marked in the table. Each table entry keeps a flag for
+a complete read and one for an acknowledged write, so the ready state of a
+port's stream head is one bit. A dropped response is counted in RSP_DROPS
+one cycle after its check.
+
+The ROB scheduler returns the completions of each port in stream order. A
+read line passes three register stages after the bank's read register: the
+centre register, a side register (one for ports 0 and 1, one for ports 2
+and 3) and the port's completion register above its partition, from which
+it leaves on ``cpl``. A two-line read is returned only when both its lines
+are in the ROB. A write acknowledgement takes a scheduler slot and an
+acknowledgement credit but no ROB bank. It is delayed by five register
+stages to match the read path, so that the completions of a port keep
+stream order.
 
 The partition's completion buffer holds three lines and eight
 acknowledgements. The packer puts the response words that are complete into
@@ -170,9 +181,9 @@ Scan shift mode          ``shift``
 
 The partition contains the units in the following table. The planned cells
 are the plan's estimates, which added up to 71,300 against the level's
-planned 70,000. The synthesized cells and flip-flops are those of the first
-synthesis, at 16 merge contexts and with four acknowledgement entries in the
-completion buffer.
+planned 70,000. The synthesized cells and flip-flops are those of the
+design at 18 merge contexts, from the synthesis of revision 1303d1e at the
+slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -188,48 +199,48 @@ completion buffer.
      - both
      - Gray-pointer FIFOs with sideband, 16 slots inbound and 8 outbound
      - 11,000
-     - 4,097
+     - 4,098
      - 3,638
    * - ``port_unpack``
      - CCLK
      - header slot into up to two requests, data slot to the merge engine
      - 3,500
-     - 2,356
+     - 2,377
      - 433
    * - ``port_request``
      - CCLK
      - stream-order request queue of 16, chunk masks per tag
      - 4,500
-     - 5,560
-     - 1,670
+     - 5,787
+     - 1,704
    * - ``port_merge``
      - CCLK
      - merge contexts of 512 data bits, 64 mask bits, tag, half and count,
        tag match
      - 37,300
-     - 16,031
-     - 9,986
+     - 17,299
+     - 11,160
    * - ``port_complete``, ``port_pack``
      - CCLK
      - completion buffer of three lines and eight acknowledgements, response
        and data slot packing
      - 9,500
-     - 4,988
-     - 2,721
+     - 5,186
+     - 2,757
    * - ``port_link_rx``, ``port_link_tx``, ``port_credit`` (four), control,
        resets, clock gates
      - both
      - link registers, credit return and count, credit converters, one per
        message class
      - 5,500
-     - 3,421
+     - 3,380
      - 550
    * - Total
      -
      -
      - 71,300
-     - 36,453
-     - 18,998
+     - 38,127
+     - 20,242
 
 The merge contexts hold about half of the partition's flip-flops. Each
 context's 512 data and 64 mask bits are written through one clock gate a
@@ -240,55 +251,74 @@ moves the partition far less than the plan expected.
 2.3 Top units
 -------------
 
-The top contains the units in the following table. The unit estimates add
-up to 39,000 cells against the level's planned 38,000. Synthesis gives
-about 55,700 cells for the top's own logic (section 2.4), and the unit
-figures below are still the plan's.
+The top contains the units in the following table. The plan's unit
+estimates added up to 39,000 cells against the level's planned 38,000. The
+synthesized cells and flip-flops are from the synthesis of revision 1303d1e
+at the slow corner. Another 3,228 cells, almost all buffers, stand at the
+top level outside the units.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 8 46 18 12
+   :widths: 14 7 43 12 12 12
 
    * - Unit
      - Clock
      - Function
-     - Storage
-     - Cells
+     - Planned cells
+     - Synthesized cells
+     - Flip-flops
    * - ``top_req_arb``
      - CCLK
      - request queues of four per port, read and write lanes of ``mesh_req``,
        mesh request credits
-     - about 1,000 flops
      - 4,000
+     - 3,557
+     - 1,338
    * - ``top_mbb``
      - CCLK
-     - write-line input registers, MBB free list, line tags, partial-mask
-       table of 16 x 64 bits, ``mesh_wdat`` queue of eight writes
-     - about 5,500 flops
+     - two write-line registers per port, MBB free list, line tags,
+       partial-mask table of 16 x 64 bits, regfile write registers,
+       ``mesh_wdat`` queue of eight writes
      - 13,000
+     - 16,178
+     - 7,721
    * - ``top_order``
      - CCLK
-     - ordering table of four banks of 64 tags with a bank bit each, stream
-       queue per port
-     - about 3,000 flops
+     - ordering table of four banks of 64 tags with a bank bit and two ready
+       flags each, stream queue per port
      - 8,000
+     - 21,716
+     - 4,532
    * - ``top_rob``
      - CCLK
-     - response registers, ROB write queue of four lines, bank scheduler,
-       centre pipeline, completion registers, response credits
-     - about 4,700 flops
+     - response and check registers, ROB write queue of four lines with its
+       head in registers, bank scheduler, centre and side registers,
+       acknowledgement delay, completion registers, response credits
      - 11,000
+     - 16,812
+     - 9,235
    * - ``top_csr``
      - PCLK
      - AXI4-Lite slave and registers
-     - about 500 flops
      - 2,500
+     - 648
+     - 260
    * - ``top_clkrst``
      - CCLK
      - divider, clock mux, reset synchronizers, ``pclk_phase``, start of
        the credit advertisement
-     -
      - 500
+     - 46
+     - 20
+   * - Total, with the top-level buffers
+     -
+     -
+     - 39,000
+     - 62,185
+     - 23,106
+
+The ordering table exceeds its estimate the most, at 21,716 cells against
+8,000.
 
 Mesh responses and data slots that the block does not expect are dropped and
 counted in status registers. The interface specification lists the cases.
@@ -297,27 +327,29 @@ counted in status registers. The interface specification lists the cases.
 ---------
 
 The plan sized the partition at 70,000 cells and the top's own logic at
-38,000. The first synthesis at the slow corner measured both, and the
-figures are given in the following table. Every figure in it is a
-synthesis estimate, which the placed and routed figures will replace. The
-partition at 16 contexts is from flow run ``qcab_port_synth_1``, and the
-other measured figures are from trial syntheses.
+38,000. Synthesis at the slow corner measured both, and the figures are
+given in the following table. The first synthesis of the partition, at 16
+contexts, is flow run ``qcab_port_synth_1``. The 18-context figures are
+those of the design at revision 1303d1e, from run ``ci_trial_1`` of the
+CI flow on a clean checkout.
 
-==========================  =========  ========  =====================  =====================
-Level                       Instances  Planned   Synthesis, 16 merge    Synthesis, 18 merge
-                                                 contexts               contexts
-==========================  =========  ========  =====================  =====================
-``qcab_port``               4          70,000    36,453                 38,041
-``qcab_top``, own logic     1          38,000    about 52,300           55,673
-Block                                  318,000   about 198,100          207,837
-==========================  =========  ========  =====================  =====================
+==========================  =========  ========  ===============  ===============  ===============
+Level                       Instances  Planned   First synthesis  Synthesis, 18    Without buffers
+                                                 (16 contexts)    contexts         and inverters
+==========================  =========  ========  ===============  ===============  ===============
+``qcab_port``               4          70,000    36,453           38,127           33,547
+``qcab_top``, own logic     1          38,000    about 52,300     62,185           44,570
+Block                                  318,000   about 198,100    214,693          178,758
+==========================  =========  ========  ===============  ===============  ===============
 
 The 18-context column includes the changes made with the default of 18
 contexts, among them the eight acknowledgement entries of the completion
-buffer. The partition comes to about half its planned size because the
-merge contexts' data flip-flops are clock-gated and need no hold
-multiplexers. Nothing was padded to approach the planned size. The top's
-own logic comes to about 46% more than planned at 18 contexts.
+buffer, and the top's shorter paths and registered write lines. The
+partition comes to about 54% of its planned size because the merge
+contexts' data flip-flops are clock-gated and need no hold multiplexers.
+Nothing was padded to approach the planned size. The top's own logic comes
+to about 64% more than planned, and 17,615 of its cells are buffers and
+inverters.
 
 ``MERGE_CONTEXTS`` was set from the study in the following table, which
 synthesized the partition at each even value of the accepted range. The
@@ -336,19 +368,42 @@ MERGE_CONTEXTS      Cells
 18                  37,804
 ==================  ========
 
-The planned flip-flops and areas in the following table are the basis of the
-floorplan (section 6). Areas count every flip-flop at the area of its scan
-twin, because the scan swap follows the floorplan (section 6.1). The first
-synthesis has 18,998 flip-flops in the partition at 16 contexts.
+The planned flip-flops and areas in the following table were the basis of
+the floorplan. Areas count every flip-flop at the area of its scan twin,
+because the scan swap follows the floorplan (section 6.1). The measured
+column is the synthesis of revision 1303d1e, and the measured partition's
+outline is derived from it (section 6.1).
 
-========================  =========  ==========  ===============  ===========
-Level                     Instances  Flip-flops  Cell area (um2)  Utilization
-========================  =========  ==========  ===============  ===========
-``qcab_port``             4          17,800      10,850           64%
-``qcab_top``, own logic   1          14,700       7,300           see 6.3
-Block                                85,900      50,700
-SRAM macros               16                     13,480
-========================  =========  ==========  ===============  ===========
+========================  =========  ==========  ===============  ==========  ===============
+Level                     Instances  Planned     Planned cell     Measured    Measured cell
+                                     flip-flops  area (um2)       flip-flops  area (um2)
+========================  =========  ==========  ===============  ==========  ===============
+``qcab_port``             4          17,800      10,850           20,242      9,385.5
+``qcab_top``, own logic   1          14,700       7,300           23,106
+SRAM macros               16                     13,480                       13,480
+========================  =========  ==========  ===============  ==========  ===============
+
+The placed figures of both levels at revision 1303d1e are given in the
+following table. They are placement figures at the slow corner, with ideal
+clocks and parasitics estimated from the placement, so the clock trees,
+hold repair and routing will change them. The top's area counts the
+placed partitions and SRAM macros.
+
+=================================  ==============  ==============================
+Figure                             ``qcab_port``   ``qcab_top``
+=================================  ==============  ==============================
+Cells                              41,352          107,704, of which 63,064
+                                                   buffers
+Area (um2)                         9,769           91,178
+Utilization                        66%             72%
+CCLK worst setup slack             +43.7 ps        +12.8 ps
+LCLK worst setup slack             +228.2 ps       +115.4 ps, the worst of four
+PCLK worst setup slack                             +105.5 ps
+SLVT cells                         8.0%            7.5%
+=================================  ==============  ==============================
+
+Most of the top's buffers come from the repair of the long test-control and
+reset nets and of the 512-bit buses.
 
 2.5 Partition and top
 ---------------------
@@ -388,13 +443,19 @@ cycle.
 =====================================================  ===============
 Path                                                   Cycles
 =====================================================  ===============
-``preq`` to ``mesh_req``, READ and one-line WRITE      3
-``preq`` to ``mesh_req``, two-line WRITE               4
-Line 0 on ``wline`` to ``mesh_wdat``, one-line WRITE   5
-Line 0 on ``wline`` to the two lines on ``mesh_wdat``  6 and 7
+``preq`` to ``mesh_req``, READ                         3
+``preq`` to ``mesh_req``, one-line WRITE               4
+``preq`` to ``mesh_req``, two-line WRITE               5
+Line 0 on ``wline`` to ``mesh_wdat``, one-line WRITE   6
+Line 0 on ``wline`` to the two lines on ``mesh_wdat``  7 and 8
 of a two-line WRITE
-``mesh_rsp`` to ``cpl_valid``                          9
+``mesh_rsp`` to ``cpl_valid``                          11
 =====================================================  ===============
+
+The second write-line register on the way to the MBB costs one cycle on
+every write path. The testbench measures 15 core cycles from the last data
+slot at the link pins to the line on ``mesh_wdat``, which is the limit of
+section 11 and leaves no margin.
 
 3. Clocks and modes
 ===================
@@ -433,7 +494,7 @@ the 5% on-chip variation derate.
      - 1437.0
      - AXI4-Lite register block
    * - ``LCLK0`` to ``LCLK3``
-     - ports ``lclk0`` to ``lclk3``, one per link layer, 1.0 GHz
+     - ports ``lclk0`` to ``lclk3``, one per link layer, 1.0 GHz at most
      - 1000.0
      - 30.0
      - 8
@@ -454,9 +515,10 @@ the 5% on-chip variation derate.
      - 4850.0
      - ``shift`` mode only
 
-LCLK0 to LCLK3 are asynchronous to CCLK and to one another. PCLK is
-synchronous to CCLK, and its rising edges fall on every second CCLK rising
-edge.
+LCLK0 to LCLK3 are asynchronous to CCLK and to one another. They are timed
+at 1.0 GHz, their highest frequency, and a link layer may run its clock
+slower as long as CCLK is not slower (section 1.1). PCLK is synchronous
+to CCLK, and its rising edges fall on every second CCLK rising edge.
 
 3.2 PCLK and pclk_phase
 -----------------------
@@ -652,23 +714,32 @@ bank that is not being read free, which answers the protocol models' finding
 of section 12. While the queue holds lines, the top holds back the
 ``mesh_rsp_rd`` credits of the other responses, so that the mesh soon
 leaves a cycle free for the queue. A credit is returned once its line is in
-a bank or has been dropped.
+a bank or has been dropped. The valid bit, bank and tag of the queue head
+are kept in registers, so the bank scheduler starts from flip-flops.
 
 Lines are read out by round robin over the ports whose stream head is
 complete and whose completion buffer has room. A read waits while the head
 of the write queue is for the bank it needs, unless its port is starving.
-A port is starving when its completion buffer is empty and none of its
-completion credits is in flight. The read line passes through the two stages
-of the centre pipeline to the port's completion registers. A tag's entry in
+A port is starving when all its completion line credits are home, that is
+when its completion buffer holds no line and none of its line credits is in
+flight. Acknowledgement entries are not counted. The read line passes the
+centre register and the side register of its port pair on its way to the
+port's completion registers. A tag's entry in
 the ordering table is freed when its last completion is scheduled, which is
 always before the link layer can reuse the tag at its response word.
 
 5.3 Mesh-bound buffer
 ---------------------
 
-The MBB holds 128 lines, written from the write-line input registers (two per
-port) and read towards ``mesh_wdat``, one line per cycle through each of its
-two macro ports. A free list hands out line addresses, and the line tags
+Each port's write line passes a register at the partition's ``wline``
+pins and a second one near the MBB. The two registers hold the lines of the
+port's two ``wline`` credits, so 576 wires of a port cross the north band,
+not the 1,152 of two line registers side by side.
+The MBB holds 128 lines. Its regfile write inputs are registered at the
+regfile pins, which costs no latency, because a line's write request issues
+in the cycle after its commit at the earliest and its read follows the
+issue. Lines are read towards ``mesh_wdat``, one line per cycle through
+each of the two macro ports. A free list hands out line addresses, and the line tags
 record the owner and order. The byte mask of a line with every byte enabled
 needs no storage. A partial line takes one of the 16 entries of the 64-bit
 partial-mask table. While all 16 are in use, the next partial line waits in
@@ -682,10 +753,11 @@ holds eight writes in the order of their requests, and the write lane of
 6.1 Partition area
 ------------------
 
-The partition's outline is derived from its planned cell count and a starting
-utilization of 64%. The scan swap replaces every flip-flop after the
-floorplan, so the outline is sized for the swapped netlist. The typical cell
-areas are taken from the kit's cell library as follows.
+The partition's outline was planned from its planned cell count and a
+starting utilization of 64%, and is now derived from the synthesized
+netlist at the same utilization. The scan swap replaces every flip-flop
+after the floorplan, so the outline is sized for the swapped netlist. The
+typical cell areas are taken from the kit's cell library as follows.
 
 ====================================================  ===========  ==================
 Item                                                  Value        Source
@@ -699,7 +771,8 @@ Other cells, typical                                  0.085 um2    see below
 
 The cells other than flip-flops average about 0.085 um2, a little under a
 ``NAND2x1``, because inverters (0.044 um2) balance the AO22 multiplexers
-(0.131 um2) of the datapath. The derivation is given in the following table.
+(0.131 um2) of the datapath. The plan's derivation is given in the
+following table.
 
 ====================================================  ======================================
 Step                                                  Value
@@ -713,31 +786,58 @@ Outline at a width of 120 um                          16,950 / 120 = 141 um, so 
 ====================================================  ======================================
 
 The width of 120 um lets four partitions and three channels fit along the
-south edge. The first synthesis came to about half the planned cell count
-(section 2.4), so the core is sized from the synthesized cell area, with
-every flip-flop counted at its scan twin, at the same utilization and with
-the planned aspect ratio. The die of section 6.2 is derived from the
-planned outline.
+south edge. Synthesis came to about half the planned cell count (section
+2.4), so the floorplan sizes the core from the synthesized cell area, with
+every plain flip-flop counted at the area of its scan twin, at 64% and with
+the planned aspect ratio of 141:120. The width is capped at 122 um. The
+following table derives the outline of the partition at revision 1303d1e,
+38,127 cells at 18 merge contexts, with the plan's figures for comparison.
+
+===============================  ===========================  ==========================================
+Step                             Plan                         Measured partition
+===============================  ===========================  ==========================================
+Standard-cell area, scan twins   10,850 um2                   9,385.5 um2
+Core area at 64%                 16,950 um2                   9,385.5 / 0.64 = 14,665 um2
+Core width                       120 um                       (14,665 / 1.175)\ :sup:`1/2` = 111.72 um,
+                                                              111.726 um on the 0.054 um site
+Core height                      141 um                       14,665 / 111.726 = 131.26 um, 131.76 um
+                                                              in pairs of 0.27 um rows
+Outline, 1.08 um margin a side   120 x 141 um                 113.886 x 133.92 um
+===============================  ===========================  ==========================================
+
+The partition's abstract carries the measured outline, and the die of
+section 6.2 is derived from it.
 
 6.2 Die
 -------
 
-The die is about 530 x 265 um, a ratio of 2:1. The following table derives
-its two sides.
+The die follows from the partition's abstract. Four partitions and three
+channels stand in a row with a 10 um column at each end, and the north band
+above them holds the 84 um ROB columns with about 24 um below them for the
+registers that face the partitions and the macros' halos. The following
+table derives the two sides, with the plan's figures for comparison. Each
+side is rounded up, the width to the 0.432 um grid on which the partitions
+stand and the height to the 0.27 um row.
 
-==============  ============================================================  ========
-Direction       Parts                                                         Total
-==============  ============================================================  ========
-West to east    10 um margin, four partitions of 120 um, three channels of    530 um
-                10 um, 10 um margin
-South to north  6 um below the partitions, partitions of 141 um, a channel    265 um
-                of 10 um, north band of 108 um
-==============  ============================================================  ========
+==============  ==============================================  ==========  ==============================
+Direction       Parts                                           Plan        Measured partition
+==============  ==============================================  ==========  ==============================
+West to east    10 um column, four partitions, three channels   10 + 4 x    10 + 4 x 113.886 + 3 x 10
+                of 10 um, 10 um column                          120 + 3 x   + 10 = 505.544 um,
+                                                                10 + 10 =   505.872 um on the grid
+                                                                530 um
+South to north  gap below the partitions, partitions, a strip   6 + 141 +   6.48 + 133.92 + 10 + 108
+                of 10 um, north band of 108 um                  10 + 108 =  = 258.4 um, 258.66 um in
+                                                                265 um      rows
+==============  ==============================================  ==========  ==============================
 
-Partition ``u_port``\ k has its south-west corner at x = 10 + 130k um and
-y = 6 um, so each link group on the south edge lies directly below its
-partition. The north band's height is set by the ROB macros, 84 um tall,
-with about 24 um for the south strip below them and their halos.
+The die of revision 1303d1e is therefore 505.872 x 258.66 um, with its core
+from (1.08, 6.48) to (504.792, 257.58) um. The core starts at the
+partitions' south edge, so the gap beneath them carries only the link
+wires. Partition ``u_port``\ k has its south-west corner at
+x = 9.936 + 123.984k um (9.936, 133.92, 257.904 and 381.888 um) and
+y = 6.48 um, which leaves channels of 10.098 um and puts each link group on
+the south edge directly below its partition.
 
 6.3 Regions
 -----------
@@ -751,19 +851,32 @@ West end, over ``u_port0``                ROB bank 0, two mirrored pairs of ``fa
                                           a logic channel of at most 12 um
 East end, over ``u_port3``                ROB bank 1, arranged like bank 0
 Centre, over ``u_port1`` and ``u_port2``  mesh port registers under their pins along the north edge, MBB
-                                          regfiles in mirrored pairs under the ``mesh_wdat`` pins, ordering
-                                          table, ROB scheduler and centre pipeline, request arbiter
-South strip                               per-port request, write-line and completion registers right above
+                                          regfiles in mirrored pairs under the ``mesh_wdat`` pins, each
+                                          port's second write-line register, ordering table, ROB scheduler,
+                                          centre and side registers, request arbiter
+South strip                               per-port request, completion and first write-line registers above
                                           each partition's north pins
 West end of the south strip               AXI4-Lite block, clock divider, reset synchronizers
 ========================================  ====================================================================
 
+The macros stand as in the following table at revision 1303d1e, in um.
+
+==============================  ===================  ==============================
+Macros                          x                    y
+==============================  ===================  ==============================
+ROB bank 0, four macros         1.08 to 89.56        173.568 to 257.568
+ROB bank 1, four macros         416.312 to 504.792   173.568 to 257.568
+MBB, four pairs, centred        197.91 to 307.99     215.856 to 249.456
+==============================  ===================  ==============================
+
 With the banks at the ends, no port bus crosses an SRAM column, whose M1 to
 M4 are blocked. A cut through a bank column in the band centre would leave
 about 2,525 horizontal tracks for about 2,330 wires. The macros take 13,480
-um2 and the top's own cells about 7,300 um2 of the band's 57,200 um2, so the
-band is limited by its wiring and macros, not by cell area. Macros are placed
-by script from the data flow, in orientations N and FN only.
+um2 and the top's placed cells about 16,700 um2, buffers included, of the
+band's 54,600 um2, so the band is limited by its wiring and macros more
+than by cell area. Global routing of the placed top still finds cells over
+capacity in the band, and the band's wiring is being reworked. Macros are
+placed by script from the data flow, in orientations N and FN only.
 
 6.4 Pins
 --------
@@ -790,7 +903,12 @@ Level                Edge         Pins
 The partition's north edge carries about 1,190 pins over about 112 um, or
 0.094 um a pin. M5, with a pitch of 0.048 um and two tracks a pin, holds
 about 1,170, so the pins alternate between M3 (pitch 0.036 um) and M5, about
-600 on each at 0.19 um. The south edge carries 305 pins over 120 um.
+600 on each at 0.19 um. The south edge carries about 305 pins. A pin on M5
+that stands in line with one of the partition's M5 straps, every 2.7 um,
+could reach the core only by a jog in the 1.08 um margin, so it is moved to
+M3 at the same place, with 72 nm of clearance. In the placed partition
+this moved 134 pins. The top carries 1,235 pins on its north edge, 1,220
+on the south, 127 on the west and 16 on the east.
 
 6.5 Routing and power grid
 --------------------------
@@ -902,9 +1020,9 @@ partition's ``lclk`` pin, and the partition's LCLK insertion (L, about
    * - partition register to south-strip register, and back (512-bit buses)
      - 718.5 - 30 (skew) = 688.5 ps
      - about 20 um of wire, about 100 ps
-   * - ROB bank to the far port's completion register
-     - two stages of 718.5 ps
-     - up to 420 um of wire, about 210 um a stage
+   * - ROB bank's read register to the far port's completion register
+     - three stages of 718.5 ps (centre, side, completion)
+     - up to 420 um of wire, about 140 um a stage
    * - SRAM clock to read-data register
      - 718.5 - 240 (derated) + 50 (early clock) = 528.5 ps
      - wire and bank mux, about 250 ps
@@ -1025,23 +1143,27 @@ each explored to the end of its state space by ``make model`` within five
 minutes. The message model follows the messages between the link layer, one
 port, the top and the mesh, with free interleaving and with LCLK and CCLK
 resets at any step. The pipeline model moves the merge and ordering
-pipelines of one port and the top one core cycle at a time. Both check
-ownership of tags, contexts, table entries and ROB lines, credit
-conservation, read data, stream order at the link and freedom from
-deadlock. Their sizes and the last runs of ``make model`` are given in the
-following table.
+pipelines of one port and the top one core cycle at a time, with the ROB
+write-queue rule of the design (section 5.2). Both check ownership of tags,
+contexts, table entries and ROB lines, credit conservation, read data,
+stream order at the link and freedom from deadlock. The pipeline model runs
+at two sizes. Their sizes and the last runs of ``make model`` are given in
+the following table.
 
-==============  =========================================================  ==========  ======
-Model           Size                                                       States      Time
-==============  =========================================================  ==========  ======
-Message         1 port, 2 tags, 2 lines of 2 chunks, 2 request credits,    8,850,528   133 s
-                2 contexts, 1 ``preq`` credit, 1 credit on each mesh
-                request lane and ``mesh_wdat``, 2 completion line entries
-                and 1 ack entry, 2 data values
-Pipeline        2 tags, 2 contexts, 2 request credits, 1 ``preq`` credit,  63,976      89 s
-                2 mesh response credits, 2 completion line entries and
-                1 ack entry, 2 chunks a line
-==============  =========================================================  ==========  ======
+=====================  =========================================================  ==========  ======
+Model                  Size                                                       States      Time
+=====================  =========================================================  ==========  ======
+Message                1 port, 2 tags, 2 lines of 2 chunks, 2 request credits,    8,850,528   133 s
+                       2 contexts, 1 ``preq`` credit, 1 credit on each mesh
+                       request lane and ``mesh_wdat``, 2 completion line entries
+                       and 1 ack entry, 2 data values
+Pipeline, two tags     2 tags, 2 contexts, 2 request credits, 1 ``preq`` credit,  64,046      12 s
+                       3 ``mesh_rsp_rd`` credits and write queue entries,
+                       2 completion line entries and 1 ack entry, 2 chunks a
+                       line
+Pipeline, three tags   as above with 3 tags, 1 chunk a line and 1 request a       1,497,232   150 s
+                       header slot
+=====================  =========================================================  ==========  ======
 
 The message model leaves out a second port, the slot FIFOs, two requests in
 one header slot, the outbound link credits and header packing, the mesh
@@ -1060,7 +1182,8 @@ The models settled the points below, which the design follows:
 #. A write acknowledgement takes a scheduler slot and an acknowledgement
    credit but no ROB bank.
 #. A port's read goes ahead of a queued half for the same bank only when the
-   port is starving.
+   port is starving, that is when all its completion line credits are home.
+   Acknowledgement entries are not counted.
 #. The link layer frees a tag at its response word and may reuse it in the
    next cycle. The ordering table entry is freed earlier.
 #. In the models a two-line read's response word leaves only when both of
@@ -1071,16 +1194,15 @@ The models settled the points below, which the design follows:
    buffer keeps at least two line entries in either case.
 
 The pipeline model found that the plan's ROB bank rule, which writes a
-one-line response into the bank not being read and queues only two-line
-halves, can leave a one-line response with no free bank. On one port, two
-two-line reads and then a one-line read, answered back to back, bring a read
-of one bank, the queued half of the second read and the new one-line
-response into the same cycle. The model's fix lets any response that finds
-no free bank join the write queue and writes the queue head ahead of a new
-response. The design answers the finding differently (section 5.2). Its
-queue drains only in cycles with no new response, and ``mesh_rsp_rd``
-credits are held back while the queue holds lines, so a one-line response
-always finds the bank that is not being read. The seeded fault that keeps the
-plan's rule reproduces the conflict after 128,140 states. The model with its
-fix has not been run to the end at three tags, because that run does not
-finish within five minutes, and the design's own rule is not modelled.
+one-line response into the bank not being read and writes a queued half
+whenever its bank is free, can leave a one-line response with no free bank.
+On one port, two two-line reads and then a one-line read, answered back to
+back, bring a read of one bank, the queued half of the second read and the
+new one-line response into the same cycle. The design's queue drains only
+in cycles with no new response, and ``mesh_rsp_rd`` credits are held back
+while the queue holds lines, so a one-line response always finds the bank
+that is not being read (section 5.2). The pipeline model follows that rule
+and passes at two and at three tags. Two seeded faults fail at three tags:
+the plan's rule, with "one-line response found no bank", and credits
+returned while the queue holds lines, with "queued response starved". The
+testbench repeats the sequence at the block's pins.

@@ -43,7 +43,8 @@ following parts:
 
 The bench clocks ``cclk`` at 0.7407 ns and each ``lclkN`` at 1.0 ns, with
 start offsets of 0.11, 0.37, 0.59 and 0.83 ns so that the four link clocks
-drift against CCLK. The bench uses no DPI, writes no files, overrides no
+drift against CCLK. ``test=csr`` also brings port 2 up on a 250 MHz link
+clock, which the specification allows. The bench uses no DPI, writes no files, overrides no
 parameters and does not reach inside the design. Every run ends with the
 line ``BENCH PASS`` or ``BENCH FAIL``, and every mismatch prints its reason.
 The twelve runs take under 40 s together.
@@ -53,7 +54,7 @@ The twelve runs take under 40 s together.
 
 The runs of the testbench are listed in the following table. Every run
 marked "run" passes in both simulators used for the testbench, on the RTL
-of revision ef9a7df, and the figures given are from those runs.
+of revision eb24bcd, and the figures given are from those runs.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +75,7 @@ of revision ef9a7df, and the figures given are from those runs.
      - Single one-line writes with no other traffic and every credit
        available. Measures the core cycles from the last data slot at the
        link pins to the line on ``mesh_wdat``.
-     - ``write_latency_cycles`` 14
+     - ``write_latency_cycles`` 15
      - run
    * - ``test=reset_cclk``
      - CCLK reset alone in mid-traffic, with the mesh stop reset with it.
@@ -101,7 +102,8 @@ of revision ef9a7df, and the figures given are from those runs.
    * - ``test=order``
      - Read after write, write after read and write after write on one line
        of one port, with request and mesh credits withheld and write data
-       delayed by the mesh model. Checks the data of every read.
+       delayed by the mesh model. Checks the data of every read. Then the
+       directed case of the ROB bank finding.
      -
      - run
    * - ``test=even_tags``
@@ -124,8 +126,9 @@ of revision ef9a7df, and the figures given are from those runs.
      - run
    * - ``test=csr``
      - Every register of the map, CREDIT_CFG changed and a port reset to see
-       the new number of credits advertised, SCRATCH byte strobes, unmapped
-       addresses, PORT_STATUS and ``pclk_phase``.
+       the new number of credits advertised, also with port 2 on a 250 MHz
+       link clock, SCRATCH byte strobes, unmapped addresses, PORT_STATUS and
+       ``pclk_phase``.
      -
      - run
    * - ``test=random,seed=1``
@@ -139,8 +142,11 @@ of revision ef9a7df, and the figures given are from those runs.
      - run
 
 Each counterexample found by the protocol models becomes a directed case in
-one of these runs. The directed case of the ROB bank finding (Quetzal-CAB
-Block Specification, section 12) is planned.
+one of these runs. The ROB bank finding (Quetzal-CAB Block Specification,
+section 12) is a directed case in ``test=order``. On one port, two two-line
+reads and a one-line read are answered back to back, with the gap before
+the second read's first line swept over 12 values, once with the port's
+completion path empty and once with it busy.
 
 2.2 Reference model
 -------------------
@@ -187,17 +193,30 @@ following table.
      - The merge and ordering pipelines cycle by cycle with all their tables:
        merge contexts matched by tag and half, chunk counts, issue at the
        queue head, the ordering table with its bank bits, two ROB banks with
-       one access each per cycle, the ROB write queue, the read scheduler
-       with its priority for an empty completion buffer, and the completion
-       buffer credits. Only the stalls and bypasses that the specification
-       states.
+       one access each per cycle, the ROB write queue with the design's
+       rule and its held ``mesh_rsp_rd`` credits, the read scheduler with
+       its priority for a starving port, and the completion buffer credits.
+       Only the stalls and bypasses that the specification states. Run at
+       two tags and at three tags.
      - ownership, data, order, deadlock
      - run
 
-Both models pass ``make model``. The pipeline model's seeded fault that
-keeps the plan's ROB bank rule reproduces the finding of the Quetzal-CAB
-Block Specification, section 12. The model with its fix has not been run to
-the end at three tags, because that run does not finish within five minutes.
+Both models pass ``make model``, with the results in the following table.
+
+==========================  ============  ======  ==========
+Model                       States        Time    Result
+==========================  ============  ======  ==========
+Message model               8,850,528     133 s   no error
+Pipeline model, two tags    64,046        12 s    no error
+Pipeline model, three tags  1,497,232     150 s   no error
+==========================  ============  ======  ==========
+
+The pipeline model follows the design's ROB write-queue rule. At three tags
+the seeded fault that keeps the plan's rule reproduces the finding of the
+Quetzal-CAB Block Specification, section 12, and the seeded fault that
+returns ``mesh_rsp_rd`` credits while the queue holds lines fails as well.
+A port counts as starving in the model when all its completion line credits
+are home, and acknowledgement entries are not counted.
 
 Ownership means that a tag, context, credit or ROB line has at most one
 owner and that credits are conserved. Data means that a READ returns the
@@ -224,10 +243,26 @@ Equivalence, RTL to last netlist            ``qcab_port`` and ``qcab_top``      
 5. Coverage and mutants
 =======================
 
-Mutants are run from the first landing whose testbench passes, and every
-mutant that survives is answered by a better test. Coverage is collected
-from RTL freeze on. Both are run by sign-off on the testbench of section 2
-and are planned.
+Coverage and mutants are run by sign-off on the testbench of section 2, and
+every mutant that survives is answered by a better test or shown to change
+no output. The results are given in the following table.
+
+======================================  ============================  ===================  ========
+Item                                    Result                        Bar                  Status
+======================================  ============================  ===================  ========
+Line and branch coverage, both levels   100% of lines and branches                         run
+Mutants of the top, whole draw          29 of 30 caught               85%                  run
+Mutants of the top, control logic       19 of 20 caught               70%                  run
+Mutants of the partition's own draw     25 of 30 caught (83.3%)       85%                  open
+======================================  ============================  ===================  ========
+
+The two mutants of the top that survive, 19 and 98, change no output pin
+in any run, compared pin by pin with the unmodified design. Mutant 19 sets
+the reset value of one bit of a synchronizer output in a port's write-data
+credit converter to 1. Mutant 98 never clears the second asynchronously
+cleared stage of a port's core reset synchronizer. The partition's own
+draw is below its bar at the last run, and the testbench is being extended
+to catch its survivors.
 
 6. Own scripts
 ==============
@@ -277,7 +312,8 @@ are listed in the following table.
      - each level
      - planned
    * - SLVT share
-     - SLVT cells at most 35% of the cells.
+     - SLVT cells at most 35% of the cells. Placement reports 8.0% in the
+       partition and 7.5% at the top.
      - each level
      - planned
    * - TT hold
@@ -287,16 +323,18 @@ are listed in the following table.
    * - Floorplan check
      - The placed design and the flow's settings against the floorplan and
        scan targets: utilization, keep-outs, pin sides, macro orientation,
-       chains and routing layers. Runs in CI.
+       chains and routing layers. Runs in CI. Passes at both levels at
+       placement, and both bad cases fail.
      - each level
-     - planned
+     - run
 
 7. Sign-off and open items
 ==========================
 
-CI runs the lock, design and bench checks of sign-off on every landing, the
-flow at full size through detailed routing at every level, the early
-sign-off checks and the floorplan check. A full sign-off rebuilds every level
+CI runs the lock, design, bench, coverage and mutant checks of sign-off on
+every landing, the flow at full size through detailed routing at every
+level, the early sign-off checks and the floorplan check. The lock, design
+and bench checks of sign-off pass at both levels. A full sign-off rebuilds every level
 from a clean checkout and runs every check and the scripts of section 6. A
 check or script that fails stays in the list of open items with its figure
 and cause, and no test is replaced by one that passes.
