@@ -6,7 +6,10 @@ set stage      $::env(LAYOUT_STAGE)
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 
-estimate_parasitics -placement
+# Placement estimates, unless the stage has routes or extracted parasitics
+if {![info exists ::parasitics_ready]} {
+    estimate_parasitics -placement
+}
 
 # Paths by clock
 tee -quiet -file $report_dir/${stage}_timing.rpt {
@@ -65,6 +68,14 @@ puts $summary ""
 puts $summary [string trim $worst]
 puts $summary [string trim $total]
 puts $summary "hold [string trim $hold]"
+if {[llength $::env(CORNERS)] > 1} {
+    foreach corner $::env(CORNERS) {
+        foreach delay {max min} {
+            set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
+            puts $summary [format "%s worst slack %s %.1f" $corner $delay [get_property $path slack]]
+        }
+    }
+}
 puts $summary [string trim $area]
 
 # Cells, with and without buffers and inverters, and by threshold voltage

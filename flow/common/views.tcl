@@ -11,7 +11,24 @@ set views  $::env(VIEW_DIR)
 set corner $::env(CORNERS)
 file mkdir $views
 
-estimate_parasitics -placement
+# A routed partition is timed on extracted wires behind its clock tree,
+# with the port delays taken again from the mean arrival. A placed one
+# has ideal clocks and placement estimates.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+} else {
+    estimate_parasitics -placement
+}
 
 # Every layer in use is blocked over the block, so the top routes over
 # it only above the partition's top layer.
