@@ -90,25 +90,40 @@ qcab_top_PICTURE_UNITS := u_port0 u_port1 u_port2 u_port3 u_rob u_mbb u_order u_
 LEVELS := qcab_port qcab_top
 STAGES := 1_floorplan 2_pdn 3_scan 4_place
 
+# The partition goes on to a routed layout.
+PORT_STAGES := 5_scan_stitch 6_cts 7_route
+
+# The top goes on to global routing, its clock trees and routing.
+TOP_STAGES := 5_grt 6_cts 7_route
+
 # A level's SDC and the files beside it that share its name
 sdc_files = $(sort $($(1)_SDC) $(wildcard $(basename $($(1)_SDC))*.sdc))
 
 # Common scripts that the stages source
 LAYOUT_COMMON := flow/common/setup.tcl flow/common/scan_swap.tcl flow/common/scan.tcl \
                  flow/common/ports.tcl \
-                 flow/common/reports.tcl
+                 flow/common/reports.tcl flow/common/scan_stitch.tcl flow/common/stitch.tcl \
+                 flow/common/clock_reports.tcl flow/common/hold_causes.tcl
 
 # Script of each stage: the level's own, or the common one
 1_floorplan_SCRIPT = flow/$(1)/floorplan.tcl
 2_pdn_SCRIPT       = flow/$(1)/pdn.tcl
 3_scan_SCRIPT      = flow/common/scan.tcl
 4_place_SCRIPT     = flow/$(1)/place.tcl
+5_scan_stitch_SCRIPT = flow/common/stitch.tcl
+5_grt_SCRIPT       = flow/$(1)/global_route.tcl
+6_cts_SCRIPT       = flow/$(1)/cts.tcl
+7_route_SCRIPT     = flow/$(1)/route.tcl
 
 # Input of each stage
 1_floorplan_INPUT = $(BUILD)/$(1)/synth/synth.v
 2_pdn_INPUT       = $(BUILD)/$(1)/layout/1_floorplan.odb
 3_scan_INPUT      = $(BUILD)/$(1)/layout/2_pdn.odb
 4_place_INPUT     = $(BUILD)/$(1)/layout/3_scan.odb
+5_scan_stitch_INPUT = $(BUILD)/$(1)/layout/4_place.odb
+5_grt_INPUT       = $(BUILD)/$(1)/layout/4_place.odb
+6_cts_INPUT       = $(BUILD)/$(1)/layout/$(if $(filter qcab_top,$(1)),5_grt,5_scan_stitch).odb
+7_route_INPUT     = $(BUILD)/$(1)/layout/6_cts.odb
 
 # ------------------------------------------------------------------
 # Content stamps
@@ -186,26 +201,112 @@ layout_env = DESIGN=$(1) \
     SCAN_EXCLUDE='$($(1)_SCAN_EXCLUDE)' \
     REPORT_DIR=$(BUILD)/$(1)/reports
 
+# Settings of the stages behind the clock tree, which repair hold at the
+# fast corner too. The hold margin covers the change from placement
+# estimates to extracted wires and the few picoseconds by which flat
+# timing at the top reads hold inside a block worse than the block alone.
+# The skew bound leaves half of the 60 ps allowed in a domain to routing.
+HOLD_MARGIN  := 8
+CTS_MAX_SKEW := 30
+6_cts_ENV   = CORNERS='ss ff' LIBS_FF='$(LIBS_FF)' MACRO_LIBS_FF= HOLD_MARGIN=$(HOLD_MARGIN) \
+    CTS_MAX_SKEW=$(CTS_MAX_SKEW)
+7_route_ENV = CORNERS='ss ff' LIBS_FF='$(LIBS_FF)' MACRO_LIBS_FF= HOLD_MARGIN=$(HOLD_MARGIN) \
+    ROUTE_THREADS=$(ROUTE_THREADS)
+
+# The router takes 8 threads, fixed so that its runs repeat exactly.
+ROUTE_THREADS := 8
+
+# The top's fast corner takes the macros' views too, and its router runs
+# on 4 threads. A level's own settings of a stage come last.
+qcab_top_6_cts_ENV   = MACRO_LIBS_FF='$(SRAM_LIBS) $(PORT_VIEWS)/qcab_port_ff.lib'
+qcab_top_7_route_ENV = MACRO_LIBS_FF='$(SRAM_LIBS) $(PORT_VIEWS)/qcab_port_ff.lib' ROUTE_THREADS=4
+
 # $(call stage_rules,LEVEL,STAGE)
 define stage_rules
 $(eval $(call stamp_rule,$(BUILD)/$(1)/stamps/$(2).sha, \
     $(call $(2)_INPUT,$(1)) $(call $(2)_SCRIPT,$(1)) $(LAYOUT_COMMON) \
     $(call sdc_files,$(1)) $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS), \
-    $(call layout_env,$(1))))
+    $(call layout_env,$(1)) $($(2)_ENV) $($(1)_$(2)_ENV)))
 
 $(BUILD)/$(1)/layout/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sha
 	@mkdir -p $$(@D) $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
 	@echo "$(1) $(2)"
-	@$(call layout_env,$(1)) LAYOUT_STAGE=$(2) \
+	@SECONDS=0; $(call layout_env,$(1)) $($(2)_ENV) $($(1)_$(2)_ENV) LAYOUT_STAGE=$(2) \
 	    LAYOUT_INPUT=$(call $(2)_INPUT,$(1)) LAYOUT_OUTPUT=$$(basename $$@) \
 	    $(LAYOUT) -exit $(call $(2)_SCRIPT,$(1)) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
-	    || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	    || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+	    echo "$(1) $(2) $$$$SECONDS s" >> $(BUILD)/$(1)/logs/runtimes.log
 endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+$(foreach stage,$(PORT_STAGES),$(eval $(call stage_rules,qcab_port,$(stage))))
+$(foreach stage,$(TOP_STAGES),$(eval $(call stage_rules,qcab_top,$(stage))))
 
-port: $(BUILD)/qcab_port/layout/4_place.odb
-top:  $(BUILD)/qcab_top/layout/4_place.odb
+port: $(BUILD)/qcab_port/layout/final.gds
+top:  $(BUILD)/qcab_top/layout/7_route.gds
+
+# ------------------------------------------------------------------
+# Routed partition
+# ------------------------------------------------------------------
+
+PORT_LAYOUT := $(BUILD)/qcab_port/layout
+PORT_FINAL  := $(PORT_LAYOUT)/final
+
+$(eval $(call stamp_rule,$(BUILD)/qcab_port/stamps/final.sha, \
+    $(PORT_LAYOUT)/7_route.odb flow/common/final.tcl $(LAYOUT_COMMON) $(call sdc_files,qcab_port), \
+    $(call layout_env,qcab_port) $(7_route_ENV)))
+
+$(PORT_FINAL).odb $(PORT_FINAL).def $(PORT_FINAL).v $(PORT_FINAL).spef &: $(BUILD)/qcab_port/stamps/final.sha
+	@echo "qcab_port final"
+	@$(call layout_env,qcab_port) $(7_route_ENV) LAYOUT_STAGE=final \
+	    LAYOUT_INPUT=$(PORT_LAYOUT)/7_route.odb LAYOUT_OUTPUT=$(PORT_FINAL) \
+	    $(LAYOUT) -exit flow/common/final.tcl > $(BUILD)/qcab_port/logs/final.log 2>&1 \
+	    || { tail -30 $(BUILD)/qcab_port/logs/final.log; exit 1; }
+
+# The GDS is streamed by KLayout with the platform's layer map and the
+# kit's cell layouts. KLayout finds the LEF files from the DEF's folder,
+# so a run-time copy of the platform's technology file names them from
+# there; from elsewhere the vias would be lost with only a warning.
+CELL_GDS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+
+$(PORT_LAYOUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $< --output $@ --lef-files $(TECH_LEF) $(SC_LEFS) --reference-dir $(@D)
+
+$(PORT_FINAL).gds: $(PORT_FINAL).def $(PORT_LAYOUT)/klayout.lyt
+	@echo "qcab_port GDS"
+	@klayout -zz -rd design_name=qcab_port -rd in_def=$(PORT_FINAL).def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= \
+	    -rd out_file=$@ -rd tech_file=$(PORT_LAYOUT)/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/qcab_port/logs/gds.log 2>&1 \
+	    || { tail -30 $(BUILD)/qcab_port/logs/gds.log; exit 1; }
+	@! grep -q '^\[ERROR\]' $(BUILD)/qcab_port/logs/gds.log \
+	    || { grep '^\[ERROR\]' $(BUILD)/qcab_port/logs/gds.log | head; rm -f $@; exit 1; }
+
+# ------------------------------------------------------------------
+# Routed top
+# ------------------------------------------------------------------
+
+# The top's GDS takes the partition's GDS and the cell layouts. The kit
+# has no layout of the SRAMs, so their cells stay empty, as the pattern
+# allows for both macros.
+TOP_LAYOUT := $(BUILD)/qcab_top/layout
+
+$(TOP_LAYOUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $< --output $@ --lef-files $(TECH_LEF) $(SC_LEFS) $(qcab_top_MACRO_LEFS) --reference-dir $(@D)
+
+$(TOP_LAYOUT)/7_route.gds: $(TOP_LAYOUT)/7_route.odb $(TOP_LAYOUT)/klayout.lyt $(PORT_VIEWS)/qcab_port.gds
+	@echo "qcab_top GDS"
+	@GDS_ALLOW_EMPTY='fake(ram|regfile)_.*' klayout -zz -rd design_name=qcab_top -rd in_def=$(TOP_LAYOUT)/7_route.def \
+	    -rd in_files="$(CELL_GDS) $(PORT_VIEWS)/qcab_port.gds" -rd seal_file= -rd layer_map= \
+	    -rd out_file=$@ -rd tech_file=$(TOP_LAYOUT)/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/qcab_top/logs/gds.log 2>&1 \
+	    || { tail -30 $(BUILD)/qcab_top/logs/gds.log; exit 1; }
+	@! grep -q '^\[ERROR\]' $(BUILD)/qcab_top/logs/gds.log \
+	    || { grep '^\[ERROR\]' $(BUILD)/qcab_top/logs/gds.log | head; rm -f $@; exit 1; }
 
 # ------------------------------------------------------------------
 # Partition views for the top
@@ -231,7 +332,7 @@ $(VIEW_SDC): $(BUILD)/qcab_port/stamps/view_constraints.sha
 # $(call view_rules,CORNER)
 define view_rules
 $(eval $(call stamp_rule,$(BUILD)/qcab_port/stamps/views_$(1).sha, \
-    $(BUILD)/qcab_port/layout/4_place.odb flow/common/views.tcl flow/common/setup.tcl \
+    $(PORT_FINAL).odb flow/common/views.tcl flow/common/setup.tcl \
     $(call sdc_files,qcab_port), \
     $(call layout_env,qcab_port) CORNERS=$(1)))
 
@@ -242,7 +343,7 @@ $(if $(filter ss,$(1)),$(PORT_VIEWS)/qcab_port.lef) $(PORT_VIEWS)/qcab_port_$(1)
 	@$(call layout_env,qcab_port) CORNERS=$(1) \
 	    LIBS_$(call upper,$(1))='$(LIBS_$(call upper,$(1)))' MACRO_LIBS_$(call upper,$(1))= \
 	    VIEW_DIR=$(PORT_VIEWS) VIEW_ABSTRACT=$(if $(filter ss,$(1)),1,0) SDC_FILE=$(VIEW_SDC) \
-	    LAYOUT_INPUT=$(BUILD)/qcab_port/layout/4_place.odb \
+	    LAYOUT_INPUT=$(PORT_FINAL).odb \
 	    $(LAYOUT) -exit flow/common/views.tcl > $(BUILD)/qcab_port/logs/views_$(1).log 2>&1 \
 	    || { tail -30 $(BUILD)/qcab_port/logs/views_$(1).log; exit 1; }
 endef
@@ -251,8 +352,12 @@ upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(corner))))
 
-# The abstract's GDS comes only from a routed partition.
-views: $(PORT_VIEWS)/qcab_port.lef $(foreach corner,$(VIEW_CORNERS),$(PORT_VIEWS)/qcab_port_$(corner).lib)
+$(PORT_VIEWS)/qcab_port.gds: $(PORT_FINAL).gds
+	@mkdir -p $(@D)
+	@cp $< $@
+
+views: $(PORT_VIEWS)/qcab_port.lef $(foreach corner,$(VIEW_CORNERS),$(PORT_VIEWS)/qcab_port_$(corner).lib) \
+       $(PORT_VIEWS)/qcab_port.gds
 
 # ------------------------------------------------------------------
 # Pictures
@@ -269,7 +374,25 @@ $(BUILD)/%/reports/4_place.png: $(BUILD)/%/layout/4_place.odb flow/common/pictur
 	    || { tail -30 $(BUILD)/$*/logs/picture.log; exit 1; }
 	@magick $@ -colors 32 PNG8:$@
 
-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/4_place.png)
+$(BUILD)/qcab_port/reports/final.png: $(PORT_FINAL).def flow/common/picture.tcl
+	@echo "picture of the routed qcab_port"
+	@QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEFS='$(SC_LEFS)' \
+	    MACRO_LEFS= PICTURE_UNITS='$(qcab_port_PICTURE_UNITS)' \
+	    PICTURE_DEF=$(PORT_FINAL).def PICTURE=$@ \
+	    timeout 900 openroad -gui -no_init -no_splash flow/common/picture.tcl > $(BUILD)/qcab_port/logs/picture_final.log 2>&1 \
+	    || { tail -30 $(BUILD)/qcab_port/logs/picture_final.log; exit 1; }
+	@magick $@ -colors 32 PNG8:$@
+
+# Congestion of the top's global routes over its cells, drawn from the
+# router's report
+$(BUILD)/qcab_top/reports/5_grt_congestion.png: $(BUILD)/qcab_top/layout/5_grt.odb flow/common/congestion_map.py
+	@echo "congestion map of qcab_top"
+	@$(PYTHON_EXE) flow/common/congestion_map.py $(BUILD)/qcab_top/layout/5_grt.def \
+	    $(BUILD)/qcab_top/reports/5_grt_congestion.rpt $@ $(TECH_LEF) $(SC_LEFS) $(qcab_top_MACRO_LEFS) \
+	    --units '$(qcab_top_PICTURE_UNITS)'
+
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/4_place.png) $(BUILD)/qcab_port/reports/final.png \
+          $(BUILD)/qcab_top/reports/5_grt_congestion.png
 
 # ------------------------------------------------------------------
 # Protocol models

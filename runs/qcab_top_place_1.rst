@@ -70,3 +70,5 @@ The pictures qcab_top_floorplan.png and qcab_top_place.png show the
 final run's floorplan and placement. They were drawn by the flow's
 picture script from the 1_floorplan and 4_place DEFs, with the
 partitions, ROB, MBB, ordering table and request arbiter in colour.
+Both have since been drawn again from the taller floorplan of
+qcab_top_grt_1.

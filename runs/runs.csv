@@ -13,3 +13,8 @@ qcab_top_place_1,qcab_top,4_place,-279.2,-15323.0,-7.4,75881,,86006,101346,port 
 qcab_top_pdn_1,qcab_top,2_pdn,,,,,,,,M5 2.7 M6 5.4 M7 10.8 M8 M9 10.8 um; drop 0.98% VDD 1.47% VSS
 ci_trial_1_port,qcab_port,4_place,43.7,0.0,-36.1,,,9769,41352,commit 1303d1e from a clean checkout; LCLK +228.2
 ci_trial_1_top,qcab_top,4_place,12.8,0.0,-7.4,,,91178,107704,commit 1303d1e from a clean checkout; top RTL timing fixes and test-control budget; PCLK +105.5 LCLK +115.4
+qcab_port_cts_1,qcab_port,6_cts,0.4,0.0,1.0,,,10239,45795,chains stitched again by clock leaf nearest first; skew bound 30 ps; delay cells for hold; 26 port buffers; hold cells 3020 (2.25%) against 6618 (4.94%) by location; CCLK 228-250 ps LCLK 165-175 ps estimated
+qcab_port_route_1,qcab_port,final,4.7,0.0,3.7,0,0,10241,45828,routed M2-M6 with decap and fill; extracted SPEF timing; hold SS +18.7 FF +3.7; LCLK +177.9; 401 mm wire; hold cells 2.40% in all
+qcab_top_grt_1,qcab_top,5_grt,-42.2,-675.4,-7.5,8981,,90447,99322,band 120 um (die 505.9 x 270.5); MBB 20 um east; no rows in partition channels; 0.8% of die above detailed-route fill (7.0% and 57445 tracks before); placed CCLK +48.9 PCLK +136.4
+qcab_top_cts_1,qcab_top,6_cts,-0.7,-0.7,-0.3,,,90780,104867,SRAM pins 30 to 55 ps ahead of registers; PCLK registers 463 to 478 ps (limit 450); LCLK unbuffered; hold cells 1.96% of cell area; placement estimates
+qcab_top_route_1,qcab_top,7_route,-136.4,-20161.4,1.2,13521,667,92700,126302,timing on global routes after repair; 659 violations at pin edges of 3 MBB regfiles; extraction refused (222 shorts); GDS streamed by hand with empty SRAM cells

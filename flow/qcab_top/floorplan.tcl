@@ -34,6 +34,15 @@ proc instances_of {master pattern} {
 # three channels in a row with an edge column at each end, and a north
 # band that holds an 84 um ROB column with room under it for the
 # completion registers.
+#
+# The band is sized by its horizontal tracks, because over the
+# partitions the top has M7 alone. At the band's middle it carries about
+# 1,150 write-line wires into the MBB and 1,500 ROB wires (both banks'
+# reads through the centre register and the write data to bank 1) on
+# M2, M4 and M6. At 108 um, 7.0% of the die was above what detailed
+# routing can fill at global routing, and at 120 um, with the MBB moved
+# as below, 0.2 to 0.3% over two placement seeds. The die stays under
+# the planned 530 x 265 um in area.
 
 set partitions [instances_of qcab_port {^u_port[0-3]$}]
 if {[llength $partitions] != 4} {
@@ -50,7 +59,7 @@ set edge_column 10.0
 set channel     10.0
 set south_gap   6.48
 set south_strip 10.0
-set north_band  108.0
+set north_band  120.0
 
 set die_width  [expr {4 * $part_width + 3 * $channel + 2 * $edge_column}]
 set die_height [expr {$south_gap + $part_height + $south_strip + $north_band}]
@@ -163,7 +172,13 @@ if {[llength $mbb_macros] != 8} {
 }
 set mbb_height [microns [[[lindex $mbb_macros 0] getMaster] getHeight]]
 set mbb_width  [row_width $mbb_macros]
-set mbb_x      [snap [expr {($die_width - $mbb_width) / 2.0}] 0 $site_width]
+# The MBB stands 20 um east of the centre. The band's west half also
+# carries the ordering table, the response path and the write data to
+# ROB bank 1, and centred, the MBB's west end was the most crowded place
+# at global routing.
+set mbb_shift  20.0
+set mbb_x      [expr {($die_width - $mbb_width) / 2.0 + $mbb_shift}]
+set mbb_x      [snap $mbb_x 0 $site_width]
 set mbb_y      [expr {floor(($core_ury - $north_strip - $mbb_height) / 0.048) * 0.048}]
 set mbb_east   [place_pairs $mbb_macros $mbb_x $mbb_y]
 
@@ -333,6 +348,43 @@ tapcell -distance 25 \
     -endcap_master  TAPCELL_ASAP7_75t_R \
     -halo_width_x $halo \
     -halo_width_y $halo
+
+# The channels between partitions lose their rows and taps. Cells placed
+# there drew the band's buses down into the channels, whose mouths then
+# overflowed at global routing, and the top has no logic that belongs
+# there. Scan lockup latches between partitions go to the channel mouths.
+set channel_rows {}
+foreach box $channels {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] >= $x0 && [$row_box xMax] <= $x1 && [$row_box yMax] <= $y1} {
+            lappend channel_rows $row
+        }
+    }
+}
+set channel_spans [dict create]
+foreach row $channel_rows {
+    set row_box [$row getBBox]
+    dict lappend channel_spans [$row_box yMin] [list [$row_box xMin] [$row_box xMax]]
+}
+foreach inst [$block getInsts] {
+    set inst_box [$inst getBBox]
+    if {[[$inst getMaster] getType] eq "CORE" || ![dict exists $channel_spans [$inst_box yMin]]} {
+        continue
+    }
+    foreach span [dict get $channel_spans [$inst_box yMin]] {
+        lassign $span x0 x1
+        if {[$inst_box xMin] >= $x0 && [$inst_box xMax] <= $x1} {
+            odb::dbInst_destroy $inst
+            break
+        }
+    }
+}
+foreach row $channel_rows {
+    odb::dbRow_destroy $row
+}
+puts "floorplan: [llength $channel_rows] rows removed from the partition channels"
 
 puts [format "floorplan: pins north %d, south %d, west %d, east %d; channels %s um" \
     $north_count $south_count $west_count $east_count \

@@ -1,0 +1,378 @@
+# ------------------------------------------------------------------
+# cts.tcl           Top clock trees, timing and hold repair
+# ------------------------------------------------------------------
+
+source $::env(FLOW_COMMON)/setup.tcl
+source $::env(FLOW_COMMON)/clock_reports.tcl
+source $::env(FLOW_COMMON)/hold_causes.tcl
+
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set report_dir $::env(REPORT_DIR)
+set stage      $::env(LAYOUT_STAGE)
+
+proc is_repeater {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc is_buffer {inst} {
+    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+proc input_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+# Takes out the buffers in front of a pin, which then hangs on the net
+# that fed the first of them
+proc unbuffer {iterm} {
+    set removed 0
+    set driver [driver_of [$iterm getNet]]
+    while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+        set buffer [$driver getInst]
+        set source [[input_of $buffer] getNet]
+        $iterm disconnect
+        $iterm connect $source
+        if {[llength [[$driver getNet] getITerms]] <= 1} {
+            odb::dbInst_destroy $buffer
+            incr removed
+        }
+        set driver [driver_of $source]
+    }
+    return $removed
+}
+
+# ------------------------------------------------------------------
+# PCLK divider and mux
+# ------------------------------------------------------------------
+# The mux and the inverter in front of it stand next to the divider and
+# are held there while the tree is built. Left free, the builder moved
+# the mux 95 um toward the PCLK registers, and repair then buffered the
+# divider's output on its way there as data, which added 170 ps to PCLK.
+
+set pclk_mux ""
+foreach inst [$block getInsts] {
+    if {[regexp {\.u_pclk_mux\.u_select_gate$} [$inst getName]]} {
+        set pclk_mux $inst
+    }
+}
+if {$pclk_mux eq ""} {
+    error "cts: no PCLK mux"
+}
+# The divider register: through the inverter that feeds the mux
+set divider  ""
+set inverter ""
+foreach iterm [$pclk_mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    set driver [driver_of [$iterm getNet]]
+    set between ""
+    if {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
+        set between [$driver getInst]
+        set driver [driver_of [[input_of $between] getNet]]
+    }
+    if {$driver ne "NULL" && [regexp {^(SDF|DFF)} [[[$driver getInst] getMaster] getName]]} {
+        set divider  [$driver getInst]
+        set inverter $between
+    }
+}
+if {$divider eq ""} {
+    error "cts: no divider register in front of the PCLK mux"
+}
+set pclk_gates [concat [list $pclk_mux] [expr {$inverter eq "" ? {} : [list $inverter]}]]
+lassign [$divider getLocation] divider_x divider_y
+set row_height [expr {round(0.270 * $dbu)}]
+set offset 1
+foreach gate $pclk_gates {
+    lassign [$gate getLocation] gate_x gate_y
+    if {abs($gate_x - $divider_x) + abs($gate_y - $divider_y) > 5.0 * $dbu} {
+        $gate setLocation $divider_x [expr {$divider_y + $offset * $row_height}]
+        set offset [expr {-$offset}]
+    }
+    $gate setPlacementStatus FIRM
+}
+set_dont_touch [get_cells [lmap gate $pclk_gates {$gate getName}]]
+puts "cts: PCLK divider [$divider getName], [llength $pclk_gates] gates held beside it"
+
+# ------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------
+# The SRAM clock pins are taken off CCLK while the tree is built, so
+# that the builder neither balances the registers against them nor puts
+# them on a macro tree of its own. They are joined to the finished tree
+# afterwards, at nets that run ahead of the registers.
+
+set sram_masters {fakeram_256x128 fakeregfile_128x64}
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isClocked] || [regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
+            lappend sram_clock_pins $iterm
+        }
+    }
+}
+if {[llength $sram_clock_pins] != 24} {
+    error "cts: expected 24 SRAM clock pins, found [llength $sram_clock_pins]"
+}
+set cclk_net [[lindex $sram_clock_pins 0] getNet]
+foreach iterm $sram_clock_pins {
+    $iterm disconnect
+}
+
+# ------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------
+# The trees are routed on M4 to M7 and estimated as M5, whose resistance
+# is under half of the platform's estimate. The partitions' pins carry
+# their own trees' insertion delay from the timing views, so the builder
+# balances the top's registers against the partitions' registers.
+
+set_wire_rc -clock -layer M5
+
+clock_tree_synthesis \
+    -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
+    -max_skew 60
+
+report_cts -out_file $report_dir/${stage}_cts.rpt
+
+unset_dont_touch [get_cells [lmap gate $pclk_gates {$gate getName}]]
+foreach gate $pclk_gates {
+    $gate setPlacementStatus PLACED
+}
+
+# Link clocks run from their pins straight into the partitions, so the
+# buffers that the builder put on them go.
+set link_buffers 0
+foreach port {0 1 2 3} {
+    set partition [$block findInst u_port$port]
+    incr link_buffers [unbuffer [$partition findITerm lclk]]
+}
+puts "cts: $link_buffers buffers taken off the link clocks"
+
+# ------------------------------------------------------------------
+# Constraints behind the tree
+# ------------------------------------------------------------------
+
+# Port delays now count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Early branches
+# ------------------------------------------------------------------
+# Each pair of SRAMs gets a clock buffer of its own in its pin channel,
+# fed from the tree net whose arrival puts the macros 50 ps ahead of the
+# mean register arrival. That covers their 50 ps hold without padding.
+# The PCLK divider is fed the same way, so that the PCLK registers are
+# clocked 20 ps ahead of the CCLK registers and no later than 420 ps,
+# which leaves 30 ps of the 450 ps limit to routing. Each branch's own delay is
+# measured and its tap chosen again until the aim is met to within 10 ps.
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc pin_arrival {iterm} {
+    return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc clock_pin_arrivals {clock} {
+    return [lmap pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock == 1"] {
+        get_property $pin arrival_max_rise
+    }]
+}
+
+# Nets of the tree, with their drivers: every repeater output on CCLK
+set tree_nets {}
+set pending [list $cclk_net]
+set seen [dict create]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![is_repeater $inst] || [dict exists $seen [$inst getName]]} {
+            continue
+        }
+        dict set seen [$inst getName] 1
+        set output [output_of $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend tree_nets [list [$output getNet] $output]
+            lappend pending [$output getNet]
+        }
+    }
+}
+if {![llength $tree_nets]} {
+    error "cts: no tree found on [$cclk_net getName]"
+}
+
+# Hangs pins on a new buffer near them, and feeds it from the tree net
+# that brings the mean arrival at the measured pins closest to the aim.
+# A micron between the tap and the buffer counts as 1.5 ps of miss,
+# because the wire between them is not buffered.
+proc early_branch {name pins measured aim} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {$x + double($pin_x) / [llength $pins]}]
+        set y [expr {$y + double($pin_y) / [llength $pins]}]
+    }
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    set branch_net [odb::dbNet_create $::block $name]
+    $branch_net setSigType CLOCK
+    [$buffer findITerm Y] connect $branch_net
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $branch_net
+    }
+
+    set delay 30.0
+    set tried {}
+    for {set round 0} {$round < 6} {incr round} {
+        set best_cost 1e30
+        foreach entry $::tree_nets {
+            lassign $entry net driver
+            lassign [$driver getAvgXY] found driver_x driver_y
+            set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($::dbu)}]
+            set cost [expr {abs([pin_arrival $driver] + $delay - $aim) + 1.5 * $distance}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best $entry
+            }
+        }
+        lassign $best net driver
+        if {[$buffer findITerm A] ne "NULL" && [[$buffer findITerm A] getNet] ne "NULL"} {
+            [$buffer findITerm A] disconnect
+        }
+        [$buffer findITerm A] connect $net
+        estimate_parasitics -placement
+        set arrival [mean [lmap iterm $measured {pin_arrival $iterm}]]
+        set delay [expr {$arrival - [pin_arrival $driver]}]
+        lappend tried [list [expr {abs($arrival - $aim)}] $net $delay $arrival]
+        if {abs($arrival - $aim) <= 10.0} {
+            break
+        }
+    }
+
+    # The tap that came closest of those tried
+    lassign [lindex [lsort -real -index 0 $tried] 0] miss tap delay arrival
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $tap
+    return [list [$tap getName] $delay $arrival]
+}
+
+set register_mean [mean [clock_pin_arrivals CCLK]]
+set branch [open $report_dir/${stage}_early_branches.rpt w]
+puts $branch [format "mean CCLK register clock arrival %.1f ps\n" $register_mean]
+
+# One group a pair of SRAMs, whose pins face one channel
+set groups [dict create]
+foreach iterm $sram_clock_pins {
+    set name [[$iterm getInst] getName]
+    if {![regexp {(rob_bank[01]|mbb)_sram([0-7])} $name -> unit index]} {
+        error "cts: SRAM $name outside the ROB banks and the MBB"
+    }
+    dict lappend groups ${unit}_pair[expr {$index / 2}] $iterm
+}
+dict for {group pins} $groups {
+    lassign [early_branch sram_clock_$group $pins $pins [expr {$register_mean - 50.0}]] tap delay arrival
+    puts $branch [format "%-22s %2d pins, fed from %-22s branch %5.1f ps, arrival %6.1f ps (%+.1f ps)" \
+        $group [llength $pins] $tap $delay $arrival [expr {$arrival - $register_mean}]]
+}
+
+# The divider's clock pin, measured at the PCLK registers
+set divider_clock ""
+foreach iterm [$divider getITerms] {
+    if {[$iterm isClocked]} {
+        set divider_clock $iterm
+    }
+}
+set pclk_pins {}
+foreach pin [get_pins -of_objects [all_registers -clock PCLK -edge_triggered] -filter "is_clock == 1"] {
+    set names [split [get_full_name $pin] /]
+    lappend pclk_pins [[$block findInst [join [lrange $names 0 end-1] /]] findITerm [lindex $names end]]
+}
+lassign [early_branch pclk_divider_clock [list $divider_clock] $pclk_pins \
+    [expr {min($register_mean - 20.0, 420.0)}]] tap delay arrival
+set pclk_arrivals [lsort -real [clock_pin_arrivals PCLK]]
+puts $branch [format "%-22s %2d pin,  fed from %-22s PCLK registers %.1f to %.1f ps, mean %.1f ps (%+.1f ps)" \
+    pclk_divider 1 $tap [lindex $pclk_arrivals 0] [lindex $pclk_arrivals end] $arrival \
+    [expr {$arrival - $register_mean}]]
+
+# Arrivals once every branch stands, which loads the tree
+estimate_parasitics -placement
+set register_mean [mean [clock_pin_arrivals CCLK]]
+puts $branch [format "\nmean CCLK register clock arrival %.1f ps, PCLK registers %.1f to %.1f ps\n" $register_mean \
+    {*}[lmap index {0 end} {lindex [lsort -real [clock_pin_arrivals PCLK]] $index}]]
+foreach iterm [concat $sram_clock_pins [list $divider_clock]] {
+    set arrival [pin_arrival $iterm]
+    puts $branch [format "%-44s %8.1f ps  %+7.1f ps" [pin_name $iterm] $arrival [expr {$arrival - $register_mean}]]
+}
+close $branch
+set_dont_touch [get_cells {sram_clock_* pclk_divider_clock}]
+
+estimate_parasitics -placement
+report_clock_trees $report_dir/${stage}_clocks.rpt
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+repair_design
+repair_timing -setup
+
+# Hold at both corners, with a margin for the routed wires
+# The delay cells serve hold alone. They are otherwise barred with the
+# other cells of less than one track's drive.
+set before [instance_names]
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+report_hold_causes $before $report_dir/${stage}_hold_causes.rpt
+
+detailed_placement
+check_placement
+
+source $::env(FLOW_COMMON)/reports.tcl
+report_clock_trees $report_dir/${stage}_clocks.rpt
+
+global_connect
+write_db  $::env(LAYOUT_OUTPUT).odb
+write_def $::env(LAYOUT_OUTPUT).def
