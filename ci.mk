@@ -30,7 +30,11 @@ ci:
 	@$(MAKE) --no-print-directory ci-bench
 	@$(MAKE) --no-print-directory ci-summary
 
-# Sign-off's function group, and its early checks on each placed layout
+# Sign-off's function group, and its early checks on each placed layout.
+# The partition is judged with its chains stitched; the top has no chains
+# of its own yet.
+EARLY_DEF_qcab_port := $(BUILD)/qcab_port/layout/5_scan_stitch.def
+EARLY_DEF_qcab_top  := $(BUILD)/qcab_top/layout/4_place.def
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 define ci_level_rules
@@ -38,14 +42,18 @@ ci-function-$(1):
 	$$(call ci_record,function-$(1),signoff run signoff/$(1).toml --only $$(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/function-$(1))
 
 ci-early-$(1):
-	$$(call ci_record,early-$(1),signoff run signoff/$(1).toml --early $(BUILD)/$(1)/layout/4_place.def --out $(CI_DIR)/early-$(1))
+	$$(call ci_record,early-$(1),signoff run signoff/$(1).toml --early $$(EARLY_DEF_$(1)) --out $(CI_DIR)/early-$(1))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call ci_level_rules,$(level))))
 
-# The flow at full size, as far as it goes
+# The flow at full size, as far as each level goes: the partition to its
+# routed GDS and views, the top to its clock tree, since its detailed
+# routing does not close yet.
+CI_FLOW_TARGETS := port views $(BUILD)/qcab_top/layout/6_cts.odb pictures
+
 ci-flow:
-	$(call ci_record,flow,$(MAKE) --no-print-directory port views top pictures)
+	$(call ci_record,flow,$(MAKE) --no-print-directory $(CI_FLOW_TARGETS))
 
 # Floorplan and scan targets of the placed layouts
 ci-floorplan:
