@@ -271,6 +271,7 @@ CELL_GDS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22012
 PYTHON_EXE ?= python3
 
 $(PORT_LAYOUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $< --output $@ --lef-files $(TECH_LEF) $(SC_LEFS) --reference-dir $(@D)
 
