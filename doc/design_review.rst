@@ -29,9 +29,10 @@ stands, and one marked "pending" is planned. Every testbench run marked
 revision eb24bcd. ``make model`` passes for both protocol models, the
 pipeline model at two and at three tags. The lock, design and bench checks
 of sign-off pass at both levels. The floorplan check, the first synthesis
-counts and the placement timing have run at revision 1303d1e. Sign-off
-slack, the hold-repair report and the flat timing and skew scripts are
-pending.
+counts and the placement timing have run at revision 1303d1e. The
+partition has been routed and a subset of sign-off run on it (run
+``qcab_port_route_1``). The top is not routed yet, and its sign-off, the
+flat timing and skew scripts and the scan shift simulation are pending.
 
 .. list-table::
    :header-rows: 1
@@ -110,8 +111,11 @@ pending.
      - The ``shift`` mode holds ``scan_en`` and ``test_mode`` at 1 by case
        analysis, so only shift paths are timed. A lockup latch follows every
        change of clock tree in a chain.
-     - ``signoff run`` slack in ``shift`` at both levels (pending), flat
-       timing script in ``shift`` (pending), scan shift simulation (pending)
+     - sign-off slack in ``shift`` of the routed partition (run
+       ``qcab_port_route_1``: setup met, output hold at FF misses by 0.45 ps
+       on five link outputs, listed as open), ``signoff run`` slack in
+       ``shift`` at the top (pending), flat timing script in ``shift``
+       (pending), scan shift simulation (pending)
    * - R8
      - The credit loop from a link send through the FIFO, the synchronizer
        stages of both clocks and the credit registers takes 8.35 to 10 ns,
@@ -130,8 +134,11 @@ pending.
      - LCLK insertion inside a partition is kept at about 250 ps, and the
        partition's link budgets are derived from the top's.
      - placement timing of both levels, LCLK +228.2 ps in the partition
-       and +115.4 ps at the top (run), ``signoff run`` slack in ``func`` on
-       the ``link*`` ports (pending), flat timing script (pending)
+       and +115.4 ps at the top (run), the routed partition's LCLK
+       insertion of 154 ps at SS and its ``func`` slack on the ``link_*``
+       ports on extracted wires (run ``qcab_port_route_1``), ``signoff run``
+       slack in ``func`` on the top's ``link*`` ports (pending), flat timing
+       script (pending)
    * - R10
      - 120 ps of skew at the 512-bit buses is about 69 ps at the fast corner.
        Each bit then needs about 109 ps of hold against 44 ps available, four
@@ -141,8 +148,9 @@ pending.
      - The south-strip registers are clocked within about 30 ps of the
        partition port registers they face. The partition's constraints carry
        minimum delays, so that any padding lands at the level that needs it.
-     - hold-repair report by cause at each level (pending), skew script
-       (pending)
+     - hold-repair report by cause of the routed partition, 2.40% of cell
+       area in all and 1.57% at ports (run ``qcab_port_route_1``), the
+       top's report on a routed layout (pending), skew script (pending)
    * - R11
      - A cut through a ROB bank column in the middle of the north band leaves
        about 2,525 horizontal tracks, M1 to M4 being blocked by the macros,
@@ -162,8 +170,10 @@ pending.
      - minor
      - Clock-gate test enables come from ``scan_en``, and the flow's
        constraints leave ``scan_en`` free.
-     - ``signoff run`` hold slack in ``shift`` (pending), scan-segment row of
-       the hold-repair report (pending)
+     - sign-off hold slack in ``shift`` of the routed partition (run, one
+       miss listed above under R7), scan-segment row of the partition's
+       hold-repair report, 0.36% of cell area (run ``qcab_port_route_1``),
+       the top's (pending)
    * - R13
      - A freed completion line reaches the packer after about nine core
        cycles, so a two-line completion buffer moves eight slots in nine
@@ -178,7 +188,9 @@ pending.
        about 230 um2 of padding with the SRAM clock at the register balance.
      - minor
      - The SRAM clock pins are built on their own branch, about 50 ps early.
-     - SRAM-pin row of the hold-repair report (pending)
+     - the top's clock stage puts the SRAM clock pins 30 to 55 ps ahead
+       of the registers on placement estimates (run ``qcab_top_route_1``),
+       SRAM-pin row of the hold-repair report on a routed top (pending)
    * - R15
      - The ROB control's registers alone come to about 3,650 flip-flops, not
        2,000, and the partition's unit table summed to 66,800 cells.
@@ -196,7 +208,9 @@ pending.
      - The north-edge pins alternate between M3 and M5. The 134 M5 pins
        that stood in line with an M5 strap were moved to M3 at the same
        place, clear of the straps.
-     - floorplan check (run), DRC of the routed partition (pending)
+     - floorplan check (run), router DRC of the routed partition, no
+       violations (run ``qcab_port_route_1``), DRC deck on its GDS
+       (pending)
    * - C1
      - A WRITE of line A leaves on the write lane and its data waits for a
        ``mesh_wdat`` credit. A later READ of line A by the same port leaves
