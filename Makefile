@@ -443,6 +443,9 @@ bench:
 	done; \
 	exit $$failed
 
+# Control outputs in four states after each reset
+include tests/four_state/four_state.mk
+
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
