@@ -22,6 +22,9 @@ LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -threads $(LAYOUT_THREADS)
 # Simulation: compiles and runs in one call
 SIM = $(SIM_TOOL) sim
 
+# $(call sim_run,FILE_LIST,TOP,SEED)
+sim_run = $(SIM) -f $(1) --top $(2) --seed $(3)
+
 # Equivalence, from a job file that also sets its threads
 EQUIV = $(EQUIV_TOOL) --config
 
