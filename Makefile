@@ -432,7 +432,7 @@ bench:
 	        random*) arguments="+test=random +seed=$${test#random}" ;; \
 	        *)       arguments="+test=$$test" ;; \
 	    esac; \
-	    if $(SIM) -f $(BUILD)/bench/files.f --top qcab_tb --seed 1 $$arguments \
+	    if $(call sim_run,$(BUILD)/bench/files.f,qcab_tb,1) $$arguments \
 	           > $(BUILD)/bench/$$test.log 2>&1 \
 	       && grep -qx 'BENCH PASS' $(BUILD)/bench/$$test.log \
 	       && ! grep -q 'BENCH FAIL' $(BUILD)/bench/$$test.log; then \
@@ -445,6 +445,9 @@ bench:
 
 # Control outputs in four states after each reset
 include tests/four_state/four_state.mk
+
+# Shift through every chain of the routed partition
+include tests/scan_shift/scan_shift.mk
 
 # ------------------------------------------------------------------
 # Sign-off

@@ -13,7 +13,7 @@ FOUR_STATE_SOURCES  = $(qcab_top_RTL) $(sort $(wildcard model/sram/*.v)) $(KIT_M
 define four_state_run
 mkdir -p $(FOUR_STATE_DIR); \
 printf '%s\n' $(2) > $(FOUR_STATE_DIR)/$(1).f; \
-timeout 60 $(SIM) -f $(FOUR_STATE_DIR)/$(1).f --top four_state_tb --seed 1 \
+timeout 60 $(call sim_run,$(FOUR_STATE_DIR)/$(1).f,four_state_tb,1) \
     > $(FOUR_STATE_DIR)/$(1).log 2>&1 \
     && grep -qx 'FOUR-STATE PASS' $(FOUR_STATE_DIR)/$(1).log \
     && ! grep -q 'FOUR-STATE FAIL' $(FOUR_STATE_DIR)/$(1).log
