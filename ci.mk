@@ -2,7 +2,7 @@
 # ci.mk             Checks run on every landing
 # ------------------------------------------------------------------
 
-.PHONY: ci ci-flow ci-floorplan ci-bench ci-summary \
+.PHONY: ci ci-flow ci-floorplan ci-bench ci-four-state ci-scan-shift ci-summary \
         $(foreach level,$(LEVELS),ci-function-$(level) ci-early-$(level))
 
 CI_DIR     := $(BUILD)/ci
@@ -27,7 +27,7 @@ ci:
 	@mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory -j3 ci-function-qcab_top ci-function-qcab_port ci-flow
 	@$(MAKE) --no-print-directory -j3 ci-early-qcab_port ci-early-qcab_top ci-floorplan
-	@$(MAKE) --no-print-directory ci-bench
+	@$(MAKE) --no-print-directory ci-bench ci-four-state ci-scan-shift
 	@$(MAKE) --no-print-directory ci-summary
 
 # Sign-off's function group, and its early checks on each placed layout.
@@ -64,7 +64,15 @@ ci-bench:
 	$(call ci_record,bench,$(MAKE) --no-print-directory bench BUILD=$(CI_DIR)/sim)
 
 # A check that left no verdict counts as failed.
-CI_CHECKS := $(foreach level,$(LEVELS),function-$(level) early-$(level)) flow floorplan bench
+CI_CHECKS := $(foreach level,$(LEVELS),function-$(level) early-$(level)) flow floorplan bench \
+             four-state scan-shift
+
+# Control outputs in four states, and a shift through every chain
+ci-four-state:
+	$(call ci_record,four-state,$(MAKE) --no-print-directory four-state four-state-fault)
+
+ci-scan-shift:
+	$(call ci_record,scan-shift,$(MAKE) --no-print-directory scan-shift scan-shift-cut)
 
 ci-summary:
 	@for check in $(CI_CHECKS); do \
