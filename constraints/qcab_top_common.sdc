@@ -96,17 +96,13 @@ set_output_delay {*}$core_clock -min   0.0 [get_ports pclk_phase]
 # ------------------------------------------------------------------
 # The top's own logic never crosses between the core and link clocks. The
 # paths that do are scan paths between the top's segments and the
-# partitions', which are sampled only in scan shift.
+# partitions', which are sampled only in scan shift. The top has no
+# segments of its own yet, so no core-to-link path exists at this level
+# and only the link-to-core direction is bounded.
 
-# Bound core-to-link paths to one core cycle, because they carry only scan
-# data while scan_en is 0.
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks {CCLK PCLK}] -to [get_clocks {LCLK0 LCLK1 LCLK2 LCLK3}]
-
-# Bound link-to-core paths to one core cycle, for the same reason.
+# Bound link-to-core paths to one core cycle, because they carry only scan
+# data.
 set_max_delay 740.7 -ignore_clock_latency -from [get_clocks {LCLK0 LCLK1 LCLK2 LCLK3}] -to [get_clocks {CCLK PCLK}]
-
-# Drop hold between the asynchronous clocks, where it has no meaning.
-set_false_path -hold -from [get_clocks {CCLK PCLK}] -to [get_clocks {LCLK0 LCLK1 LCLK2 LCLK3}]
 
 # Drop hold between the asynchronous clocks, where it has no meaning.
 set_false_path -hold -from [get_clocks {LCLK0 LCLK1 LCLK2 LCLK3}] -to [get_clocks {CCLK PCLK}]
