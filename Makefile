@@ -221,11 +221,15 @@ ROUTE_THREADS := 8
 qcab_top_6_cts_ENV   = MACRO_LIBS_FF='$(SRAM_LIBS) $(PORT_VIEWS)/qcab_port_ff.lib'
 qcab_top_7_route_ENV = MACRO_LIBS_FF='$(SRAM_LIBS) $(PORT_VIEWS)/qcab_port_ff.lib' ROUTE_THREADS=4
 
+# The stages that repair hold read the partition's fast view too.
+qcab_top_6_cts_INPUTS   := $(PORT_VIEWS)/qcab_port_ff.lib
+qcab_top_7_route_INPUTS := $(PORT_VIEWS)/qcab_port_ff.lib
+
 # $(call stage_rules,LEVEL,STAGE)
 define stage_rules
 $(eval $(call stamp_rule,$(BUILD)/$(1)/stamps/$(2).sha, \
     $(call $(2)_INPUT,$(1)) $(call $(2)_SCRIPT,$(1)) $(LAYOUT_COMMON) \
-    $(call sdc_files,$(1)) $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS), \
+    $(call sdc_files,$(1)) $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS) $($(1)_$(2)_INPUTS), \
     $(call layout_env,$(1)) $($(2)_ENV) $($(1)_$(2)_ENV)))
 
 $(BUILD)/$(1)/layout/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sha
