@@ -52,7 +52,6 @@ set part_master [[lindex $partitions 0] getMaster]
 set part_width  [microns [$part_master getWidth]]
 set part_height [microns [$part_master getHeight]]
 
-set site_width  0.054
 set row_height  0.270
 set core_margin 1.080
 set edge_column 10.0
@@ -124,14 +123,17 @@ set halo          1.08
 set sram_channel  10.8
 set north_strip   8.1
 
-proc place_pairs {macros x y} {
+proc place_pairs {macros x y {channel ""}} {
+    if {$channel eq ""} {
+        set channel $::sram_channel
+    }
     set index 0
     foreach inst $macros {
         set width [microns [[$inst getMaster] getWidth]]
         set orient [expr {$index % 2 == 0 ? "MY" : "R0"}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
         $inst setPlacementStatus FIRM
-        set x [expr {$x + $width + ($index % 2 == 0 ? $::sram_channel : 0)}]
+        set x [expr {$x + $width + ($index % 2 == 0 ? $channel : 0)}]
         incr index
     }
     return $x
@@ -178,9 +180,17 @@ set mbb_width  [row_width $mbb_macros]
 # at global routing.
 set mbb_shift  20.0
 set mbb_x      [expr {($die_width - $mbb_width) / 2.0 + $mbb_shift}]
-set mbb_x      [snap $mbb_x 0 $site_width]
+# The regfile's M4 obstruction leaves open the first 0.1 um behind its
+# pin edge, where its supply bars end 24 nm behind the pins. Where an M3
+# or M5 track falls on the pins, the router drops its access via and area
+# patch into that strip and onto the bars. Pin edges at 0.124 um (N) and
+# 0.140 um (FN) past a multiple of 0.144 um, the common period of the M3
+# and M5 tracks, route clean in both orientations with 10 nm to spare,
+# which sets the pair's channel to 10.784 um.
+set mbb_channel 10.784
+set mbb_x      [snap $mbb_x 0.132 0.144]
 set mbb_y      [expr {floor(($core_ury - $north_strip - $mbb_height) / 0.048) * 0.048}]
-set mbb_east   [place_pairs $mbb_macros $mbb_x $mbb_y]
+set mbb_east   [place_pairs $mbb_macros $mbb_x $mbb_y $mbb_channel]
 
 puts [format "floorplan: ROB x %.3f-%.3f and %.3f-%.3f, y %.3f; MBB x %.3f-%.3f, y %.3f" \
     $core_llx $rob0_east $rob1_west $core_urx $rob_y $mbb_x $mbb_east $mbb_y]

@@ -80,7 +80,10 @@ write_def $::env(LAYOUT_OUTPUT).def
 # Reports on extracted wires
 # ------------------------------------------------------------------
 
+# The timer uses an extraction only once its SPEF is read back.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(LAYOUT_OUTPUT).spef
+read_spef $::env(LAYOUT_OUTPUT).spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set ::parasitics_ready 1
