@@ -47,10 +47,9 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call ci_level_rules,$(level))))
 
-# The flow at full size, as far as each level goes: the partition to its
-# routed GDS and views, the top to its clock tree, since its detailed
-# routing does not close yet.
-CI_FLOW_TARGETS := port views $(BUILD)/qcab_top/layout/6_cts.odb pictures
+# The flow at full size through detailed routing at both levels, with
+# the partition's GDS and views and the top's merged GDS.
+CI_FLOW_TARGETS := port views top pictures
 
 ci-flow:
 	$(call ci_record,flow,$(MAKE) --no-print-directory $(CI_FLOW_TARGETS))
