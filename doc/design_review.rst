@@ -31,8 +31,10 @@ pipeline model at two and at three tags. The lock, design and bench checks
 of sign-off pass at both levels. The floorplan check, the first synthesis
 counts and the placement timing have run at revision 1303d1e. The
 partition has been routed and a subset of sign-off run on it (run
-``qcab_port_route_1``). The top is not routed yet, and its sign-off, the
-flat timing and skew scripts and the scan shift simulation are pending.
+``qcab_port_route_1``). The top is routed with no router violation and misses
+setup by 46.2 ps on extracted wires (run ``qcab_top_route_2``). The
+whole sign-off of either level and the flat timing and skew scripts are
+pending; the scan shift simulation covers the partition's chains.
 
 .. list-table::
    :header-rows: 1
@@ -161,8 +163,9 @@ flat timing and skew scripts and the scan shift simulation are pending.
        and ``u_port3``, so no port bus crosses an SRAM column. Global
        routing of the placed top still overflows in the band, and that is
        being worked on.
-     - floorplan check at placement (run), global-route congestion of the
-       top (pending)
+     - floorplan check at placement (run), the top's detailed routing with
+       no router violation after its global routes still reported 10,866
+       tracks of overflow (run ``qcab_top_route_2``)
    * - R12
      - A clock gate held open by ``test_mode`` = 1 passes no clock edge in
        the timer, so the flow leaves about 9,400 gated flip-flops per
@@ -190,7 +193,8 @@ flat timing and skew scripts and the scan shift simulation are pending.
      - The SRAM clock pins are built on their own branch, about 50 ps early.
      - the top's clock stage puts the SRAM clock pins 30 to 55 ps ahead
        of the registers on placement estimates (run ``qcab_top_route_1``),
-       SRAM-pin row of the hold-repair report on a routed top (pending)
+       and the SRAM-pin row of the top's hold-repair report holds 4 cells at
+       the clock stage and none after routing (run ``qcab_top_route_2``)
    * - R15
      - The ROB control's registers alone come to about 3,650 flip-flops, not
        2,000, and the partition's unit table summed to 66,800 cells.

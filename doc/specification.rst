@@ -874,9 +874,20 @@ M4 are blocked. A cut through a bank column in the band centre would leave
 about 2,525 horizontal tracks for about 2,330 wires. The macros take 13,480
 um2 and the top's placed cells about 16,700 um2, buffers included, of the
 band's 54,600 um2, so the band is limited by its wiring and macros more
-than by cell area. Global routing of the placed top still finds cells over
-capacity in the band, and the band's wiring is being reworked. Macros are
-placed by script from the data flow, in orientations N and FN only.
+than by cell area. Macros are placed by script from the data flow, in
+orientations N and FN only.
+
+Global routing of the top at revision 1303d1e found 7.0% of the die above
+what detailed routing can fill, in the band. From revision 383fe8f the
+north band is 120 um high, which makes the die 505.9 x 270.5 um, the MBB
+stands 20 um east of the centre, and the channels between the partitions
+carry no rows, so that no top cell is placed there. From revision 173150f
+the regfiles' pin edges stand 0.124 um (N) and 0.140 um (FN) past a
+multiple of 0.144 um, the common period of the M3 and M5 tracks, and the
+MBB pairs' channel is 10.784 um. The regfile's M4 obstruction leaves a
+0.1 um strip open behind its pins, where the router otherwise drops access
+vias and area patches onto the supply bars. With both changes the top
+routes with no router violation.
 
 6.4 Pins
 --------
