@@ -284,15 +284,20 @@ are listed in the following table.
      - Shifts a pattern through every one of the 16 chains of the final
        netlist with ``test_mode`` and ``scan_en`` at 1 and one clock on
        every clock pin, and checks the length and content of each chain at
-       ``scan_out``.
-     - top, flat
-     - planned
+       ``scan_out``, each chain after exactly its flop count and with its
+       polarity (``make scan-shift``); a copy with one lockup latch cut
+       must fail on that chain alone (``make scan-shift-cut``).
+     - partition (run, 16 of 16 chains); top, flat (planned, the top has
+       no segments yet)
+     - run
    * - Four-state simulation
      - A short simulation after each reset in which no control output
        (valids, readies, credits, ``linkN_ready``, ``pclk_phase``) is
-       unknown once the reset has ended.
+       unknown once the reset has ended (``make four-state``); two copies
+       of the RTL with one output register's reset removed must fail
+       (``make four-state-fault``).
      - top
-     - planned
+     - run
    * - Flat timing
      - Setup and hold across the hierarchy with the partitions' netlists and
        parasitics in place, in ``func`` and ``shift``, including the link
