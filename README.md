@@ -26,7 +26,7 @@ placement parasitics, so they stand in for sign-off only as estimates.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | lock, design, bench, coverage and mutants pass at both levels; on the routed partition placement, routing, electrical and clocks pass and slack misses one item; the whole command has not run on either level | `ci_trial_1`, 1303d1e; `qcab_port_route_1`, 383fe8f | open |
+| Sign-off | SIGNOFF PASS at every level | partition: the whole command passes every finished check (DRC, LVS, equivalence, gate-level simulation, clocks included) but slack (one item) and crossings (two items); top: lock, design, bench, coverage and mutants pass, layout checks not run | `qcab_port_signoff_1`, ae9b3c2; `ci_trial_2`, ae9b3c2 | open |
 | Setup, partition CCLK / LCLK | met at SS | +4.7 / +177.9 ps routed, extracted wires; sign-off setup met | `qcab_port_route_1`, 383fe8f | met (subset of sign-off) |
 | Setup, top CCLK / PCLK / LCLK | met at SS | -46.2 / +82.9 / +130.9 ps routed, extracted wires (58 CCLK endpoints fail); +12.8 / +105.5 / +115.4 ps at placement | `qcab_top_route_2`, 173150f; `ci_trial_1`, 1303d1e | open |
 | Hold at SS, TT, FF, both modes | met | partition func +18.7 ps SS, +2.7 ps FF; shift FF -0.45 ps on five link outputs; top +5.5 ps at FF in the flow's report; TT not measured | `qcab_port_route_1`, 383fe8f; `qcab_top_route_2`, 173150f | open |
@@ -71,10 +71,11 @@ Closed:
 
 Open (each stands in `signoff/pending`):
 
-- No level is signed off, and the whole sign-off command has not been run
-  on either level. A subset on the routed partition passes placement,
-  routing, electrical and clocks and misses shift-mode output hold at FF by
-  0.45 ps on five link outputs.
+- No level is signed off. The whole sign-off command on the partition
+  (`runs/qcab_port_signoff_1.rst`) misses shift-mode output hold at FF by
+  0.45 ps on five link outputs, and its crossings check finds a scan
+  segment that ends on a synchronizer's first stage and a crossing entry
+  for `scan_in` that takes nothing. The top's layout checks have not run.
 - The top routes on M2 to M7 with no router violation and its GDS is
   merged with the partitions', but it misses setup on extracted wires by
   46.2 ps on 58 CCLK endpoints: scan hops between partitions timed through
