@@ -616,9 +616,36 @@ output ``rst`` is taken from the last plain stage and is forced to 0 while
 ``test_mode`` is 1. Every synchronous reset in the domain, and the start of a
 flush, is taken from that output. An asynchronous assertion therefore
 reaches the domain's registers only on a clock edge, and never inside the
-setup window of a synchronously reset register. ``rst`` is asserted 1 to 3
-cycles after the reset input falls and released 4 cycles after it rises. The
-synchronizers are left out of the scan chains.
+setup window of a synchronously reset register. ``rst`` is released on the
+fourth clock edge after the reset input rises. The synchronizers are left
+out of the scan chains.
+
+An assertion reaches the block's outputs within a fixed number of cycles:
+
+#. Every control output (valids, readies, credits and ``linkN_ready``) holds
+   its reset value from the third rising edge of its domain's clock after a
+   reset input that resets the domain falls. The input clears the two
+   asynchronous stages at once, the two plain stages pass the assertion on
+   the next two edges, and the output registers, which reset synchronously,
+   take their reset values on the third. The AXI4-Lite outputs are PCLK
+   registers, so a CCLK reset reaches them on the first PCLK edge after the
+   CCLK synchronizer asserts.
+
+The following table gives the latest edge for each reset input.
+
+=================  ===============================================  =========================================
+Reset input        Control outputs                                  At reset value from
+=================  ===============================================  =========================================
+``cclk_rst_n``     ``mesh_req_rd_valid``, ``mesh_req_wr_valid``,    third CCLK edge
+                   ``mesh_wdat_valid``, ``mesh_rsp_rd_crd``,
+                   ``mesh_rsp_wr_crd``
+``cclk_rst_n``     ``linkN_ready``, ``linkN_rx_crd_req``,           third LCLKN edge
+                   ``linkN_rx_crd_wd``, ``linkN_tx_valid``
+``cclk_rst_n``     AXI4-Lite ready and valid outputs                fourth CCLK edge
+``lclkN_rst_n``    ``linkN_ready``, ``linkN_rx_crd_req``,           third LCLKN edge
+                   ``linkN_rx_crd_wd``, ``linkN_tx_valid``
+``pclk_rst_n``     AXI4-Lite ready and valid outputs                third PCLK edge (sixth CCLK edge)
+=================  ===============================================  =========================================
 
 The synchronizers of both levels are listed in the following table.
 

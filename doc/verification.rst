@@ -79,7 +79,9 @@ of revision eb24bcd, and the figures given are from those runs.
      - run
    * - ``test=reset_cclk``
      - CCLK reset alone in mid-traffic, with the mesh stop reset with it.
-       Checks that no old response or credit survives, a link access in the
+       Checks the control outputs at their reset values from the edges of
+       the Quetzal-CAB Block Specification, section 4.1, that no old response or
+       credit survives, a link access in the
        first cycle after ``linkN_ready`` rises, and an AXI access in the
        first PCLK cycle after the reset ends.
      -
@@ -103,7 +105,9 @@ of revision eb24bcd, and the figures given are from those runs.
      - Read after write, write after read and write after write on one line
        of one port, with request and mesh credits withheld and write data
        delayed by the mesh model. Checks the data of every read. Then the
-       directed case of the ROB bank finding.
+       directed case of the ROB bank finding, and 32 cases that fill the
+       completion buffer of port 0 while an acknowledgement with an error
+       status is swept across the return of a header credit.
      -
      - run
    * - ``test=even_tags``
@@ -244,26 +248,78 @@ Equivalence, RTL to last netlist            ``qcab_port`` and ``qcab_top``      
 
 Coverage and mutants are run by sign-off on the testbench of section 2, and
 every mutant that survives is answered by a better test or shown to change
-no output. The results are given in the following table.
+no output. The results below are from sign-off's coverage, bench and mutants
+checks on the RTL of revision eb24bcd with the testbench as it stands (runs
+``tb_mut_top_after`` and ``tb_mut_port_after``), and are given in the
+following table.
 
 ======================================  ============================  ===================  ========
 Item                                    Result                        Bar                  Status
 ======================================  ============================  ===================  ========
-Line and branch coverage, both levels   100% of lines and branches                         run
-Mutants of the top, whole draw          29 of 30 caught               85%                  run
-Mutants of the top, control logic       19 of 20 caught               70%                  run
-Mutants of the partition's own draw     29 of 30 caught (96.7%)       85%                  run
+Line and branch coverage, both levels   100% of lines and branches    90%                  run
+Mutants of the top, whole draw          29 of 30 caught (96.7%)       85%                  run
+Mutants of the top, control logic       19 of 20 caught (95%)         70%                  run
+Mutants of the partition's own draw     30 of 30 caught               85%                  run
 Mutants of the partition, control       20 of 20 caught               70%                  run
 ======================================  ============================  ===================  ========
 
-The two mutants of the top that survive, 19 and 98, change no output pin
-in any run, compared pin by pin with the unmodified design. Mutant 19 sets
-the reset value of one bit of a synchronizer output in a port's write-data
-credit converter to 1. Mutant 98 never clears the second asynchronously
-cleared stage of a port's core reset synchronizer. The partition's survivor,
-draw 25, inverts the condition under which the completion buffer's status
-takes a pushed word. No run of the testbench catches it, so it stands as a
-known gap of the testbench.
+Before the cases below were added, the partition's draw 25 survived. It
+inverts the condition under which the last entry of the completion buffer's
+response queue (slot 10 of 11) takes the status of a pushed word, so that
+the entry loads the status held on ``cpl_status`` in every other cycle and
+keeps the old one when the word is pushed. Because the top holds the status
+of its last completion on ``cpl_status``, the entry is put right in the next
+cycle, and the mutant shows only when the packer takes words in the cycle
+right after the eleventh word arrives. ``test=order`` now fills the
+completion buffer of port 0 with three read words and eight
+acknowledgements and sweeps the last acknowledgement, the only one with an
+error status, across the return of a header credit, and draw 25 fails that
+run with a wrong status in a response word.
+
+The top's draws 19 and 98 survive, and neither changes a pin of the top.
+Draw 19 sets bit 4 of ``stage_out`` in the count synchronizer of
+``u_port0.u_credit_wd`` to 1 in reset. ``dst_credits`` and
+``dst_count_seen`` are cleared together, and every cycle adds ``dst_count``
+less ``dst_count_seen`` to the one and loads ``dst_count`` into the other,
+so ``dst_credits`` always equals ``dst_count_seen`` less the credits taken
+since the reset. The wrong bit lasts until the first LCLK edge after
+``link_rst`` falls, when ``stage_out`` loads ``stage_meta``. It makes
+``dst_avail`` 31 too high for one cycle, and the next edge takes it back
+through ``dst_count_seen``. The only reader of ``dst_avail`` is ``wd_take``,
+which is 0 while ``link_ready`` is low, and ``link_ready`` is low for the
+first two LCLK edges after any edge with ``link_rst`` high, because it and
+``u_ready_sync`` are reset with it. No credit is taken and
+``link0_rx_crd_wd`` is unchanged.
+
+Draw 98 removes the asynchronous clear of ``release_sync`` in
+``u_port0.u_core_reset``. The stage then falls on the CCLK edge after
+``cclk_rst_n`` falls, the release is unchanged, and port 0's core side takes
+its reset on the fourth CCLK edge after the input falls instead of the third.
+``u_port_reset`` and the top's CCLK synchronizer see the same input on the
+same clock, so on the third edge port 0's CCLK FIFO and credit halves are
+held in reset by ``port_rst``, and the core side runs that edge as a flush,
+which clears the packer's slot valid and the completion queue. All else
+that the core side drives goes to top units, and every top register with a
+reset is held in it on both the third and the fourth edge, because the top's
+synchronizer keeps ``rst`` high for at least two edges. Data registers
+without a reset that load on the fourth edge are qualified by valid flags
+that the reset clears, and are loaded again before use. The link side takes
+its reset from ``u_link_reset``, and ``core_ready`` is 0 on the third edge
+in both designs. The partition's own pins (``preq_valid``, ``wline_valid``,
+``cpl_crd_line``, ``cpl_crd_ack``, ``csr_outstanding``) differ for that one
+cycle, but the testbench sees only the top's pins. The argument holds while
+``test_mode`` is 0. A ``test_mode`` that rose between the third and fourth
+edges would leave port 0's core side out of reset, which is outside
+functional operation.
+
+The testbench also checks the reset timing of the Quetzal-CAB Block
+Specification, section 4.1, after every reset that follows power-up, with no
+slack: the mesh outputs from the third CCLK edge, the link outputs from the
+third LCLK edge and the AXI outputs from the fourth CCLK edge of a CCLK reset
+and the sixth of a PCLK reset. The same change as draw 98, made to the
+top's CCLK synchronizer, fails ``test=reset_cclk`` on the mesh outputs. Made
+to the core synchronizer of all four ports, it lets every run pass, as the
+argument above expects.
 
 6. Own scripts
 ==============
