@@ -7,7 +7,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth port top views model bench signoff clean pictures FORCE
+.PHONY: all synth port top views model bench clean pictures FORCE
 
 BUILD ?= build
 
@@ -91,11 +91,11 @@ LEVELS := qcab_port qcab_top
 STAGES := 1_floorplan 2_pdn 3_scan 4_place
 
 # The partition goes on to a routed layout.
-PORT_STAGES := 5_scan_stitch 6_cts 7_route
+PORT_STAGES := 5_scan_stitch 6_cts 7_route 8_eco
 
 # The top goes on to scan stitching, global routing, its clock trees and
 # routing.
-TOP_STAGES := 5_scan_stitch 5_grt 6_cts 7_route
+TOP_STAGES := 5_scan_stitch 5_grt 6_cts 7_route 8_eco
 
 # A level's SDC and the files beside it that share its name
 sdc_files = $(sort $($(1)_SDC) $(wildcard $(basename $($(1)_SDC))*.sdc))
@@ -104,7 +104,7 @@ sdc_files = $(sort $($(1)_SDC) $(wildcard $(basename $($(1)_SDC))*.sdc))
 LAYOUT_COMMON := flow/common/setup.tcl flow/common/scan_swap.tcl flow/common/scan.tcl \
                  flow/common/ports.tcl \
                  flow/common/reports.tcl flow/common/scan_stitch.tcl flow/common/stitch.tcl \
-                 flow/common/clock_reports.tcl flow/common/hold_causes.tcl
+                 flow/common/clock_reports.tcl flow/common/hold_causes.tcl $(LAYOUT_HOOKS)
 
 # Script of each stage: the level's own, or the common one
 1_floorplan_SCRIPT = flow/$(1)/floorplan.tcl
@@ -115,6 +115,7 @@ LAYOUT_COMMON := flow/common/setup.tcl flow/common/scan_swap.tcl flow/common/sca
 5_grt_SCRIPT       = flow/$(1)/global_route.tcl
 6_cts_SCRIPT       = flow/$(1)/cts.tcl
 7_route_SCRIPT     = flow/$(1)/route.tcl
+8_eco_SCRIPT       = flow/common/eco.tcl
 
 # Input of each stage
 1_floorplan_INPUT = $(BUILD)/$(1)/synth/synth.v
@@ -125,6 +126,7 @@ LAYOUT_COMMON := flow/common/setup.tcl flow/common/scan_swap.tcl flow/common/sca
 5_grt_INPUT       = $(BUILD)/$(1)/layout/5_scan_stitch.odb
 6_cts_INPUT       = $(BUILD)/$(1)/layout/$(if $(filter qcab_top,$(1)),5_grt,5_scan_stitch).odb
 7_route_INPUT     = $(BUILD)/$(1)/layout/6_cts.odb
+8_eco_INPUT       = $(BUILD)/$(1)/layout/7_route.odb
 
 # ------------------------------------------------------------------
 # Content stamps
@@ -188,6 +190,7 @@ synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/synth.v)
 # Settings of a level's layout stages, as the scripts' environment
 layout_env = DESIGN=$(1) \
     FLOW_COMMON=flow/common \
+    LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
     PLATFORM_DIR=$(PLATFORM_DIR) \
     CORNERS=ss \
     LIBS_SS='$(LIBS_SS)' \
@@ -218,14 +221,25 @@ CTS_MAX_SKEW := 30
 # The router takes 8 threads, fixed so that its runs repeat exactly.
 ROUTE_THREADS := 8
 
+# The ECO moves the logic of paths within this setup margin at SS to
+# SLVT. The flow's timer takes the early arrival at an output budget's
+# reference register where sign-off takes the late one, so the margin is
+# held in the flow's reading, which is the stricter.
+ECO_SETUP_MARGIN := 5
+8_eco_ENV   = CORNERS='ss ff' LIBS_FF='$(LIBS_FF)' MACRO_LIBS_FF= HOLD_MARGIN=$(HOLD_MARGIN) \
+    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+
 # The top's fast corner takes the macros' views too, and its router runs
 # on 4 threads. A level's own settings of a stage come last.
-qcab_top_6_cts_ENV   = MACRO_LIBS_FF='$(SRAM_LIBS) $(PORT_VIEWS)/qcab_port_ff.lib'
+qcab_top_6_cts_ENV   = MACRO_LIBS_FF='$(SRAM_LIBS) $(PORT_VIEWS)/qcab_port_ff.lib' \
+    BRANCH_AIMS=flow/qcab_top/branch_aims.tcl
 qcab_top_7_route_ENV = MACRO_LIBS_FF='$(SRAM_LIBS) $(PORT_VIEWS)/qcab_port_ff.lib' ROUTE_THREADS=4
+qcab_top_8_eco_ENV   = MACRO_LIBS_FF='$(SRAM_LIBS) $(PORT_VIEWS)/qcab_port_ff.lib'
 
 # The stages that repair hold read the partition's fast view too.
-qcab_top_6_cts_INPUTS   := $(PORT_VIEWS)/qcab_port_ff.lib
+qcab_top_6_cts_INPUTS   := $(PORT_VIEWS)/qcab_port_ff.lib flow/qcab_top/branch_aims.tcl
 qcab_top_7_route_INPUTS := $(PORT_VIEWS)/qcab_port_ff.lib
+qcab_top_8_eco_INPUTS   := $(PORT_VIEWS)/qcab_port_ff.lib
 
 # $(call stage_rules,LEVEL,STAGE)
 define stage_rules
@@ -259,13 +273,13 @@ PORT_LAYOUT := $(BUILD)/qcab_port/layout
 PORT_FINAL  := $(PORT_LAYOUT)/final
 
 $(eval $(call stamp_rule,$(BUILD)/qcab_port/stamps/final.sha, \
-    $(PORT_LAYOUT)/7_route.odb flow/common/final.tcl $(LAYOUT_COMMON) $(call sdc_files,qcab_port), \
+    $(PORT_LAYOUT)/8_eco.odb flow/common/final.tcl $(LAYOUT_COMMON) $(call sdc_files,qcab_port), \
     $(call layout_env,qcab_port) $(7_route_ENV)))
 
 $(PORT_FINAL).odb $(PORT_FINAL).def $(PORT_FINAL).v $(PORT_FINAL).spef &: $(BUILD)/qcab_port/stamps/final.sha
 	@echo "qcab_port final"
 	@$(call layout_env,qcab_port) $(7_route_ENV) LAYOUT_STAGE=final \
-	    LAYOUT_INPUT=$(PORT_LAYOUT)/7_route.odb LAYOUT_OUTPUT=$(PORT_FINAL) \
+	    LAYOUT_INPUT=$(PORT_LAYOUT)/8_eco.odb LAYOUT_OUTPUT=$(PORT_FINAL) \
 	    $(LAYOUT) -exit flow/common/final.tcl > $(BUILD)/qcab_port/logs/final.log 2>&1 \
 	    || { tail -30 $(BUILD)/qcab_port/logs/final.log; exit 1; }
 
@@ -304,14 +318,14 @@ TOP_LAYOUT := $(BUILD)/qcab_top/layout
 TOP_FINAL  := $(TOP_LAYOUT)/final
 
 $(eval $(call stamp_rule,$(BUILD)/qcab_top/stamps/final.sha, \
-    $(TOP_LAYOUT)/7_route.odb flow/common/final.tcl $(LAYOUT_COMMON) $(call sdc_files,qcab_top) \
+    $(TOP_LAYOUT)/8_eco.odb flow/common/final.tcl $(LAYOUT_COMMON) $(call sdc_files,qcab_top) \
     $(qcab_top_MACRO_LEFS) $(qcab_top_MACRO_LIBS) $(qcab_top_7_route_INPUTS), \
     $(call layout_env,qcab_top) $(7_route_ENV) $(qcab_top_7_route_ENV)))
 
 $(TOP_FINAL).odb $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef &: $(BUILD)/qcab_top/stamps/final.sha
 	@echo "qcab_top final"
 	@SECONDS=0; $(call layout_env,qcab_top) $(7_route_ENV) $(qcab_top_7_route_ENV) LAYOUT_STAGE=final \
-	    LAYOUT_INPUT=$(TOP_LAYOUT)/7_route.odb LAYOUT_OUTPUT=$(TOP_FINAL) \
+	    LAYOUT_INPUT=$(TOP_LAYOUT)/8_eco.odb LAYOUT_OUTPUT=$(TOP_FINAL) \
 	    $(LAYOUT) -exit flow/common/final.tcl > $(BUILD)/qcab_top/logs/final.log 2>&1 \
 	    || { tail -30 $(BUILD)/qcab_top/logs/final.log; exit 1; }; \
 	    echo "qcab_top final $$SECONDS s" >> $(BUILD)/qcab_top/logs/runtimes.log
@@ -358,7 +372,7 @@ $(VIEW_SDC): $(BUILD)/qcab_port/stamps/view_constraints.sha
 # $(call view_rules,CORNER)
 define view_rules
 $(eval $(call stamp_rule,$(BUILD)/qcab_port/stamps/views_$(1).sha, \
-    $(PORT_FINAL).odb flow/common/views.tcl flow/common/setup.tcl \
+    $(PORT_FINAL).odb flow/common/views.tcl flow/common/setup.tcl $(LAYOUT_HOOKS) \
     $(call sdc_files,qcab_port), \
     $(call layout_env,qcab_port) CORNERS=$(1)))
 
@@ -489,12 +503,14 @@ include tests/shift_paths/shift_paths.mk
 # Own layout checks: flat timing, clock trees, hold-repair and SLVT shares
 include checks/checks.mk
 
+# Hand-off views of both levels for chip integration
+include handoff.mk
+
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
-signoff:
-	@echo "signoff: the flow does not reach a routed database yet" >&2; exit 1
+include signoff.mk
 
 # ------------------------------------------------------------------
 # Clean

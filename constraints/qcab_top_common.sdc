@@ -95,10 +95,13 @@ set_output_delay {*}$core_clock -min   0.0 [get_ports pclk_phase]
 # Clock crossings
 # ------------------------------------------------------------------
 # The top's own logic never crosses between the core and link clocks. The
-# paths that do are scan paths between the top's segments and the
-# partitions', which are sampled only in scan shift. The top has no
-# segments of its own yet, so no core-to-link path exists at this level
-# and only the link-to-core direction is bounded.
+# paths that do are scan hops, sampled only in scan shift. Chains 0 to 4
+# leave each partition from a lockup latch on its LCLK and enter the next
+# partition, or scan_out, at a CCLK register. The top's own segments run
+# on CCLK and PCLK and enter u_port0 at a CCLK register too, so no
+# core-to-link path exists at this level and only the link-to-core
+# direction is bounded. The raw resets and test controls that reach a
+# partition's LCLK logic from their ports keep their own bounds.
 
 # Bound link-to-core paths to one core cycle, because they carry only scan
 # data.

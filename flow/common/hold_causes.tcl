@@ -48,45 +48,48 @@ proc hold_sinks {inst added} {
     return $sinks
 }
 
-# Cause of the padding in front of one sink
+# Cause of the padding in front of one sink. At the top, a partition's
+# pins stand for registers of the partition, so a path that ends or starts
+# there crosses the partition boundary, unless it comes from a port or is
+# a scan hop.
 proc hold_cause {sink} {
     if {[lindex $sink 0] eq "port"} {
         return port
     }
     lassign $sink kind name master
-    if {[string match */SI $name] || [string match DLL* $master]} {
+    if {[string match */SI $name] || [string match DLL* $master] || [string match */scan_in* $name]} {
         return "scan segment"
     }
     if {[regexp {^fake(ram|regfile)} $master]} {
         return "SRAM pin"
     }
-    if {$master eq "qcab_port"} {
-        return port
-    }
     set path [lindex [find_timing_paths -path_delay min -to [get_pins $name] \
                           -group_path_count 1 -endpoint_path_count 1] 0]
     if {$path eq ""} {
-        return "register to register"
+        return [expr {$master eq "qcab_port" ? "domain crossing" : "register pair"}]
     }
     set start [get_property $path startpoint]
     if {[get_property $start is_port]} {
         return port
+    }
+    if {$master eq "qcab_port" || [get_property [get_cells -of_objects $start] ref_name] eq "qcab_port"} {
+        return "domain crossing"
     }
     set from [get_property $path startpoint_clock]
     set to   [get_property $path endpoint_clock]
     if {$from ne "" && $to ne "" && [get_name $from] ne [get_name $to]} {
         return "domain crossing"
     }
-    return "register to register"
+    return "register pair"
 }
 
 # Table of the hold cells added since the snapshot, by cause, as shares
 # of the standard-cell area. The repair names each cell it adds holdN, and
 # setup repair adds such cells too, so the snapshot may stand ahead of it.
-proc report_hold_causes {before file} {
+proc report_hold_causes {before file {sinks_file ""}} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
-    set causes {"domain crossing" "SRAM pin" "scan segment" "port" "register to register"}
+    set causes {"domain crossing" "SRAM pin" "scan segment" "port" "register pair"}
     foreach cause $causes {
         dict set cells $cause 0
         dict set areas $cause 0.0
@@ -106,11 +109,23 @@ proc report_hold_causes {before file} {
         }
     }
 
+    set sink_lines {}
     dict for {name area} $added {
         set sinks [hold_sinks [$block findInst $name] $added]
-        set cause [expr {[llength $sinks] ? [hold_cause [lindex $sinks 0]] : "register to register"}]
+        set cause [expr {[llength $sinks] ? [hold_cause [lindex $sinks 0]] : "register pair"}]
         dict incr cells $cause
         dict set areas $cause [expr {[dict get $areas $cause] + $area}]
+        foreach sink $sinks {
+            lappend sink_lines "$cause\t[lindex $sink 0]\t[lindex $sink 1]"
+        }
+    }
+
+    # Endpoints that each cause's cells serve, for the slack at each corner
+    if {$sinks_file ne ""} {
+        set stream [open $sinks_file w]
+        puts $stream [join [lsort -unique $sink_lines] \n]
+        puts $stream end
+        close $stream
     }
 
     set report [open $file w]

@@ -5,6 +5,9 @@
 set design $::env(DESIGN)
 set input  $::env(LAYOUT_INPUT)
 
+# The layout tool's own commands, behind procs
+source $::env(LAYOUT_HOOKS)
+
 # Libraries by corner
 # One corner is read without a corner name, because several corners in
 # one session mix their clock latencies in the views and reports.

@@ -136,12 +136,14 @@ report_clock_trees $report_dir/${stage}_clocks.rpt
 # Repair
 # ------------------------------------------------------------------
 
+# Setup repair pads hold as well, so the count of hold cells starts
+# ahead of it.
+set before [instance_names]
 repair_design
 repair_timing -setup
 
 # Hold at both corners. The delay cells serve hold alone, and are
 # otherwise barred with the other cells of less than one track's drive.
-set before [instance_names]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]

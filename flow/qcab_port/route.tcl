@@ -32,6 +32,10 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Setup repair pads hold as well, so the count of hold cells starts
+# ahead of it.
+set before [instance_names]
 repair_design
 repair_timing -setup
 
@@ -39,9 +43,8 @@ repair_timing -setup
 # repair also padded ends that met it, with about a thousand cells, and
 # the link inputs, padded already for the 150 ps of LCLK insertion at FF,
 # lost up to 80 ps of setup slack at SS to it.
-set before [instance_names]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+repair_hold_missed $::env(HOLD_MARGIN)
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 report_hold_causes $before $report_dir/${stage}_hold_causes.rpt
 
@@ -105,9 +108,7 @@ detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
 # that meet the margin again get none.
 set before [instance_names]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_routed_timing -hold_margin $::env(HOLD_MARGIN) -hold_args [list -hold_missed_only] \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-    -route_args [list -output_drc $report_dir/${stage}_drc.rpt]
+repair_hold_routed $::env(HOLD_MARGIN) $::env(PLATFORM_DIR)/rcx_patterns.rules $report_dir/${stage}_drc.rpt
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 report_hold_causes $before $report_dir/${stage}_routed_hold_causes.rpt
 

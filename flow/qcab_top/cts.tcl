@@ -359,12 +359,13 @@ foreach iterm $sram_clock_pins {
     }
     dict lappend groups ${unit}_pair[expr {$index / 2}] $iterm
 }
-# Aim the pins 25 ps later on placement estimates than wanted, because
-# once routed they stood 23 to 30 ps further ahead of the mean than the
-# estimates put them.
-set sram_offset -25.0
+# Each branch is aimed on placement estimates at the offset that its
+# routed arrival asks for. The routed arrivals of a pair stood 2 to 14 ps
+# further ahead of the mean than the estimates put them, by an amount of
+# its own, so the aims come from a table made from a routed layout.
+source $::env(BRANCH_AIMS)
 dict for {group pins} $groups {
-    lappend branches [list $group [new_branch sram_clock_$group $pins] $pins $sram_offset]
+    lappend branches [list $group [new_branch sram_clock_$group $pins] $pins [dict get $branch_aims $group]]
 }
 
 # Partition clock pins
@@ -384,13 +385,11 @@ if {$view_lib eq ""} {
 }
 set partition_tree [view_clock_tree $view_lib cclk]
 set partition_clocks [lmap port {0 1 2 3} {[$block findInst u_port$port] findITerm cclk}]
-# Aim the pins 20 ps earlier than that, because once routed, the
-# south-strip registers ranged from 55 ps ahead of the partition
-# registers that they exchange with to 9 ps behind them.
-set partition_offset [expr {-$partition_tree - 20.0}]
+# The table's aim centres the south-strip registers on the partition
+# registers that they face, once routed.
 foreach port {0 1 2 3} iterm $partition_clocks {
     lappend branches [list u_port$port [new_branch partition_clock_$port [list $iterm]] [list $iterm] \
-        $partition_offset]
+        [expr {-$partition_tree + [dict get $branch_aims u_port$port]}]]
 }
 
 # The divider's clock pin, measured at the PCLK registers
@@ -473,7 +472,7 @@ repair_timing -setup
 # get no more padding, because every picosecond of it on a mesh input
 # costs about 2.5 ps of setup at SS, where those inputs miss first.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+repair_hold_missed $::env(HOLD_MARGIN)
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 report_hold_causes $before $report_dir/${stage}_hold_causes.rpt
 

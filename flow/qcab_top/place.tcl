@@ -288,7 +288,7 @@ set held_cells [concat $port_registers $link_buffers]
 foreach cell $held_cells {
     $cell setPlacementStatus FIRM
 }
-set_opt_config -area_per_period 20 -close_reachable 1
+set_repair_reach
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement

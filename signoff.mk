@@ -1,0 +1,105 @@
+# ------------------------------------------------------------------
+# signoff.mk        The whole sign-off of both levels
+# ------------------------------------------------------------------
+
+# make signoff, from an empty build folder: the partition to its final
+# GDS and views, the top with the partition in its four places, the whole
+# sign-off command on both levels (the top after the partition, whose pass
+# its levels check reads), the own scripts on the final layouts beside the
+# partition's run, and the hand-off views with the scripts' reports. Each
+# ends in one verdict line:
+#
+#   PASS NAME         passed
+#   OPEN NAME (...)   failed only on items of signoff/pending
+#   FAIL NAME (...)   failed, could not run, or left no verdict
+#
+# The target fails unless every line is PASS. SIGNOFF_RECORD=1 lets the
+# sign-off command refresh runs/signoff.csv from this run.
+
+.PHONY: signoff signoff-build signoff-levels signoff-scripts signoff-summary \
+        $(foreach level,$(LEVELS),signoff-$(level)) hold-report-judged
+
+SIGNOFF_OUT      := $(BUILD)/signoff_run
+SIGNOFF_VERDICTS := $(SIGNOFF_OUT)/verdicts.txt
+SIGNOFF_JOBS     ?= 4
+SIGNOFF_RECORD   ?= 0
+
+# Own scripts on the final layouts, and the keys that each judges
+SIGNOFF_SCRIPTS := flat-timing clock-skew hold-report slvt-share scan-shift four-state shift-paths \
+                   equiv-qcab_port equiv-qcab_top
+SIGNOFF_KEYS_flat-timing := flat_timing hold_tt
+SIGNOFF_KEYS_clock-skew  := clock_skew_flat clock_offset
+SIGNOFF_KEYS_hold-report := hold_repair_share
+SIGNOFF_KEYS_slvt-share  := slvt_share
+
+SIGNOFF_LINES := build $(addprefix signoff-,$(LEVELS)) handoff $(SIGNOFF_SCRIPTS)
+
+# $(call signoff_verdict,NAME,COMMAND,KEYS): runs COMMAND into NAME.log and
+# writes the verdict line. With KEYS, the check's PASS and FAIL lines are
+# judged against the pending list.
+define signoff_verdict
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "signoff: $(1) started $$(date -u +%H:%M:%S)"
+	@SECONDS=0; { $(2); } > $(SIGNOFF_OUT)/$(1).log 2>&1; status=$$?; \
+	if [ -n "$(3)" ]; then \
+	    $(VERDICT) --status $$status $(SIGNOFF_OUT)/$(1).log $(3) > $(SIGNOFF_OUT)/$(1).judged 2>&1; \
+	    status=$$?; \
+	fi; \
+	listed=$$(cat $(SIGNOFF_OUT)/$(1).judged 2>/dev/null | grep -c '^LISTED' || true); \
+	if [ $$status -ne 0 ]; then \
+	    echo "FAIL $(1) (exit $$status after $$SECONDS s, log $(SIGNOFF_OUT)/$(1).log)" >> $(SIGNOFF_VERDICTS); \
+	elif [ "$$listed" -gt 0 ]; then \
+	    echo "OPEN $(1) ($$listed items of signoff/pending, $$SECONDS s)" >> $(SIGNOFF_VERDICTS); \
+	else \
+	    echo "PASS $(1) ($$SECONDS s)" >> $(SIGNOFF_VERDICTS); \
+	fi; \
+	tail -1 $(SIGNOFF_VERDICTS)
+endef
+
+signoff:
+	@rm -rf $(SIGNOFF_OUT)
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(MAKE) --no-print-directory signoff-build
+	@$(MAKE) --no-print-directory -j2 signoff-qcab_port signoff-scripts
+	@$(MAKE) --no-print-directory signoff-qcab_top
+	@$(MAKE) --no-print-directory signoff-summary
+
+# Both levels, every ECO stage among them, at the pinned thread counts
+signoff-build:
+	$(call signoff_verdict,build,$(MAKE) --no-print-directory port views top pictures,)
+
+# The whole sign-off command. Its last line is the verdict; SIGNOFF OPEN
+# (failures all pending) is kept apart from a pass.
+SIGNOFF_RECORD_FLAG := $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
+
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
+	$(call signoff_verdict,signoff-$*,signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_FLAG) \
+	    && tail -1 $(SIGNOFF_OUT)/signoff-$*.log | grep -q '^SIGNOFF PASS',)
+	@grep -E '^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)' $(SIGNOFF_OUT)/signoff-$*.log | tail -1 | sed 's/^/    /'
+
+# Own scripts one after another, beside the partition's sign-off
+signoff-scripts:
+	$(call signoff_verdict,flat-timing,$(MAKE) --no-print-directory flat-timing,$(SIGNOFF_KEYS_flat-timing))
+	$(call signoff_verdict,clock-skew,$(MAKE) --no-print-directory clock-skew,$(SIGNOFF_KEYS_clock-skew))
+	$(call signoff_verdict,hold-report,$(MAKE) --no-print-directory hold-share,$(SIGNOFF_KEYS_hold-report))
+	$(call signoff_verdict,slvt-share,$(MAKE) --no-print-directory slvt-share,$(SIGNOFF_KEYS_slvt-share))
+	$(call signoff_verdict,scan-shift,$(MAKE) --no-print-directory scan-shift,)
+	$(call signoff_verdict,four-state,$(MAKE) --no-print-directory four-state,)
+	$(call signoff_verdict,shift-paths,$(MAKE) --no-print-directory shift-paths,)
+	$(call signoff_verdict,equiv-qcab_port,$(MAKE) --no-print-directory equiv-qcab_port,)
+	$(call signoff_verdict,equiv-qcab_top,$(MAKE) --no-print-directory equiv-qcab_top,)
+	$(call signoff_verdict,handoff,$(MAKE) --no-print-directory handoff,)
+
+# One line a level and a script; a line that is missing fails.
+signoff-summary:
+	@for name in $(SIGNOFF_LINES); do \
+	    grep -Eq "^(PASS|OPEN|FAIL) $$name( |$$)" $(SIGNOFF_VERDICTS) \
+	        || echo "FAIL $$name (no verdict)" >> $(SIGNOFF_VERDICTS); \
+	done
+	@echo "make signoff verdicts:"
+	@for name in $(SIGNOFF_LINES); do grep -E "^(PASS|OPEN|FAIL) $$name( |$$)" $(SIGNOFF_VERDICTS) | tail -1; done \
+	    | tee $(SIGNOFF_OUT)/summary.txt
+	@passed=$$(grep -c '^PASS' $(SIGNOFF_OUT)/summary.txt || true); \
+	total=$$(wc -l < $(SIGNOFF_OUT)/summary.txt); \
+	echo "make signoff: $$passed of $$total passed"; \
+	test "$$passed" -eq "$$total"
