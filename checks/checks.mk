@@ -88,31 +88,59 @@ CLOCK_FAULT_CELL   ?= clkbuf_leaf_10_cclk
 CLOCK_FAULT_MASTER ?= HB1xp67_ASAP7_75t_L
 CLOCK_FAULT_EXPECT := 'clock_skew_flat .* (CCLK skew in u_port0,'
 
+# One SRAM pair's branch buffer at the top becomes a delay cell, which
+# clocks the pair's pins late.
+OFFSET_FAULT_DIR    := $(CHECKS_DIR)/faults/offsets
+OFFSET_FAULT_CELL   ?= sram_clock_mbb_pair0
+OFFSET_FAULT_MASTER ?= HB4xp67_ASAP7_75t_L
+OFFSET_FAULT_EXPECT := 'clock_offset .* (SRAM clock pin u_mbb.u_mbb_sram0'
+
 clock-skew-fault:
-	@mkdir -p $(CLOCK_FAULT_DIR)
+	@mkdir -p $(CLOCK_FAULT_DIR) $(OFFSET_FAULT_DIR)
 	@$(PYTHON_EXE) checks/netlist_fault.py --netlist $(CHECK_PORT_NETLIST) --slow-cell $(CLOCK_FAULT_CELL) \
 	    --master $(CLOCK_FAULT_MASTER) --out $(CLOCK_FAULT_DIR)/qcab_port.v > $(CLOCK_FAULT_DIR)/netlist_fault.log
 	@tail -1 $(CLOCK_FAULT_DIR)/netlist_fault.log
 	@SECONDS=0; $(call flat_session,$(CLOCK_FAULT_DIR),func,ss,$(CLOCK_FAULT_DIR)/qcab_port.v,checks/clock_figures.tcl)
 	@$(call judge,clocks,$(CLOCK_FAULT_DIR),$(CLOCK_FAULT_DIR)/clock_skew.rpt) > $(CLOCK_FAULT_DIR)/judge.log; \
 	$(call expect_fail,clock-skew-fault,$(CLOCK_FAULT_DIR)/judge.log,$(CLOCK_FAULT_EXPECT))
+	@$(PYTHON_EXE) checks/netlist_fault.py --netlist $(CHECK_TOP_NETLIST) --slow-cell $(OFFSET_FAULT_CELL) \
+	    --master $(OFFSET_FAULT_MASTER) --out $(OFFSET_FAULT_DIR)/qcab_top.v > $(OFFSET_FAULT_DIR)/netlist_fault.log
+	@tail -1 $(OFFSET_FAULT_DIR)/netlist_fault.log
+	@SECONDS=0; $(MAKE) --no-print-directory clock-skew CHECKS_DIR=$(OFFSET_FAULT_DIR) \
+	    CHECK_TOP_NETLIST=$(OFFSET_FAULT_DIR)/qcab_top.v > $(OFFSET_FAULT_DIR)/judge.log 2>&1; \
+	$(call expect_fail,clock-offset-fault,$(OFFSET_FAULT_DIR)/judge.log,$(OFFSET_FAULT_EXPECT))
 
 # ------------------------------------------------------------------
 # Hold-repair and SLVT shares
 # ------------------------------------------------------------------
 
 # $(call level_session,FOLDER,NAME,SCRIPT,ODB,SDC,LIBRARIES)
-level_session = rm -f $(1)/$(2).*; \
-    CHECK_ODB=$(4) CHECK_SDC=$(5) CHECK_LIBS='$(6)' FLOW_COMMON=flow/common \
+level_session = rm -f $(1)/$(2).* $(1)/$(2)_sinks.txt; \
+    CHECK_ODB=$(4) CHECK_SDC=$(5) CHECK_LIBS='$(6)' FLOW_COMMON=flow/common CHECK_SINKS=$(1)/$(2)_sinks.txt \
     CHECK_OUTPUT=$(1)/$(2).$(if $(findstring hold,$(2)),rpt,txt) \
     timeout $(CHECK_TIMEOUT) $(LAYOUT) -exit $(3) > $(1)/$(2).log 2>&1; \
     echo "$(2): exit $$?"
+
+# The hold cells of each level are sorted by cause against the flow's
+# constraints at SS, and the worst hold slack at the endpoints of each
+# cause is then taken in every sign-off mode and corner.
+# $(call hold_slack_session,FOLDER,LEVEL,MODE,CORNER,ODB,SPEF,MACRO_LIBS)
+hold_slack_session = rm -f $(1)/hold_$(2)_$(3)_$(4).*; \
+    CHECK_ODB=$(5) CHECK_SPEF=$(6) CHECK_SDC=$(basename $($(2)_SDC))_$(3).sdc \
+    CHECK_LIBS='$(LIBS_$(call upper,$(4))) $(7)' CHECK_SINKS=$(1)/hold_$(2)_sinks.txt \
+    CHECK_OUTPUT=$(1)/hold_$(2)_$(3)_$(4).txt \
+    timeout $(CHECK_TIMEOUT) $(LAYOUT) -exit checks/hold_slack.tcl > $(1)/hold_$(2)_$(3)_$(4).log 2>&1; \
+    echo "hold slack $(2) $(3) $(4): exit $$?"
 
 # $(call hold_run,FOLDER,PORT_ODB)
 hold_run = mkdir -p $(1); \
     $(call level_session,$(1),hold_qcab_port,checks/hold_share.tcl,$(2),$(qcab_port_SDC),$(LIBS_SS)); \
     $(call level_session,$(1),hold_qcab_top,checks/hold_share.tcl,$(CHECK_TOP_ODB),$(qcab_top_SDC), \
-        $(LIBS_SS) $(SRAM_LIBS) $(CHECK_PORT_VIEW))
+        $(LIBS_SS) $(SRAM_LIBS) $(CHECK_PORT_VIEW)); \
+    $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS), \
+        $(call hold_slack_session,$(1),qcab_port,$(mode),$(corner),$(2),$(CHECK_PORT_SPEF),); \
+        $(call hold_slack_session,$(1),qcab_top,$(mode),$(corner),$(CHECK_TOP_ODB),$(CHECK_TOP_SPEF), \
+            $(SRAM_LIBS) $(PORT_VIEWS)/qcab_port_$(corner).lib);))
 
 # $(call slvt_run,FOLDER,PORT_ODB)
 slvt_run = mkdir -p $(1); \

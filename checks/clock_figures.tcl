@@ -170,6 +170,9 @@ if {![llength $sram_pins]} {
     error "clock figures: no SRAM clock pin"
 }
 set offsets [lsort -real [lmap pin $sram_pins {expr {[late $pin] - $register_mean}}]]
+foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $sram_pins] {
+    puts $clocks [format "sram_pin %s %.1f" [get_full_name $pin] [expr {[late $pin] - $register_mean}]]
+}
 puts $clocks [format "offset SRAM %d %.1f %.1f" [llength $sram_pins] [lindex $offsets 0] [lindex $offsets end]]
 
 # The buses between partitions and south strip, top less partition
@@ -178,7 +181,18 @@ set outward [find_timing_paths -path_delay max -through [get_pins $port_pins -fi
                  -group_path_count 200000 -endpoint_path_count 1]
 set inward  [find_timing_paths -path_delay max -through [get_pins $port_pins -filter "direction == input"] \
                  -group_path_count 200000 -endpoint_path_count 1]
-puts $clocks "offset south_strip [offset_figures [concat [pair_offsets $outward 1] [pair_offsets $inward -1]]]"
+set strip_pairs [concat [pair_offsets $outward 1] [pair_offsets $inward -1]]
+puts $clocks "offset south_strip [offset_figures $strip_pairs]"
+
+# Each partition's pairs apart, with their mean, for the branch feeding it
+foreach partition $partitions {
+    set pairs [lmap pair $strip_pairs {
+        expr {[string match $partition/* [lindex $pair 1]] || [string match $partition/* [lindex $pair 2]] ?
+              $pair : [continue]}
+    }]
+    puts $clocks [format "strip %s %s %.1f" $partition [offset_figures $pairs] \
+        [mean [lmap pair $pairs {lindex $pair 0}]]]
+}
 
 # PCLK registers less the CCLK registers they exchange data with
 set to_core   [find_timing_paths -path_delay max -from [get_clocks PCLK] -to [get_clocks CCLK] \

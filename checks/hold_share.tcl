@@ -28,4 +28,4 @@ if {$repair == 0} {
     error "hold share: no hold-repair cell in $::env(CHECK_ODB)"
 }
 
-report_hold_causes $before $::env(CHECK_OUTPUT)
+report_hold_causes $before $::env(CHECK_OUTPUT) $::env(CHECK_SINKS)

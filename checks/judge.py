@@ -18,6 +18,8 @@ SKEW_FLAT = 120.0
 INSERTION_CORE_LINK = 650.0
 INSERTION_PCLK = 450.0
 HOLD_REPAIR_SHARE = 7.0
+STRIP_OFFSET = 50.0
+SRAM_EARLY = (25.0, 75.0)
 SLVT_SHARE = 35.0
 
 
@@ -158,9 +160,16 @@ def flat(folder, verdicts):
 def clocks(folder, verdicts):
     path = folder / "func_ss.clocks"
     check_log(folder / "func_ss.log")
-    sinks, derated, entries, offsets, means = {}, {}, {}, {}, {}
+    sinks, derated, entries, offsets, means, strips, sram_pins = {}, {}, {}, {}, {}, {}, {}
     for words in read_lines(path):
         kind, name, values = words[0], words[1], words[2:]
+        if kind == "strip" and len(values) == 6:
+            strips[name] = [int(values[0])] + [number(value, path) for value in values[1:3]] + values[3:5] + \
+                [number(values[5], path)]
+            continue
+        if kind == "sram_pin" and len(values) == 1:
+            sram_pins[name] = number(values[0], path)
+            continue
         if kind == "sinks" and len(values) == 4:
             sinks[name] = [int(values[0])] + [number(value, path) for value in values[1:]]
         elif kind == "derated" and len(values) == 3:
@@ -215,14 +224,26 @@ def clocks(folder, verdicts):
         inside = sinks[f"LCLK{index}"][2] - entries[f"LCLK{index}"]
         verdicts.figure("lclk_insertion_in_partition", f"{inside:.1f} ps",
                         f"LCLK{index} from the u_port{index} lclk pin, about 250 ps")
+    if set(strips) != set(PARTITIONS) or len(sram_pins) != offsets["SRAM"][0]:
+        raise Unreadable(f"{path}: south-strip figures of {len(strips)} partitions, "
+                         f"{len(sram_pins)} SRAM clock pins")
+    for partition in PARTITIONS:
+        count, low, high, start, end, mean = strips[partition]
+        worst = max(abs(low), abs(high))
+        verdicts.judge("clock_offset", worst <= STRIP_OFFSET, f"{worst:.1f} ps",
+                       f"south strip against {partition}, {count} register pairs, top less partition "
+                       f"{low:.1f} to {high:.1f} ps, mean {mean:+.1f} ps, limit {STRIP_OFFSET:.0f} ps")
+    for pin, offset in sorted(sram_pins.items()):
+        verdicts.judge("clock_offset", SRAM_EARLY[0] <= -offset <= SRAM_EARLY[1], f"{offset:+.1f} ps",
+                       f"SRAM clock pin {pin} against the mean CCLK register {means['CCLK_flat']:.1f} ps, "
+                       f"{SRAM_EARLY[0]:.0f} to {SRAM_EARLY[1]:.0f} ps early")
     count, low, high, *pair = offsets["south_strip"]
     verdicts.figure("south_strip_offset", f"{max(abs(low), abs(high)):.1f} ps",
                     f"{count} register pairs, top less partition {low:.1f} to {high:.1f} ps, "
-                    f"farthest {pair[0]} to {pair[1]}, within about 30 ps")
+                    f"farthest {pair[0]} to {pair[1]}")
     count, low, high = offsets["SRAM"][:3]
     verdicts.figure("sram_clock_offset", f"{low:.1f} to {high:.1f} ps",
-                    f"{count} SRAM clock pins against the mean CCLK register {means['CCLK_flat']:.1f} ps, "
-                    f"about -50 ps")
+                    f"{count} SRAM clock pins against the mean CCLK register {means['CCLK_flat']:.1f} ps")
     count, low, high, *pair = offsets["PCLK_CCLK"]
     verdicts.figure("pclk_cclk_offset", f"{max(abs(low), abs(high)):.1f} ps",
                     f"{count} register pairs, PCLK less CCLK {low:.1f} to {high:.1f} ps, "
@@ -234,8 +255,26 @@ def clocks(folder, verdicts):
 # Hold-repair share
 # ------------------------------------------------------------------
 
+def hold_slack(folder, level, mode, corner):
+    path = folder / f"hold_{level}_{mode}_{corner}.txt"
+    check_log(folder / f"hold_{level}_{mode}_{corner}.log")
+    slacks = {}
+    for line in path.read_text().splitlines() if path.is_file() else []:
+        fields = line.split("\t")
+        if fields == ["end"]:
+            return slacks
+        if len(fields) != 4 or not fields[2].isdigit() or not fields[3].isdigit():
+            raise Unreadable(f"{path}: unread line '{line}'")
+        cause, worst, endpoints, unchecked = fields
+        if worst == "none":
+            raise Unreadable(f"{path}: no endpoint of {cause} has a hold check")
+        slacks[cause] = float(worst)
+    raise Unreadable(f"{path} is missing or ends early")
+
+
 def hold(folder, verdicts):
     rows = []
+    columns = [(mode, corner) for mode in MODES for corner in CORNERS]
     for level in LEVELS:
         path = folder / f"hold_{level}.rpt"
         check_log(folder / f"hold_{level}.log")
@@ -255,12 +294,26 @@ def hold(folder, verdicts):
                 raise Unreadable(f"{path}: unread line '{line}'")
         if "total" not in causes or area is None or len(causes) < 2:
             raise Unreadable(f"{path}: no total or no standard-cell area")
+        slacks = {column: hold_slack(folder, level, *column) for column in columns}
         for cause, (cells, cause_area, share) in causes.items():
-            rows.append([level, cause, cells, f"{cause_area:.1f}", f"{share:.2f}"])
+            worst = []
+            for column in columns:
+                if cause == "total":
+                    found = list(slacks[column].values())
+                    worst.append(f"{min(found):.1f}" if found else "-")
+                elif cells == 0:
+                    worst.append("-")
+                elif cause in slacks[column]:
+                    worst.append(f"{slacks[column][cause]:.1f}")
+                else:
+                    raise Unreadable(f"hold slack of {level}, {cause}, {column[0]} {column[1]} is missing")
+            rows.append([level, cause, cells, f"{cause_area:.1f}", f"{share:.2f}"] + worst)
         share = causes["total"][2]
         verdicts.judge("hold_repair_share", share < HOLD_REPAIR_SHARE, f"{share:.2f}%",
                        f"{level}, {causes['total'][0]} cells of {area:.1f} um2, limit under {HOLD_REPAIR_SHARE:.0f}%")
-    return [table(["level", "cause", "cells", "area_um2", "share_pct"], rows)]
+    header = ["level", "cause", "cells", "area_um2", "share_pct"] + \
+        [f"{mode}_{corner}_ps" for mode, corner in columns]
+    return [table(header, rows)]
 
 
 # ------------------------------------------------------------------
@@ -292,7 +345,7 @@ def slvt(folder, verdicts):
 # Main
 # ------------------------------------------------------------------
 
-CHECKS = {"flat": (flat, ("flat_timing", "hold_tt")), "clocks": (clocks, ("clock_skew_flat",)),
+CHECKS = {"flat": (flat, ("flat_timing", "hold_tt")), "clocks": (clocks, ("clock_skew_flat", "clock_offset")),
           "hold": (hold, ("hold_repair_share",)), "slvt": (slvt, ("slvt_share",))}
 
 NOTES = {
@@ -316,11 +369,15 @@ SRAMs, clock gates and the PCLK divider are clocked off the balance and
 are not counted as registers.
 """,
     "hold": """\
-Hold-repair cells are the cells named holdN by the repair. Their causes
-are found by the flow's own classification, against the flow's
-constraints at SS. At the top, the padding in front of the partitions'
-pins is counted as register to register, since the partition's view
-gives those pins register timing.
+Hold-repair cells are the cells named holdN by the repair, however that
+step was run. Each is sorted by the first endpoint that it pads, against
+the flow's constraints at SS: a domain crossing between clocks or, at the
+top, across a partition's boundary, an SRAM pin, a scan segment (a scan
+input, a partition's scan_in or a lockup latch), a port, or a register
+pair in one domain. The slack columns give the worst hold slack at the
+endpoints of each cause in each sign-off mode and corner, on the final
+database and parasitics, with the partition's timing view of the corner
+at the top. A cause without cells shows '-'.
 """,
     "slvt": """\
 Cells are the instances of class CORE. Taps, fillers, decaps and macros
