@@ -995,19 +995,44 @@ Insertion delay of CCLK from the block pin                   at most 650 ps
 Insertion delay of LCLKk from the block pin                  at most 650 ps, about 250 ps
                                                              inside the partition
 Insertion delay of PCLK from the block pin                   at most 450 ps
-South-strip registers to the partition registers they face   within about 30 ps
-SRAM clock pins                                              own branch, about 50 ps early
+South-strip registers to the partition registers they face   within 50 ps, centred
+SRAM clock pins                                              own branch, 25 to 75 ps early, aimed
+                                                             at 50 ps
 PCLK registers to the CCLK registers they exchange with      within about 50 ps
 ===========================================================  ==================================
 
-The south-strip registers are held to 30 ps because the 512-bit buses
-between them and the partitions cannot afford the hold padding of a larger
-skew. With 120 ps of skew at those buses, about 69 ps at the fast corner,
-each bit would need about 109 ps of hold against 44 ps available. The SRAM
-clock pins are built early, off the balance, so that the macros' 55 ps of
-derated hold time is covered by the clock-to-output of the registers that
-drive them. PCLK is built off the balance as well, and the CCLK registers
-that exchange data with it therefore sit at no more than about 500 ps.
+The south-strip registers are held close to the partition registers
+because the 512-bit buses between them cannot afford the hold padding of a
+large skew. With 120 ps of skew at those buses, about 69 ps at the fast
+corner, each bit would need about 109 ps of hold against 44 ps available.
+The plan first asked for 30 ps. A partition's pairs spread over its own
+CCLK skew (26.5 ps) plus the spread of the strip registers that face it,
+35 to 55 ps in all, so no branch can bring every pair within 30 ps, and the
+branch can only centre them. On the routed top the bus paths meet hold at
+FF with at least 40 ps of slack at pairs up to 44 ps apart, behind 52 hold
+cells (3.3 um2), and their setup has about 590 ps to spare. A pair 50 ps
+apart at SS is about 29 ps apart at FF, which leaves at least 11 ps of that
+hold slack, so the pairs are held within 50 ps, with each partition's
+branch aimed at their mean.
+
+The SRAM clock pins are built early, off the balance, so that the macros'
+55 ps of derated hold time is covered by the clock-to-output of the
+registers that drive them. The window follows from the two paths at the
+SRAM pins. The worst setup path into an SRAM input (a read address) has
+35 ps of slack with its clock 55 ps early, so 75 ps early still leaves
+about 15 ps. At 25 ps early a driving register's clock-to-output at FF
+and its wire still cover most of the hold time, and the padding stays at
+about one delay cell on the inputs that need any (35 to 77 SRAM-pin hold
+cells over the layouts built). The read path from the SRAM has more than
+300 ps to spare and does not bound the window.
+
+Each branch is aimed on placement estimates, and the routed arrival
+differs from the estimate by an amount of its own, from 2 to 14 ps for an
+SRAM pair and more for a partition. The aims therefore come from a table
+that is written from a routed layout's clock figures
+(``flow/qcab_top/branch_aims.py``). PCLK is built off the balance as
+well, and the CCLK registers that exchange data with it therefore sit at
+no more than about 500 ps.
 
 8. Scan
 =======
@@ -1128,8 +1153,8 @@ The hold cases that decide the design are the following:
   about 150 ps of insertion at the fast corner and about 12 ps a hold buffer,
   this is about 12 buffers on each of 159 inputs, about 110 um2, 1% of the
   partition's cell area.
-* The 512-bit buses between partition and south strip are held by the 30 ps
-  skew target (section 7).
+* The 512-bit buses between partition and south strip are held by the
+  south-strip offset target (section 7).
 * The SRAM inputs are held by the early SRAM clock branch (section 7).
 * In ``shift``, the chains cross trees only through lockup latches, and the
   scan segments within one tree are held by hold repair, reported in the
@@ -1137,6 +1162,28 @@ The hold cases that decide the design are the following:
 
 Hold-repair cells must stay under 7% of the standard-cell area at each
 level, reported by cause: domain crossing, SRAM pin, scan segment and port.
+A cell is counted under the first endpoint that it pads. Domain crossing
+covers paths between CCLK and PCLK and, at the top, every path that ends
+or starts at a partition's pin, which stands for a register of the
+partition. Scan segment covers scan inputs, a partition's ``scan_in`` and
+the lockup latches, port covers the block's own ports, and the remainder
+are register pairs in one domain. The report gives each cause's cells,
+area and share of the standard-cell area, with the worst hold slack at its
+endpoints at SS, TT and FF in both modes.
+
+9.3 Output budgets in the two timers
+------------------------------------
+
+A port budget counts from a reference register near the mean clock
+arrival. For a setup check at an output, the layout tool takes the early
+arrival at that register and credits the clock path that it shares with
+the launching register, while sign-off's timer takes the late arrival.
+Under the 5% derates the layout tool therefore reads a CCLK output about
+30 ps worse than sign-off (34 ps at the top's ``mesh_rsp_rd_crd``, 29 ps
+at the partition's ``csr_outstanding[0]``). The flow closes outputs in the
+layout tool's reading, and an ECO stage after routing moves the logic of
+every path within 5 ps of setup at SS to SLVT, and repairs on the routes
+what still fails.
 
 10. Power and IR drop
 =====================

@@ -30,3 +30,9 @@ qcab_top_route_4,qcab_top,final,-1.0,-1.0,7.4,0.5%,0,16947,113532,flow timer; si
 ci_trial_3,both,ci,,,,,0,,,23 passed 0 failed in 1168 s from a clean clone of f0afca3
 qcab_top_signoff_1,qcab_top,signoff,2.9,,4.7,,0,16970,,SIGNOFF PASS at e2ac356 (layout of qcab_top_route_4); power 278 mW; IR 1.577%
 ci_trial_4,both,ci,,,,,0,,,23 passed 0 failed in 1184 s from a clean clone of a4d2666
+qcab_top_route_5,qcab_top,final,-1.0,-1.0,7.4,,0,91763,113532,rebuild of 180b50f (layouts of qcab_top_route_4); flat setup -0.2 ps; south strip -36.9 to +46.8 ps; SRAM pins -50.3 to -12.4 ps; hold cells 9919 (4.20%)
+qcab_port_eco_1,qcab_port,final,5.8,0.0,2.7,,0,10257,45544,ECO stage at 33e4c27: 6 cells to SLVT and routed resizing; csr_outstanding[0] -0.9 to +5.8 ps
+qcab_top_eco_1,qcab_top,final,0.2,0.0,2.5,,0,91779,111606,ECO stage at 33e4c27 with the branch table: 53 cells to SLVT and 2263 by routed repair; sign-off slack group +3.5 ps setup +1.2 ps hold; flat setup -14.0 ps at mesh_wdat_data
+qcab_top_branches_1,qcab_top,final,0.2,0.0,2.5,,0,91779,111606,branch aims from routed arrivals (same build as qcab_top_eco_1): south strip -44.3 to +31.7 ps; SRAM pins -61.3 to -29.8 ps; hold cells 7951 (3.54%)
+qcab_top_branches_1_fixed,qcab_top,final,-9.7,-55.7,2.2,,0,92048,114544,control: same partition with the former fixed corrections; south strip -60.0 to +63.2 ps; hold cells 11358 (4.69%); not taken
+qcab_top_buffers_1,qcab_top,final,-9.8,-25.1,7.3,,0,92086,108072,placement repair dropped (-keep_resize_below_overflow 0) on 33e4c27: 63289 buffers against 66908; 823 pins over limits in the ECO's last round; not taken
