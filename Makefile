@@ -506,6 +506,9 @@ include checks/checks.mk
 # Hand-off views of both levels for chip integration
 include handoff.mk
 
+# Buffers and inverters of the routed top by class and stage
+include flow/census/census.mk
+
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------

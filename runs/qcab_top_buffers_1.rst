@@ -205,5 +205,17 @@ the classes and are no sign-off figure. The class rules follow one chain
 of each repeater, and a chain that serves several classes goes to the
 first rule that holds. The stage of a repeater is that of its name, so a
 resized cell keeps its stage, and a name that came back after removal
-counts from its last return. The ROB change was not tried. The census
-scripts ran outside the repository and are not part of it.
+counts from its last return. The ROB change was not tried.
+
+7. Census of the closure build
+==============================
+
+The census is ``make buffer-census`` (``flow/census/``). On the closure
+build (commit 33e4c27, the layouts of ``qcab_top_eco_1``) it counts
+66,908 repeaters among 111,606 cells: ROB 22,537, MBB 11,019, partition
+buses 8,202, ``u_order`` 7,966, hold 7,951, port 2,603, test 2,200,
+clock 1,368 and mesh 696. Placement added 38,671 of those in the final
+layout, the clock stage 6,536, routing 3,492 and the ECO stage 497, and
+the replayed placement matched the stage's database name for name. The
+repeaters draw about 87 mW of the 249 mW that the timer estimates at its
+default activities.
