@@ -359,33 +359,44 @@ are listed in the following table.
      - Setup and hold across the hierarchy with the partitions' netlists and
        parasitics in place, in ``func`` and ``shift``, including the link
        ports, the 512-bit buses and the shift paths between trees, at SS,
-       TT and FF (``make flat-timing``). Misses func setup at SS by 0.2 ps on
-       one output.
+       TT and FF (``make flat-timing``). Misses func setup at SS by 14.0 ps
+       at 160 ``mesh_wdat_data`` outputs (run ``signoff_run_1``), listed
+       with its cause in the open items.
      - top, flat
      - run
    * - Skew
      - CCLK skew of at most 120 ps across the hierarchy and 60 ps within a
        partition's domain, insertion delays of at most 650 ps (CCLK, LCLK)
-       and 450 ps (PCLK), south-strip registers within 30 ps of the
-       partition port registers, and the early SRAM branch
-       (``make clock-skew``). The south strip and the SRAM branch are
-       printed as figures.
+       and 450 ps (PCLK), each partition's south-strip register pairs within
+       50 ps, and every SRAM clock pin 25 to 75 ps early
+       (``make clock-skew``). A copy with one SRAM pair's branch buffer made
+       a delay cell must fail the SRAM window.
      - each level, flat
      - run
    * - Hold repair by cause
      - Hold-repair cells under 7% of standard-cell area, reported by cause:
-       domain crossing, SRAM pin, scan segment and port
-       (``make hold-share``): 2.47% and 4.20%.
+       domain crossing, SRAM pin, scan segment, port and register pairs,
+       with each cause's worst hold slack at SS, TT and FF in both modes
+       (``make hold-share``): 2.47% and 3.54% (run ``signoff_run_1``).
      - each level
      - run
    * - SLVT share
      - SLVT cells at most 35% of the cells (``make slvt-share``): 5.9% in
-       the partition and 15.3% at the top.
+       the partition and 21.1% at the top (run ``signoff_run_1``).
      - each level
      - run
    * - TT hold
      - Hold met at the typical corner in both modes, from the flat run:
-       +13.9 ps.
+       +10.0 ps (run ``signoff_run_1``).
+     - each level
+     - run
+   * - Shift-path proof
+     - Every register whose D pin is reached through logic from a register
+       of another clock tree, or from a listed input port, is a scan flop
+       whose SE pin hangs on ``scan_en`` through buffers alone, which is
+       the reason behind the shift mode's hold exceptions
+       (``make shift-paths``); a copy with one scan flop's SE cut from
+       ``scan_en`` must fail on it. Runs in CI and in ``make signoff``.
      - each level
      - run
    * - Floorplan check
@@ -402,7 +413,9 @@ are listed in the following table.
 CI runs the lock, design, bench, coverage and mutant checks of sign-off on
 every landing, the flow at full size through detailed routing at every
 level, the early sign-off checks and the floorplan check. The lock, design
-and bench checks of sign-off pass at both levels. A full sign-off rebuilds every level
-from a clean checkout and runs every check and the scripts of section 6. A
+and bench checks of sign-off pass at both levels. ``make signoff`` rebuilds
+every level from an empty build folder, ECO stage included, runs the whole
+sign-off command on both levels and the scripts of section 6 with the
+equivalence jobs and the hand-off, and prints one verdict line for each. A
 check or script that fails stays in the list of open items with its figure
 and cause, and no test is replaced by one that passes.
