@@ -10,6 +10,12 @@ HANDOFF_SCRIPTS := flow/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 
+# One SDC a mode and corner, because a port budget's reference register
+# is the one nearest the mean arrival at that corner
+HANDOFF_SDC_CASES := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
+case_mode   = $(word 1,$(subst _, ,$(1)))
+case_corner = $(word 2,$(subst _, ,$(1)))
+
 # A session that runs longer than this fails.
 HANDOFF_TIMEOUT ?= 900
 
@@ -24,7 +30,7 @@ handoff_macro_libs = $(if $(filter qcab_top,$(1)),$(SRAM_LIBS) $(HANDOFF_DIR)/qc
 
 # Views of one level
 handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .spef \
-    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach case,$(HANDOFF_SDC_CASES),_$(case).sdc))
 
 HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(call handoff_views,$(level)))
 
@@ -99,25 +105,26 @@ $(HANDOFF_DIR)/qcab_top/qcab_top.lef: $(HANDOFF_ABSTRACT)_blocked.lef $(HANDOFF_
 # Mode constraints
 # ------------------------------------------------------------------
 
-# Each mode's SDC as signed off, read on the final database with SS
-# parasitics behind the built tree, so that every port budget names its
-# reference pin and the written file needs no helper.
-# $(call handoff_sdc_rules,LEVEL,MODE)
+# Each mode's SDC as signed off, read on the final database with the
+# corner's libraries and the parasitics behind the built tree, so that
+# every port budget names its reference pin and the written file needs no
+# helper.
+# $(call handoff_sdc_rules,LEVEL,MODE_CORNER)
 define handoff_sdc_rules
 $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(HANDOFF_FINAL_$(1)).odb $(HANDOFF_FINAL_$(1)).spef \
-        $(call sdc_files,$(1)) $(HANDOFF_SCRIPTS)/mode_sdc.tcl $(call handoff_macro_libs,$(1),ss)
+        $(call sdc_files,$(1)) $(HANDOFF_SCRIPTS)/mode_sdc.tcl $(call handoff_macro_libs,$(1),$(call case_corner,$(2)))
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
 	@echo "$(1) hand-off SDC, $(2)"
-	@SECONDS=0; HANDOFF_LIBS='$(LIBS_SS) $(call handoff_macro_libs,$(1),ss)' \
+	@SECONDS=0; HANDOFF_LIBS='$(LIBS_$(call upper,$(call case_corner,$(2)))) $(call handoff_macro_libs,$(1),$(call case_corner,$(2)))' \
 	    HANDOFF_ODB=$(HANDOFF_FINAL_$(1)).odb HANDOFF_SPEF=$(HANDOFF_FINAL_$(1)).spef \
-	    HANDOFF_MODE_SDC=$(basename $($(1)_SDC))_$(2).sdc HANDOFF_OUTPUT=$$@ \
+	    HANDOFF_MODE_SDC=$(basename $($(1)_SDC))_$(call case_mode,$(2)).sdc HANDOFF_OUTPUT=$$@ \
 	    timeout $(HANDOFF_TIMEOUT) $(LAYOUT) -exit $(HANDOFF_SCRIPTS)/mode_sdc.tcl \
 	    > $(HANDOFF_WORK)/$(1)/sdc_$(2).log 2>&1 \
 	    || { tail -30 $(HANDOFF_WORK)/$(1)/sdc_$(2).log; rm -f $$@; exit 1; }; \
 	    echo "$(1) hand-off SDC, $(2): $$$$SECONDS s"
 endef
 
-$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
+$(foreach level,$(LEVELS),$(foreach case,$(HANDOFF_SDC_CASES),$(eval $(call handoff_sdc_rules,$(level),$(case)))))
 
 # ------------------------------------------------------------------
 # Reports
@@ -188,16 +195,16 @@ handoff-readback-gds-$(1): $(HANDOFF_DIR)/$(1)/$(1).gds
 	@$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/check_gds.py $$< $(1)
 endef
 
-# Each SDC is read on the hand-off netlist with the SS models. A warning
-# or an unfound object while it is read fails. HANDOFF_READ_SDC reads
-# another file in its place, with its log in HANDOFF_READ_LOGS.
-# $(call handoff_sdc_readback_rules,LEVEL,MODE)
+# Each SDC is read on the hand-off netlist with its corner's models. A
+# warning or an unfound object while it is read fails. HANDOFF_READ_SDC
+# reads another file in its place, with its log in HANDOFF_READ_LOGS.
+# $(call handoff_sdc_readback_rules,LEVEL,MODE_CORNER)
 define handoff_sdc_readback_rules
 handoff-readback-sdc-$(1)-$(2): $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc $(HANDOFF_DIR)/$(1)/$(1).v \
-        $(HANDOFF_MACRO_LEFS_$(1)) $(call handoff_macro_libs,$(1),ss)
+        $(HANDOFF_MACRO_LEFS_$(1)) $(call handoff_macro_libs,$(1),$(call case_corner,$(2)))
 	@sdc=$(or $(HANDOFF_READ_SDC),$$<); log=$(or $(HANDOFF_READ_LOGS),$(HANDOFF_WORK)/$(1))/check_sdc_$(2).log; \
 	HANDOFF_DESIGN=$(1) HANDOFF_SDC=$$$$sdc HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
-	    HANDOFF_LIBS='$(LIBS_SS) $(call handoff_macro_libs,$(1),ss)' \
+	    HANDOFF_LIBS='$(LIBS_$(call upper,$(call case_corner,$(2)))) $(call handoff_macro_libs,$(1),$(call case_corner,$(2)))' \
 	    TECH_LEF=$(TECH_LEF) HANDOFF_LEFS='$(SC_LEFS) $(HANDOFF_MACRO_LEFS_$(1))' \
 	    timeout $(HANDOFF_TIMEOUT) $(LAYOUT) -exit $(HANDOFF_SCRIPTS)/check_sdc.tcl > $$$$log 2>&1; \
 	status=$$$$?; \
@@ -210,10 +217,10 @@ handoff-readback-sdc-$(1)-$(2): $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc $(HANDOFF_DIR)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_readback_rules,$(level))))
-$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_readback_rules,$(level),$(mode)))))
+$(foreach level,$(LEVELS),$(foreach case,$(HANDOFF_SDC_CASES),$(eval $(call handoff_sdc_readback_rules,$(level),$(case)))))
 
 HANDOFF_READBACKS := $(foreach level,$(LEVELS),handoff-readback-views-$(level) handoff-readback-gds-$(level) \
-                       $(foreach mode,$(HANDOFF_MODES),handoff-readback-sdc-$(level)-$(mode)))
+                       $(foreach case,$(HANDOFF_SDC_CASES),handoff-readback-sdc-$(level)-$(case)))
 
 handoff-readback:
 	@$(foreach target,$(HANDOFF_READBACKS),$(MAKE) --no-print-directory $(target) || status=1;) \
@@ -232,8 +239,8 @@ HANDOFF_NOTES := \
         --note 'qcab_port/qcab_port_$(corner).lib=the partition model that the top was built with') \
     --note 'qcab_port/qcab_port.lef=the partition abstract that the top was built with' \
     --note 'qcab_top/qcab_top.lef=die blocked on M1 to M7, M8 supply straps as obstructions, M9 supply pins' \
-    $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES), \
-        --note '$(level)/$(level)_$(mode).sdc=as signed off, port budgets resolved to reference pins at SS')) \
+    $(foreach level,$(LEVELS),$(foreach case,$(HANDOFF_SDC_CASES), \
+        --note '$(level)/$(level)_$(case).sdc=mode $(call case_mode,$(case)) as signed off, port budgets resolved to reference pins at $(call upper,$(call case_corner,$(case)))')) \
     --note 'reports/hold_report.rpt=hold-repair cells by cause and their worst hold slack, written by make hold-share'
 
 HANDOFF_FILES := $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS)) $(addprefix reports/,$(addsuffix .rpt,$(HANDOFF_REPORTS)))
@@ -265,14 +272,14 @@ HANDOFF_FAULT_DIR  := $(HANDOFF_WORK)/fault
 HANDOFF_FAULT_PORT := cclk_rst_n
 HANDOFF_FAULT_NAME := cclk_rts_n
 
-handoff-fault: $(HANDOFF_DIR)/qcab_port/qcab_port_func.sdc
+handoff-fault: $(HANDOFF_DIR)/qcab_port/qcab_port_func_ss.sdc
 	@mkdir -p $(HANDOFF_FAULT_DIR)
 	@sed '0,/get_ports {$(HANDOFF_FAULT_PORT)}/s//get_ports {$(HANDOFF_FAULT_NAME)}/' $< \
-	    > $(HANDOFF_FAULT_DIR)/qcab_port_func.sdc
-	@! cmp -s $< $(HANDOFF_FAULT_DIR)/qcab_port_func.sdc \
+	    > $(HANDOFF_FAULT_DIR)/qcab_port_func_ss.sdc
+	@! cmp -s $< $(HANDOFF_FAULT_DIR)/qcab_port_func_ss.sdc \
 	    || { echo "FAIL handoff-fault: $(HANDOFF_FAULT_PORT) is not in $<"; exit 1; }
-	@$(MAKE) --no-print-directory handoff-readback-sdc-qcab_port-func \
-	    HANDOFF_READ_SDC=$(HANDOFF_FAULT_DIR)/qcab_port_func.sdc HANDOFF_READ_LOGS=$(HANDOFF_FAULT_DIR) \
+	@$(MAKE) --no-print-directory handoff-readback-sdc-qcab_port-func_ss \
+	    HANDOFF_READ_SDC=$(HANDOFF_FAULT_DIR)/qcab_port_func_ss.sdc HANDOFF_READ_LOGS=$(HANDOFF_FAULT_DIR) \
 	    > $(HANDOFF_FAULT_DIR)/readback.log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ]; then echo "FAIL handoff-fault: the read-back passed on the bad SDC"; exit 1; fi; \
