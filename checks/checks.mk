@@ -132,13 +132,13 @@ hold_slack_session = rm -f $(1)/hold_$(2)_$(3)_$(4).*; \
     timeout $(CHECK_TIMEOUT) $(LAYOUT) -exit checks/hold_slack.tcl > $(1)/hold_$(2)_$(3)_$(4).log 2>&1; \
     echo "hold slack $(2) $(3) $(4): exit $$?"
 
-# $(call hold_run,FOLDER,PORT_ODB)
+# $(call hold_run,FOLDER,PORT_ODB,PORT_SPEF)
 hold_run = mkdir -p $(1); \
     $(call level_session,$(1),hold_qcab_port,checks/hold_share.tcl,$(2),$(qcab_port_SDC),$(LIBS_SS)); \
     $(call level_session,$(1),hold_qcab_top,checks/hold_share.tcl,$(CHECK_TOP_ODB),$(qcab_top_SDC), \
         $(LIBS_SS) $(SRAM_LIBS) $(CHECK_PORT_VIEW)); \
     $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS), \
-        $(call hold_slack_session,$(1),qcab_port,$(mode),$(corner),$(2),$(CHECK_PORT_SPEF),); \
+        $(call hold_slack_session,$(1),qcab_port,$(mode),$(corner),$(2),$(3),); \
         $(call hold_slack_session,$(1),qcab_top,$(mode),$(corner),$(CHECK_TOP_ODB),$(CHECK_TOP_SPEF), \
             $(SRAM_LIBS) $(PORT_VIEWS)/qcab_port_$(corner).lib);))
 
@@ -148,7 +148,7 @@ slvt_run = mkdir -p $(1); \
     $(call level_session,$(1),slvt_qcab_top,checks/slvt_share.tcl,$(CHECK_TOP_ODB),,)
 
 hold-share:
-	@$(call hold_run,$(CHECKS_DIR)/hold,$(CHECK_PORT_ODB))
+	@$(call hold_run,$(CHECKS_DIR)/hold,$(CHECK_PORT_ODB),$(CHECK_PORT_SPEF))
 	@$(call judge,hold,$(CHECKS_DIR)/hold,$(CHECKS_DIR)/hold_share.rpt)
 
 slvt-share:
@@ -172,7 +172,7 @@ fault_database = mkdir -p $(1); \
 
 hold-share-fault:
 	@$(call fault_database,$(HOLD_FAULT_DIR),FAULT=hold FAULT_DEPTH=16)
-	@$(call hold_run,$(HOLD_FAULT_DIR),$(HOLD_FAULT_DIR)/qcab_port.odb)
+	@$(call hold_run,$(HOLD_FAULT_DIR),$(HOLD_FAULT_DIR)/qcab_port.odb,-)
 	@$(call judge,hold,$(HOLD_FAULT_DIR),$(HOLD_FAULT_DIR)/hold_share.rpt) > $(HOLD_FAULT_DIR)/judge.log; \
 	$(call expect_fail,hold-share-fault,$(HOLD_FAULT_DIR)/judge.log,$(HOLD_FAULT_EXPECT))
 

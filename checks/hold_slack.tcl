@@ -6,7 +6,14 @@ foreach lib $::env(CHECK_LIBS) {
     read_liberty $lib
 }
 read_db $::env(CHECK_ODB)
-read_spef $::env(CHECK_SPEF)
+
+# A bad database made from the final one has no parasitics of its own, so
+# it is given none and timed on placement estimates.
+if {$::env(CHECK_SPEF) eq "-"} {
+    estimate_parasitics -placement
+} else {
+    read_spef $::env(CHECK_SPEF)
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
