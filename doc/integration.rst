@@ -13,72 +13,278 @@ Integration Notes
 1. Block
 ========
 
-``qcab_top`` is a hardened block of about 530 x 265 um that bridges one x16
-coherent link, split into four x4 ports, to the mesh. Its mesh ports face the
-mesh stop on the north edge, its four link port groups face the link layer on
-the south edge in port order, and its AXI4-Lite register port faces the
-configuration network on the west edge. The processor places two copies, one
-for each x16 link. The ports, formats and rules are given in the Quetzal-CAB
+``qcab_top`` is a hardened ASAP7 block that bridges one x16 coherent link,
+split into four x4 ports, to the processor's mesh. It runs its core at
+1.35 GHz on ``cclk``, its register port on PCLK (``cclk`` divided by two
+inside the block) and each link port on its own ``lclkN`` of at most
+1.0 GHz. Four copies of the hardened partition ``qcab_port`` stand in a row
+along the south edge, one for each link port, and the top holds the
+ordering table, the reorder buffer in eight ``fakeram_256x128`` macros, the
+mesh-bound buffer in eight ``fakeregfile_128x64`` macros, the crossbar to
+the mesh's 512-bit channels and the AXI4-Lite register port. The mesh ports
+face the mesh stop on the north edge, the link ports face the link layer on
+the south edge and the register port faces the configuration network on
+the west edge. The processor places two copies, one for each x16 link.
+
+The ports, formats and protocol rules are given in the Quetzal-CAB
 Interface Specification, and the design in the Quetzal-CAB Block
-Specification.
+Specification. These notes give what the chip needs to place, clock, power,
+test and time the block.
 
-2. Views
-========
+Many figures below are measured on a layout. Each such figure stands in a
+table whose source column names the build that gave it, as follows.
 
-The views handed over for each level are listed in the following table.
-Timing that rests on the SRAM macros uses a typical-only view derated by 10%,
-so every figure that depends on it is an estimate.
+======================  ===========================================================================
+Source                  Build
+======================  ===========================================================================
+closure build           the layouts of commit 33e4c27, which ``make signoff`` rebuilt from a
+                        clean checkout of commit d7a1683 byte for byte (run ``signoff_run_1``):
+                        flow reports, own checks and hand-off views of both levels
+sign-off                the whole sign-off run of the partition built from commit 1429f57 and of
+                        the top built from commit e2ac356 with that partition in its four places
+specification           a target or budget of the block specification, not a measurement
+======================  ===========================================================================
 
-=================  ================================  ==================================================
-View               Level                             Contents
-=================  ================================  ==================================================
-GDS                ``qcab_top``                      full layout with the partitions and SRAMs merged
-LEF                ``qcab_top``                      abstract: outline, pins, routing obstructions
-                                                     to M7, power pins
-Liberty            ``qcab_top``                      timing model at SS, TT and FF, one corner per file
-Netlist            ``qcab_top``, ``qcab_port``       Verilog after scan stitching and hold repair
-SPEF               ``qcab_top``, ``qcab_port``       extracted parasitics
-SDC                ``qcab_top``                      one file for each mode, ``func`` and ``shift``
-Abstract           ``qcab_port``                     LEF and Liberty of the partition, as the top
-                                                     places and times it
-=================  ================================  ==================================================
+The release figures will replace those of the closure build.
 
-The Liberty model of each level is written from a constraint set without
-driving cells, so that the chip's own drivers are timed in their place.
+2. Outline and placement
+========================
 
-3. Clock sources
-================
+2.1 Outline
+-----------
 
-The block takes the clocks in the following table.
+The outline and the placement of the main contents are given in the
+following table, in um, with the origin at the block's south-west corner.
 
-======================  ==========================  ===========  =============================================
-Pin                     Source                      Frequency    Relation
-======================  ==========================  ===========  =============================================
-``cclk``                mesh PLL                    1.35 GHz     the mesh stop's clock
-``lclk0`` to ``lclk3``  link layer of port N        1.0 GHz at   asynchronous to ``cclk`` and to one another
-                                                    most
-every clock pin         tester clock, ``shift``     200 MHz      one clock on all five pins
-                        mode only
-======================  ==========================  ===========  =============================================
+================================  ===============================================  ==================
+Item                              Value                                            Source
+================================  ===============================================  ==================
+Block outline                     505.872 x 270.54                                 closure build
+Core (standard-cell rows)         (1.08, 1.08) to (504.792, 269.46)                closure build
+Partition outline                 113.886 x 133.92                                 closure build
+``u_port0`` to ``u_port3``        south-west corners at x = 9.936, 133.92,         closure build
+                                  257.904, 381.888 and y = 6.48, orientation N
+Link port buffer rows             16 rows from y = 1.08 to 5.40, under the         closure build
+                                  partitions
+ROB macros, bank 0 / bank 1       x 1.08 to 89.56 / 416.312 to 504.792,            closure build
+                                  y 185.424 to 269.424
+MBB macros, four mirrored pairs   x 217.86 to 327.876, y 227.76 to 261.36          closure build
+================================  ===============================================  ==================
 
-PCLK is made inside the block by dividing CCLK by two, and it never leaves
-the block. Its phase leaves on ``pclk_phase`` (section 6). The mesh stop
-must be clocked by the same ``cclk`` as the block, because the mesh ports are
-timed as synchronous to it. Each link port's signals are timed against its
-own ``lclkN``, which the link layer must drive from the clock that launches
-and captures them. A link clock may run slower than 1.0 GHz, but ``cclk``
-must never be slower than any ``lclkN``, because the block does not hold
-its inbound link FIFOs.
+The block is built and timed in orientation N, in which its mesh pins
+face north and its link pins south.
 
-4. Resets
+2.2 Layers over the block
+-------------------------
+
+The top routes signals on M2 to M7 and carries its supply grid on M1, M2
+and M5 to M9. The hand-off abstract therefore blocks every signal layer up
+to M7 over the whole outline, and above M7 shows only the supply grid, as
+the following table gives.
+
+=========  ======================================================  ======================================
+Layer      In the abstract                                         Free for the chip
+=========  ======================================================  ======================================
+M1 to M7   one obstruction over the whole outline                  nothing
+M8         49 horizontal supply straps, 1.6 um wide, every         horizontal tracks in the 3.8 um
+           5.4 um from y = 5.68 to 264.88, as obstructions         between straps
+M9         93 vertical supply straps (46 VDD, 47 VSS),             vertical tracks in the 3.8 um between
+           1.6 um wide, every 5.4 um, from y = 1.071 to            straps, once the chip's grid has
+           269.469, as pins                                        joined them
+Above M9   nothing                                                 everything
+=========  ======================================================  ======================================
+
+The M8 and M9 straps carry no signal of the block. The abstract carries no
+halo. Every signal pin is a small shape on the outline (section 3), so
+the chip must leave room outside each edge to reach the pins on their own
+layers.
+
+3. Pins
+=======
+
+3.1 Pins by edge
+----------------
+
+The block has 2,598 signal pins and the two supply pins. Their groups lie
+on the edges and layers in the following table, with their span along the
+edge in um (x on the north and south edges, y on the west and east).
+
+==========  ===============================================  =====  ======  ==================  ==============
+Edge        Group                                            Pins   Layer   Span                Source
+==========  ===============================================  =====  ======  ==================  ==============
+north       ``mesh_rsp_rd_*`` (``mesh_rsp_rd_crd`` out)      525    M5      91.692 to 205.164   closure build
+north       ``mesh_rsp_wr_*`` (``mesh_rsp_wr_crd`` out)      12     M5      205.356 to 207.756  closure build
+north       ``mesh_wdat_*`` (``mesh_wdat_crd`` in)           587    M5      207.948 to 337.788  closure build
+north       ``mesh_req_rd_*`` (``mesh_req_rd_crd`` in)       55     M5      338.220 to 375.756  closure build
+north       ``mesh_req_wr_*`` (``mesh_req_wr_crd`` in)       55     M5      376.428 to 413.964  closure build
+north       ``cclk``                                         1      M7      252.944             closure build
+south       ``link0_*``, ``lclk0``, ``lclk0_rst_n``          305    M3, M5  10.956 to 119.637   closure build
+south       ``link1_*``, ``lclk1``, ``lclk1_rst_n``          305    M3, M5  134.940 to 243.621  closure build
+south       ``link2_*``, ``lclk2``, ``lclk2_rst_n``          305    M3, M5  258.924 to 367.605  closure build
+south       ``link3_*``, ``lclk3``, ``lclk3_rst_n``          305    M3, M5  382.908 to 491.589  closure build
+west        ``axi_*``                                        106    M4, M6  130.620 to 174.416  closure build
+west        ``cclk_rst_n``, ``pclk_phase``, ``pclk_rst_n``,  5      M4, M6  174.876 to 176.556  closure build
+            ``scan_en``, ``test_mode``
+west        ``scan_in[15:0]``                                16     M4, M6  176.976 to 183.228  closure build
+east        ``scan_out[15:0]``                               16     M4      14.412 to 132.444   closure build
+==========  ===============================================  =====  ======  ==================  ==============
+
+Each link group has 178 pins on M3 and 125 on M5, and its clock
+(x = 66.876 + 123.984N) and reset (x = 10.956 + 123.984N) on M5. The west
+edge alternates M4 and M6. By layer the pins count 1,234 on M5 and 1 on M7
+(north), 712 on M3 and 508 on M5 (south), 64 on M4 and 63 on M6 (west) and
+16 on M4 (east).
+
+Sixteen outputs are constant and carry no arc in the Liberty views:
+``mesh_req_rd_op`` (always 1), ``mesh_req_wr_op`` (always 2),
+``axi_bresp`` and ``axi_rresp``. The inputs ``axi_araddr[1:0]`` and
+``axi_awaddr[1:0]`` reach nothing, because the register port reads whole
+words.
+
+3.2 Partition pins
+------------------
+
+The partition is delivered inside the block's GDS and netlist. Its
+abstract is handed over as well, and its pins lie as in the following
+table.
+
+=======  ==========================================================  =====  ======  ==============
+Edge     Group                                                       Pins   Layer   Source
+=======  ==========================================================  =====  ======  ==============
+north    ``preq_*``, ``wline_*``, ``cpl_*``, ``csr_*``               1,192  M3, M5  closure build
+north    ``cclk`` at x = 56.940                                      1      M5      closure build
+south    ``link_*``                                                  303    M3, M5  closure build
+south    ``lclk`` at x = 56.940                                      1      M5      closure build
+west     ``cclk_rst_n``, ``lclk_rst_n``, ``test_mode``,              20     M4      closure build
+         ``scan_en``, ``scan_in[15:0]``
+east     ``scan_out[15:0]``                                          16     M4      closure build
+=======  ==========================================================  =====  ======  ==============
+
+The partition routes to M6 and has its supply pins on M6, 25 horizontal
+straps of each net, which the top joins from M7.
+
+4. Clocks
 =========
 
-Each reset pin is asynchronous and active low, and is synchronized inside the
-block, so the chip needs no reset sequencing between them. The following
-table gives the source of each reset and the shortest pulse that reaches
-every synchronizer it feeds. A reset pulse must be given while the clocks of
-those synchronizers are running, because the last two stages of each synchronizer need
-clock edges to pass the assertion.
+4.1 Clock pins
+--------------
+
+The block takes the clocks in the following table. Insertion delays are
+measured from the block pin at SS without derates, flat across the
+hierarchy, over the clock pins of the edge-triggered registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 30 30
+
+   * - Pin
+     - Source
+     - Period
+     - Insertion at SS
+     - Latency the chip's tree must match
+   * - ``cclk``
+     - mesh PLL
+     - 740.7 ps (1.35 GHz)
+     - 385.1 to 453.6 ps over 92,493 registers, mean 416.6 ps
+     - 408.3 ps at SS, 255.8 ps at FF, the arrival at the reference
+       register of the mesh budgets
+   * - ``lclk0`` to ``lclk3``
+     - link layer of port N
+     - 1000.0 ps (1.0 GHz at most)
+     - 248.2 to 255.0 ps over 2,895 registers each, all inside the
+       partition
+     - 0 ps, because the link budgets count from the ``lclkN`` pin
+   * - PCLK (internal)
+     - ``cclk`` divided by two
+     - 1481.4 ps
+     - 404.6 to 408.9 ps from the ``cclk`` pin over 142 registers
+     - 405.9 ps at SS, 246.3 ps at FF, at the reference register of the
+       AXI budgets, to be met by the AXI master's ``cclk`` registers
+   * - every clock pin, ``shift`` only
+     - tester
+     - 5000.0 ps (200 MHz)
+     - as above
+     - none
+
+All insertion and latency figures of the table come from the closure
+build, and the latencies too are taken without derates. The port budgets of section 9 count from the named reference, so
+the chip's tree must clock the mesh stop's registers later than the
+block's ``cclk`` pin by the latency of the table, and must clock the link
+layer's registers at the same time as the block's ``lclkN`` pin.
+
+The Liberty views give the clock pins the clock-tree paths in the
+following table, for the smallest input slew.
+
+==============  ==================  ==================  ==================  ==============
+Pin             SS                  TT                  FF                  Source
+==============  ==================  ==================  ==================  ==============
+``cclk``        132.9 to 438.7 ps   108.3 to 335.5 ps   93.8 to 276.8 ps    closure build
+``lclkN``       228.6 to 246.7 ps   169.9 to 184.1 ps   135.4 to 148.3 ps   closure build
+==============  ==================  ==================  ==================  ==============
+
+The low end on ``cclk`` is the PCLK divider register, which is clocked
+early, off the balance. A chip tree builder that balances to the middle of
+that range would clock the mesh stop about 120 ps early at SS. Balance to
+the reference latency of the clock table instead.
+
+The mesh stop must be clocked by the same ``cclk`` as the block, because
+the mesh ports are timed as synchronous to it. LCLK0 to LCLK3 are
+asynchronous to ``cclk`` and to one another. A link clock may run slower
+than 1.0 GHz, but ``cclk`` must never be slower than any ``lclkN``,
+because the block does not hold its inbound link FIFOs.
+
+4.2 PCLK and pclk_phase
+-----------------------
+
+PCLK is made in ``u_clkrst`` by a ``cclk`` register that divides by two and
+the clock mux ``u_pclk_mux``, which selects ``cclk`` instead when
+``test_mode`` is 1. PCLK never leaves the block. The divider is never
+stopped by a reset. It is aligned once, in the cycle after the CCLK reset
+synchronizer releases, which stretches one low phase of PCLK, and the
+register block is held in reset for 6 CCLK cycles after that release.
+
+The AXI master outside the block runs on ``cclk`` and uses ``pclk_phase``
+as a clock enable. ``pclk_phase`` is a ``cclk`` register that is 1 in the
+CCLK cycle that ends on a PCLK rising edge, so the master updates its
+outputs and samples the block's outputs only on the ``cclk`` edges that
+end such a cycle. It carries no meaning while ``cclk_rst_n`` is asserted.
+``pclk_phase`` has an output delay of 370 ps, which leaves the master
+370 ps from the pin to the registers that it enables. The AXI signals have
+half a PCLK period, 740 ps, on each side of the block.
+
+4.3 Clock tree figures
+----------------------
+
+The block's own trees are balanced flat across the hierarchy. Their
+figures are given in the following table, at SS without derates.
+
+=====================================================  ====================  ==================  ==============
+Item                                                   Measured              Target              Source
+=====================================================  ====================  ==================  ==============
+CCLK skew across the hierarchy                         68.5 ps               at most 120 ps      closure build
+CCLK skew within each partition                        26.5 ps               at most 60 ps       closure build
+LCLK skew within each partition                        6.6 ps                at most 60 ps       closure build
+CCLK / LCLK / PCLK insertion                           453.6 / 255.0 /       650 / 650 /         closure build
+                                                       408.9 ps              450 ps
+South-strip registers less partition registers         -44.3 to +31.7 ps     within 50 ps        closure build
+SRAM clock pins against the mean CCLK register         29.8 to 61.3 ps       25 to 75 ps early   closure build
+                                                       early
+PCLK registers less the CCLK registers they meet       -24.6 to +8.9 ps      within about 50 ps  closure build
+=====================================================  ====================  ==================  ==============
+
+5. Resets
+=========
+
+5.1 Reset pins
+--------------
+
+Each reset pin is asynchronous and active low, and is synchronized inside
+the block by a synchronizer of two asynchronously cleared stages followed
+by two plain stages. Every register except those first two stages resets
+synchronously. A reset pulse must be given while the clocks of the
+synchronizers that it feeds are running, because the plain stages need
+clock edges to pass the assertion. The following table gives each reset's
+source and shortest pulse.
 
 ==================================  ==================================  ===========================================
 Pin                                 Source                              Shortest pulse
@@ -86,25 +292,103 @@ Pin                                 Source                              Shortest
 ``cclk_rst_n``                      the mesh stop's reset, one net      4 PCLK cycles (8 CCLK cycles, 5.9 ns),
                                                                         which also covers 4 LCLK cycles
 ``pclk_rst_n``                      configuration network reset         4 PCLK cycles (5.9 ns)
-``lclk0_rst_n`` to ``lclk3_rst_n``  link layer of port N                4 LCLK cycles (4 ns)
+``lclk0_rst_n`` to ``lclk3_rst_n``  link layer of port N                4 LCLK cycles (4 ns at 1.0 GHz)
 ==================================  ==================================  ===========================================
 
-``cclk_rst_n`` must be the mesh stop's reset as well. In the same reset the
-mesh stop drops every request and response of this block and restarts its
-credits, so no mesh response from before the reset can reach the block. A
-mesh stop that could be reset apart from the block, or not reset with it,
-would break the tag and credit rules of the interface specification,
-section 6.1. The mesh stop must return its first credit no earlier than the
-fifth ``cclk`` rising edge after ``cclk_rst_n`` rises, because the block
-loses credits returned earlier.
+5.2 Order
+---------
 
-5. Link layer
+The block needs no sequencing between its reset pins. At power-up the
+chip must keep the following order:
+
+#. Hold ``test_mode`` and ``scan_en`` at 0.
+#. Start ``cclk`` and every ``lclkN`` while every reset pin is low.
+#. Keep each reset low for at least its shortest pulse with its clocks
+   running.
+#. Release the resets in any order. ``cclk_rst_n`` releases the mesh stop
+   with the block.
+
+Each synchronizer releases on the fourth rising edge of its clock after
+its reset pin rises. The AXI port then takes accesses from 6 CCLK cycles
+after the CCLK release. The top starts its credits towards the partitions
+8 CCLK cycles after its release, and the mesh stop must return its first
+credit no earlier than the fifth ``cclk`` rising edge after ``cclk_rst_n``
+rises, because the block loses credits returned earlier. ``linkN_ready``
+rises once both the CCLK and the LCLKN synchronizers of port N have
+released and port N has no request outstanding, and port N then
+advertises its initial credits.
+
+5.3 Assertion at the outputs
+----------------------------
+
+An assertion reaches the block's control outputs (valids, readies,
+credits and ``linkN_ready``) within a fixed number of edges. Each holds its
+reset value from the third rising edge of its domain's clock after a reset
+pin that resets the domain falls. The pin clears the two asynchronous
+stages at once, the plain stages pass the assertion on the next two edges,
+and the output registers take their reset values on the third. The AXI
+outputs are PCLK registers, so a CCLK reset reaches them on the first PCLK
+edge after the CCLK synchronizer asserts. The latest edge for each reset
+pin is given in the following table.
+
+=================  ===============================================  =========================================
+Reset pin          Control outputs                                  At reset value from
+=================  ===============================================  =========================================
+``cclk_rst_n``     ``mesh_req_rd_valid``, ``mesh_req_wr_valid``,    third CCLK edge
+                   ``mesh_wdat_valid``, ``mesh_rsp_rd_crd``,
+                   ``mesh_rsp_wr_crd``
+``cclk_rst_n``     ``linkN_ready``, ``linkN_rx_crd_req``,           third LCLKN edge
+                   ``linkN_rx_crd_wd``, ``linkN_tx_valid``
+``cclk_rst_n``     AXI ready and valid outputs                      fourth CCLK edge
+``lclkN_rst_n``    ``linkN_ready``, ``linkN_rx_crd_req``,           third LCLKN edge
+                   ``linkN_rx_crd_wd``, ``linkN_tx_valid``
+``pclk_rst_n``     AXI ready and valid outputs                      third PCLK edge (sixth CCLK edge)
+=================  ===============================================  =========================================
+
+5.4 Each reset alone
+--------------------
+
+The effect of each reset given alone is listed in the following table.
+
+==================  ==========================================================================================
+Reset               Effect
+==================  ==========================================================================================
+``cclk_rst_n``      Resets the top, the core side of every port and both halves of every port's FIFOs and
+                    credit converters, and holds the AXI port in reset. Every ``linkN_ready`` falls and stays
+                    low until the CCLK and LCLKN synchronizers have both released. The mesh stop is reset with
+                    the block, and both sides restart their mesh credits from zero. The drop counters
+                    (DROPS_k, RSP_DROPS) are cleared only by this reset.
+``lclkN_rst_n``     Resets port N's link side and both halves of its FIFOs and credit converters, and flushes
+                    its core side. ``linkN_ready`` stays low until the reset is released and port N has no
+                    request outstanding at the top or the mesh. Requests already issued still reach the mesh
+                    and their responses are discarded. The other ports, the mesh credits and the AXI port
+                    are not affected.
+``pclk_rst_n``      Returns the AXI slave and its read-write registers (CREDIT_CFG, SCRATCH) to their
+                    defaults. The AXI port accepts nothing while it is asserted. Link and mesh traffic
+                    continue, and the status registers keep their values.
+==================  ==========================================================================================
+
+5.5 cclk_rst_n and the mesh stop
+--------------------------------
+
+``cclk_rst_n`` must also be the mesh stop's reset. In the same reset the
+mesh stop drops every request and response of this block and restarts its
+credits, so no mesh response from before the reset can reach the block.
+After a CCLK reset alone, a mesh stop that kept its state could hand an
+old response to a reused tag, lose a write's line, or restart its credits
+while its buffers still held the block's traffic. A mesh stop that can be
+reset apart from the block, or not reset with it, therefore breaks the tag
+and credit rules of the Quetzal-CAB Interface Specification, section 6.1.
+The link layer treats every outstanding request of a port as lost when
+``linkN_ready`` falls.
+
+6. Link layer
 =============
 
-Each link layer drives ``lclkN`` and ``lclkN_rst_n`` and exchanges slots with
-port N over credits. It must keep the link layer rules of the interface
-specification, section 3.8. For integration the following points matter
-most:
+Each link layer drives ``lclkN`` and ``lclkN_rst_n`` and exchanges slots
+with port N over credits. It must keep the link layer rules of the
+Quetzal-CAB Interface Specification, section 3.8. For integration the
+following points matter most:
 
 * write-data credits are taken line by line in the order of the write
   headers, so that the oldest write can always complete
@@ -116,31 +400,115 @@ most:
   after a CCLK reset alone it returns no credit for slots received before
   that reset
 
-The link layer must return at least 16 header-slot and 16 data-slot credits
-for a port to send one slot per link cycle, and the block counts at most
-255 of each. ``linkN_ready`` can stay low
-after an LCLKN reset until every request that the port had already issued
-has been answered by the mesh.
+The link layer must return at least 16 header-slot and 16 data-slot
+credits for a port to send one slot per link cycle, and the block counts
+at most 255 of each.
 
-6. AXI master and pclk_phase
-============================
+7. Power
+========
 
-The AXI4-Lite port runs on PCLK, which is internal. The AXI master is clocked
-by ``cclk`` and uses ``pclk_phase`` as a clock enable. ``pclk_phase`` is 1 in
-the CCLK cycle that ends on a PCLK rising edge, so the master updates its
-outputs and samples the block's outputs only on the ``cclk`` edges that end
-such a cycle. ``pclk_phase`` carries an output delay of 370 ps, which leaves
-the master 370 ps from the pin to the registers that it enables. The AXI
-signals have half a PCLK period, 740 ps, on each side of the block.
+7.1 Grid
+--------
 
-7. Scan and test
+The block has one supply pair, VDD and VSS, at 0.70 V typical (0.63 V at
+the SS corner). Its grids are given in the following table.
+
+=============  ==========================================================================================
+Level          Grid
+=============  ==========================================================================================
+``qcab_top``   rails on M1 and M2, straps on M5 every 2.7 um, M6 every 5.4 um, M7, M8 and M9 every
+               10.8 um for each net (the two nets alternate 5.4 um apart), supply pins on M9. The top's
+               M7 straps join the partitions' M6 pins, and M5 straps join the SRAMs' M4 supply bars.
+``qcab_port``  rails on M1 and M2, M5 strap pairs every 2.7 um, M6 straps every 5.4 um, supply pins on M6
+=============  ==========================================================================================
+
+7.2 Power and IR drop
+---------------------
+
+The power and static IR drop of each level and macro are given in the
+following table, at TT on the testbench's sustained workload. The drops
+of the two levels add, and the block's budget is 3% of the supply on each
+rail (21 mV at 0.70 V), shared as 1.0% to the partitions and 2.0% to the
+top.
+
+=================================  =====  ============  ==================  =================  ==============
+Item                               Count  Power         IR drop VDD / VSS   Budget             Source
+=================================  =====  ============  ==================  =================  ==============
+``qcab_port``, from its M6 pins    4      20.89 mW      0.238% / 0.246%     1.0%               sign-off
+                                          each
+``qcab_top``, from its M9 pins     1      278 mW in     1.377% / 1.577%     2.0%               sign-off
+                                          all
+Block, worst partition cell        1                    1.615% / 1.823%     3.0%               sign-off
+                                                        (sum)
+``fakeram_256x128``                8      2.5 mW each   not reported        in the top's 2.0%  specification
+``fakeregfile_128x64``             8      1.5 mW each   not reported        in the top's 2.0%  specification
+Block supply current at 0.70 V     1      about 0.40 A                                         sign-off
+=================================  =====  ============  ==================  =================  ==============
+
+The top's 278 mW include the four partitions at their own 20.89 mW and
+the macros at the specification's figures. The block's drop is the sum of
+the two levels' worst drops, and its current is the top's power divided by
+the typical supply.
+
+The top's drop is computed with its supplies fed over every M9 pin of its
+grid, not from a bump map. The partition's drop is computed on the
+partition alone. The drop of the chip's grid up to the block's M9 pins is
+outside the block's 3%.
+
+7.3 What the chip must provide
+------------------------------
+
+The chip's grid must join every one of the 93 M9 supply straps (46 VDD,
+47 VSS) from above, along their full length, and must deliver the current
+of the table. Where the chip feeds the
+block over fewer points, or from bumps that are not over the pins, the
+top's drop must be computed again on the chip's own feed, because the
+figure above holds only for a feed at every M9 pin.
+
+8. Scan and test
 ================
 
+8.1 Chains
+----------
+
 The block has 16 scan chains. Chain j runs from ``scan_in[j]`` on the west
-edge through a top segment and segment j of each partition, west to east, to
-``scan_out[j]`` on the east edge. Lockup latches stand at every change of
-clock tree, including every partition boundary, so the chip needs none at the
-block's scan pins. The planned chain length is about 5,370 flip-flops.
+edge through a top segment and segment j of each partition, west to east,
+to ``scan_out[j]`` on the east edge. A lockup latch follows every change of
+clock tree in a chain, including every partition boundary, so the chip
+needs none at the block's scan pins. The reset synchronizers are not in
+the chains. The chains are given in the following table.
+
+========  ==========  ==============  ===========  ===================  ==============
+Chains    Flip-flops  Lockup latches  Polarity     Last stage           Source
+========  ==========  ==============  ===========  ===================  ==============
+0 to 4    6,504       10              true         latch on ``lclk3``   closure build
+5         6,504       5               true         latch on ``cclk``    closure build
+6 to 9    6,500       5               true         latch on ``cclk``    closure build
+10 to 15  6,499       5               inverted     latch on ``cclk``    closure build
+========  ==========  ==============  ===========  ===================  ==============
+
+The segments that make up each chain are given in the following table.
+
+==================================  ====================  ====================  ==============
+Item                                Top segment           Partition segment     Source
+==================================  ====================  ====================  ==============
+Flip-flops                          1,443 or 1,444        1,264 or 1,265        closure build
+Lockup latches, chains 0 to 4       2                     2                     closure build
+Lockup latches, chains 5 to 15      1                     1                     closure build
+==================================  ====================  ====================  ==============
+
+A load at 200 MHz takes as many cycles as the longest chain, 6,504
+cycles or 32.5 us in the closure build. An inverted chain delivers at
+``scan_out[j]`` the complement of what was shifted into ``scan_in[j]``.
+The shift of all 16 chains was simulated on the routed netlists.
+
+``scan_out[j]`` is driven by a lockup latch in ``u_port3`` that opens on
+the falling edge of the tester clock. For chains 0 to 4 that latch is
+clocked from ``lclk3``, and for chains 5 to 15 from ``cclk``, so the
+tester clock must reach both pins in shift.
+
+8.2 Test controls
+-----------------
 
 The test controls are used as in the following table.
 
@@ -152,28 +520,39 @@ Scan shift                  1            1            one tester clock at 200 MH
 Scan capture                1            0            the tester clock on every clock pin
 ==========================  ===========  ===========  ==============================================================
 
-``test_mode`` = 1 selects CCLK in place of the divided PCLK and holds every
-reset synchronizer output inactive, so that the tester controls every
-flip-flop through the chains. ``scan_en`` = 1 opens every clock gate. The
-reset synchronizers are not in the chains. Sign-off times the shift mode with
-2.0 ns of input and output delay on the scan ports. In functional operation
-both controls must be held at 0.
+``test_mode`` = 1 selects ``cclk`` in place of the divided PCLK and holds
+every reset synchronizer output inactive, so that the tester controls
+every flip-flop through the chains. ``scan_en`` = 1 opens every clock gate
+and makes every scan flip-flop load its scan input. In functional
+operation both controls must be held at 0.
 
-8. Port timing budgets
-======================
+The tester sets ``test_mode`` before the first pattern and moves
+``scan_en`` only between shift and capture. A change must reach the pin
+no later than 2.0 ns after a tester edge. It then has the 2,850 ps that
+are left before the next edge (5,000 ps less 150 ps of uncertainty and the
+2.0 ns), of which the top takes 1,350 ps from its pin to each partition
+and each partition 1,500 ps to its own sinks. Neither control has a hold
+check.
 
-The budgets at the block's pins are given in the following table, at the
-slow corner, against the clock named. An input delay is the time from the
-clock edge to the data at the block's pin, and an output delay is the time
-that the receiver needs from the block's pin to its capturing edge. Every
-input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
-The mesh, AXI and ``pclk_phase`` budgets count from the mean clock arrival at
-the block's port registers. The link budgets count from the partition's
-``lclk`` pin, because the link registers lie inside the partition.
+9. Port timing
+==============
+
+9.1 Budgets
+-----------
+
+The budgets at the block's pins are given in the following table, at every
+corner, against the clock named. An input delay is the time from the clock
+edge to the data at the block's pin, and an output delay is the time that
+the receiver needs from the block's pin to its capturing edge. Every input
+is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. The
+mesh, AXI and ``pclk_phase`` budgets count from the reference register of
+section 4.1. The link budgets count from the ``lclkN`` pin, because the
+link registers lie inside the partition, and the partition's LCLK
+insertion (about 250 ps) lies inside them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 16 16 28
+   :widths: 30 12 18 18 22
 
    * - Ports
      - Clock
@@ -200,42 +579,317 @@ the block's port registers. The link budgets count from the partition's
      -
      - 370 / 0 ps
      - half of the CCLK period
-   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+   * - every data and scan pin, ``shift`` only
      - TCLK
      - 2.0 / 0 ns
      - 2.0 / 0 ns
-     - ``shift`` mode only
+     - the link pins against the tester clock at the ``lclkN`` pins
    * - reset pins
      - none
      - asynchronous
      -
      - bounded to 740.7 ps inside the block
 
-The output delay of -30 ps on the mesh ports means that the block holds its
-mesh outputs for at least 30 ps after the CCLK edge. Every top-level data
-port is registered within a few microns of its pin, so the mesh stop and the
-link layer see one register and a buffer at each pin.
+The output delay of -30 ps on the mesh ports means that the block holds
+its mesh outputs for at least 30 ps after the ``cclk`` edge at the
+reference register, and the mesh stop may count on that hold. The minimum
+input delay of 40 ps on the mesh inputs means that the mesh stop must hold
+its outputs for 40 ps after that edge. Every data port is registered
+within a few microns of its pin, so the mesh stop and the link layer see
+one register and a buffer at each pin.
 
-9. Pins and power
-=================
+9.2 Margins at the ports
+------------------------
 
-The pin groups lie on the edges in the following table.
+The worst slack left at each port group is given in the following tables,
+read by the layout tool on the closure build's top with the partition's
+Liberty views and the hand-off SDC of each mode and corner. Setup is read at SS and
+hold at SS and FF. The layout tool reads a CCLK output about 30 ps worse
+for setup than sign-off (section 11).
 
-=========  ================================================================================
-Edge       Pins
-=========  ================================================================================
-north      ``mesh_*`` over the centre of the block, ``mesh_wdat_*`` over the MBB, ``cclk``
-           at the centre
-south      ``link0_*`` to ``link3_*`` in port order, each group below its partition, with
-           ``lclkN`` and ``lclkN_rst_n`` inside the group
-west       ``axi_*``, ``pclk_phase``, ``cclk_rst_n``, ``pclk_rst_n``, ``test_mode``,
-           ``scan_en``, ``scan_in``
-east       ``scan_out``
-=========  ================================================================================
+The functional mode is given in the following table.
 
-The block routes signals to M7 and carries its power straps on M7 to M9. The
-chip's grid joins those straps from above. The block's static IR drop is
-held within 3% of the supply on each rail, measured from its own straps: 1.0%
-inside the partitions and 2.0% in the top. The drop of the chip's grid up to
-the block's straps is outside that budget. The 16 SRAM macros draw about
-32 mW in all.
+=================================================  ===========  ===========  ===========  ==============
+Port group                                         Setup SS     Hold SS      Hold FF      Source
+                                                   (ps)         (ps)         (ps)
+=================================================  ===========  ===========  ===========  ==============
+``mesh_req_rd_*``, ``mesh_req_wr_*`` outputs       +8.0         +53.8        +12.4        closure build
+Mesh credit inputs (``*_crd``)                     +6.3         +110.6       +67.3        closure build
+``mesh_wdat_*`` outputs                            -14.0        +52.9        +2.8         closure build
+``mesh_rsp_*`` inputs                              +0.9         +63.4        +46.5        closure build
+``mesh_rsp_rd_crd``, ``mesh_rsp_wr_crd``           +2.3         +82.0        +12.3        closure build
+Link inputs, all four ports                        +136.5       +96.6        +20.5        closure build
+Link outputs, all four ports                       +120.5       +311.7       +177.0       closure build
+AXI inputs                                         +308.8       +48.9        +11.3        closure build
+AXI outputs                                        +527.5       +100.8       +45.7        closure build
+``pclk_phase``                                     +180.9       +84.1        +35.5        closure build
+Reset pins (bound of 740.7 ps)                     +349.7       none         none         closure build
+=================================================  ===========  ===========  ===========  ==============
+
+The scan shift mode is given in the following table.
+
+=================================================  ===========  ===========  ===========  ==============
+Port group                                         Setup SS     Hold SS      Hold FF      Source
+                                                   (ps)         (ps)         (ps)
+=================================================  ===========  ===========  ===========  ==============
+Mesh outputs                                       +2,609       +85.5        +32.8        closure build
+Mesh inputs                                        +2,614       +25.0        +6.5         closure build
+Link inputs / outputs                              +2,450       +96.6        +20.5        closure build
+AXI inputs                                         +2,459       +64.2        +7.3         closure build
+AXI outputs, ``pclk_phase``                        +2,655       +57.8        +28.7        closure build
+``scan_in``                                        +2,491       +53.5        +18.3        closure build
+``scan_out``                                       +81.1        +2,423       +2,421       closure build
+=================================================  ===========  ===========  ===========  ==============
+
+The hand-off SDCs name the reference register that was chosen at SS. At
+FF that register is clocked later than the one nearest the FF mean, so
+the mesh outputs read less hold at FF with these files than in the flow,
+which chooses its reference at each corner. The readings of the worst
+mesh output hold at FF are given in the following table.
+
+=========================================================  ==========================  ==============
+Reading                                                    Worst mesh output hold, FF  Source
+=========================================================  ==========================  ==============
+Layout tool, hand-off ``func`` SDC                         -4.5 ps                     closure build
+Layout tool, flow constraints, reference chosen at FF      +2.5 ps                     closure build
+Flat timing, reference chosen at FF                        +2.8 ps                     closure build
+SS reference register later than the FF one, at FF         6.9 ps                      closure build
+Sign-off, ``func`` / ``shift``                             +23.1 / +42.9 ps            sign-off
+=========================================================  ==========================  ==============
+
+The mesh outputs therefore hold for their 30 ps after the reference edge
+and almost nothing more at FF, and their setup at SS is within a few
+picoseconds in both directions depending on the timer. The chip must not
+take a budget from either side of the mesh ports. The link and AXI ports
+and ``pclk_phase`` leave more than 100 ps of setup in ``func``, and
+``scan_out`` leaves less than 100 ps of its 2.0 ns output budget in
+``shift``.
+
+9.3 Exceptions
+--------------
+
+The sign-off modes, and the hand-off SDCs written from them, carry the
+exceptions in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 52
+
+   * - Mode
+     - Exception
+     - Reason
+   * - both
+     - every reset pin bounded to 740.7 ps without clock latency, no hold
+       (removal) check
+     - a reset pin reaches only the asynchronous clears of the reset
+       synchronizers, and a release that meets a clock edge only unsettles
+       a first stage, which the second resolves
+   * - ``func``
+     - ``test_mode`` and ``scan_en`` held at 0 by case analysis
+     - functional operation never sets them
+   * - ``func``
+     - paths from LCLK0 to LCLK3 into CCLK and PCLK bounded to 740.7 ps
+       without clock latency, no hold check
+     - the top's own logic never crosses between the core and link
+       clocks, and the only such paths are scan hops from the partitions'
+       LCLK lockup latches, sampled only in shift
+   * - ``func``
+     - ``scan_in`` and ``scan_out`` bounded to 740.7 ps, no hold check
+     - they carry data only in shift, which times them against the tester
+       clock
+   * - ``func``
+     - every clocked path into a partition's ``scan_in`` cut
+     - with ``scan_en`` at 0 the equivalence checker proves that
+       ``scan_in`` reaches no register of the partition
+   * - ``shift``
+     - ``test_mode`` and ``scan_en`` held at 1 by case analysis
+     - the tester holds them there for the whole shift
+   * - ``shift``
+     - functional D paths between the core tree and the PCLK branch, and
+       into the partitions' ``csr_*_credits`` inputs, bounded to 740.7 ps,
+       no hold check
+     - every scan flip-flop loads its scan input while ``scan_en`` is 1,
+       which a check on the routed layouts proves, so shift never samples
+       these paths, and ``func`` times them as the synchronous pair they
+       are
+   * - both
+     - SRAM cell delays derated by 10% beside the 5% on-chip variation
+     - the kit gives the macros a typical view only
+
+Inside the partition the crossings between CCLK and LCLK are bounded to
+740.7 ps without a hold check, because they carry only Gray pointers,
+Gray credit counts and the ready flag into two-flop synchronizers, and
+FIFO rows that a synchronized pointer guards. In ``shift`` the functional
+D paths between the partition's two trees are bounded and lose their hold
+checks for the same reason as at the top. These exceptions lie inside the
+signed-off block and need nothing from the chip.
+
+10. Views
+=========
+
+10.1 Files
+----------
+
+``make handoff`` writes the files in the following table, with a manifest
+(``manifest.csv``) that gives each file's size, SHA-256, commit and note.
+It fails if a file is missing, if a check report is missing or failed, or
+if a read-back of the views fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``qcab_top/qcab_top.gds``
+     - full layout with the four partitions merged, the SRAM cells
+       empty because the kit has no layout for them
+   * - ``qcab_top/qcab_top.lef``
+     - abstract: outline, signal pins, M1 to M7 blocked, M8 supply straps
+       as obstructions, M9 supply pins
+   * - ``qcab_top/qcab_top.v``
+     - final netlist, scan-stitched and hold-repaired
+   * - ``qcab_top/qcab_top.spef``
+     - extracted parasitics, one extraction for SS, TT and FF, because the
+       platform has one set of extraction rules
+   * - ``qcab_top/qcab_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model of each corner, written with that corner alone loaded
+   * - ``qcab_top/qcab_top_func_ss.sdc`` to ``_shift_ff.sdc``
+     - each sign-off mode's constraints at each corner, self-contained,
+       with every port budget resolved to the register nearest the mean
+       clock arrival at that corner
+   * - ``qcab_port/qcab_port.gds``, ``.v``, ``.spef``
+     - the partition's layout, netlist and parasitics
+   * - ``qcab_port/qcab_port.lef``, ``_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the partition's abstract and timing models, exactly those the top
+       was built with
+   * - ``qcab_port/qcab_port_func_ss.sdc`` to ``_shift_ff.sdc``
+     - the partition's sign-off modes, resolved as the top's are
+   * - ``reports/flat_timing.rpt``
+     - flat timing across the hierarchy in both modes at SS, TT and FF
+   * - ``reports/hold_report.rpt``
+     - hold-repair cells by cause and their worst hold slack in every mode
+       and corner
+
+Every SRAM figure rests on the kit's typical-only view derated by 10%, so
+it is an estimate.
+
+10.2 Liberty models and modes
+-----------------------------
+
+The partition's Liberty views are written from its flow constraints, not
+from either sign-off mode, one corner a session and without driving
+cells. Those constraints define only the functional clocks on ``cclk`` and
+``lclk`` and leave ``scan_en`` and ``test_mode`` free, without case
+analysis. Each view therefore holds the arcs of both modes together:
+
+* setup and hold of ``scan_in`` against ``cclk``
+* a falling-edge clock-to-output of ``scan_out`` from the lockup latches,
+  against ``cclk`` for chains 5 to 15 and ``lclk`` for chains 0 to 4
+* setup checks alone on ``scan_en``, ``test_mode`` and the resets
+
+An arc carries no mode condition. Each mode must therefore be timed with
+its own hand-off SDC, and every partition arc taken as present in both
+modes. A shift miss at a partition data pin is pessimistic and should be
+confirmed flat before it is repaired. Exact models of each mode need the
+partition to be characterized again from its ``func`` and ``shift``
+sign-off constraints, one corner a session and without driving cells.
+
+The top's Liberty views are written the same way from the top's flow
+constraints, so they too hold both modes' arcs. Those constraints also
+disable the test route through the PCLK mux, bound the test controls to
+1,350 ps to the top's own sinks (2,850 ps to the partitions' pins), cut
+setup into the partitions' ``scan_in`` pins, time the mesh inputs with no
+minimum delay (the shift value) and take the input delay off
+``axi_araddr[1:0]`` and ``axi_awaddr[1:0]``. The top's views carry no arc
+on the 16 constant outputs and the four unused address inputs of
+section 3.1.
+
+10.3 Read-back
+--------------
+
+Before it writes the manifest, ``make handoff`` reads the views back. The
+abstract and the three models of each level are linked through a wrapper
+that instantiates the block, and their pin sets must agree (2,598 pins at
+the top and 1,533 at the partition, none missing on either side in the
+closure build). Each SDC is read on the hand-off netlist with the models
+of its corner, and any warning or unfound object fails. The GDS must have the
+level as its single top cell.
+
+11. Known weaknesses
+====================
+
+The block is signed off, but several margins are thin and several figures
+rest on assumptions. They are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 16 14
+
+   * - Item
+     - Figure and cause
+     - What the chip should do
+     - Source
+   * - Top setup and hold
+     - Sign-off met setup at SS by +2.9 ps (``mesh_rsp_rd_data`` into
+       ``u_rob.rsp_data``) and hold in ``shift`` at FF by +4.7 ps. On the
+       closure build its timing group met setup by +3.5 ps and hold by
+       +1.2 ps, and the flow's timer setup by +0.2 ps and hold at FF by
+       +2.5 ps.
+     - take no margin from the mesh budgets
+     - sign-off, closure build
+   * - Flat timing of the mesh outputs
+     - Flat timing misses ``func`` setup at SS by 14.0 ps at 160
+       ``mesh_wdat_data`` outputs, where sign-off meets the top by
+       +3.5 ps. Repair on the routes, an ECO on the flow's reading and an
+       ECO on the single-corner reading all failed, the last by breaking
+       output hold at FF by 6.4 ps on 14 mesh outputs. The mesh outputs
+       have no window left between that setup reading and the 30 ps
+       output hold.
+     - time the mesh ports with sign-off's reading
+     - closure build
+   * - Two timers on CCLK outputs
+     - For a setup check of an output the layout tool takes the early
+       arrival at the budget's reference register and credits the common
+       clock path, while sign-off takes the late arrival. Under the 5%
+       derates the layout tool reads a CCLK output about 30 ps worse
+       (34 ps at ``mesh_rsp_rd_crd``, 29 ps at the partition's
+       ``csr_outstanding[0]``).
+     - expect misses of this size on the mesh outputs in a timer that
+       reads outputs the same way
+     - layouts of commit 180b50f
+   * - Write latency
+     - 15 core cycles from the last data slot at the link pins to the line
+       on ``mesh_wdat``, exactly the limit.
+     - none, inside the block
+     - sign-off
+   * - South strip and SRAM clock offsets
+     - The south-strip registers sit -44.3 to +31.7 ps from the partition
+       registers that they face, and ``u_port3``'s pairs centre at
+       -27.7 ps. The branch aims come from one round of routed arrivals,
+       which does not converge. Against the plan's 30 ps the offsets are
+       open. Against the 50 ps derived in the block specification,
+       section 7, they pass, with the bus hold met. The SRAM clock pins
+       are 29.8 to 61.3 ps early, inside the 25 to 75 ps window.
+     - none, inside the block
+     - closure build
+   * - Surviving mutants
+     - The top's draws 19 and 98 survive and neither changes a pin of the
+       top. Draw 19 makes port 0's count of write-data credits 31 too high
+       for one cycle while its ``link_ready`` is low. Draw 98 delays port 0's core-side
+       reset by one CCLK edge. The argument, in the Quetzal-CAB
+       Verification Plan, section 5, holds while ``test_mode`` is 0.
+     - keep ``test_mode`` at 0 in functional operation
+     - sign-off
+   * - IR drop feed
+     - The top's drop (1.577% on VSS) is judged with every M9 pin fed as
+       an ideal source, not from bumps.
+     - compute the drop again on the chip's feed
+     - sign-off
+   * - ``scan_out`` setup
+     - 81.1 ps of the tester's 2.0 ns output budget left at SS.
+     - keep the tester's strobe at 2.0 ns or later before the edge
+     - closure build
+
+Of these, the flat timing miss of the mesh outputs is the one item that
+stands open in the sign-off list of pending items.
