@@ -144,14 +144,15 @@ final layouts.
        ``BUFx2`` a bit, 1,400 um2 over both directions against a top
        allowance near 440 um2.
      - serious
-     - The south-strip registers are clocked within about 30 ps of the
-       partition port registers they face. The partition's constraints carry
+     - The south-strip registers are clocked close to the partition port
+       registers they face, each partition's branch aimed from routed
+       arrivals at the mean of its pairs, and every pair within 50 ps, a
+       window derived from the buses' hold and setup figures in the
+       specification, section 7. The partition's constraints carry
        minimum delays, so that any padding lands at the level that needs it.
-     - hold-repair share by cause, partition 2.47% in all and 1.64% at
-       ports, top 4.20% (run), flat skew check: the south-strip registers
-       sit -36.9 to +46.8 ps from the partition registers they face, more
-       than the 30 ps aimed at, and the buses still close hold (run
-       ``qcab_top_route_4``)
+     - clock check, judged: pairs -44.3 to +31.7 ps, hold cells across the
+       partition boundary 52 (0.02% of the top's cell area), top hold share
+       3.54% (runs ``qcab_top_branches_1``, ``signoff_run_1``)
    * - R11
      - A cut through a ROB bank column in the middle of the north band leaves
        about 2,525 horizontal tracks, M1 to M4 being blocked by the macros,
@@ -188,10 +189,11 @@ final layouts.
      - The SRAM macros need 50 ps of hold at every corner on 2,256 inputs,
        about 230 um2 of padding with the SRAM clock at the register balance.
      - minor
-     - The SRAM clock pins are built on their own branch, about 50 ps early.
-     - flat skew check: the SRAM clock pins are 12.4 to 50.3 ps ahead of
-       the CCLK register mean, and SRAM-pin hold cells are 0.02% of the
-       top's cell area (run ``qcab_top_route_4``)
+     - The SRAM clock pins are built on their own branch, aimed 50 ps
+       early and held 25 to 75 ps early.
+     - clock check, judged: the SRAM clock pins are 29.8 to 61.3 ps ahead
+       of the CCLK register mean, and SRAM-pin hold cells are 0.02% of the
+       top's cell area (runs ``qcab_top_branches_1``, ``signoff_run_1``)
    * - R15
      - The ROB control's registers alone come to about 3,650 flip-flops, not
        2,000, and the partition's unit table summed to 66,800 cells.
