@@ -36,3 +36,5 @@ qcab_top_eco_1,qcab_top,final,0.2,0.0,2.5,,0,91779,111606,ECO stage at 33e4c27 w
 qcab_top_branches_1,qcab_top,final,0.2,0.0,2.5,,0,91779,111606,branch aims from routed arrivals (same build as qcab_top_eco_1): south strip -44.3 to +31.7 ps; SRAM pins -61.3 to -29.8 ps; hold cells 7951 (3.54%)
 qcab_top_branches_1_fixed,qcab_top,final,-9.7,-55.7,2.2,,0,92048,114544,control: same partition with the former fixed corrections; south strip -60.0 to +63.2 ps; hold cells 11358 (4.69%); not taken
 qcab_top_buffers_1,qcab_top,final,-9.8,-25.1,7.3,,0,92086,108072,placement repair dropped (-keep_resize_below_overflow 0) on 33e4c27: 63289 buffers against 66908; 823 pins over limits in the ECO's last round; not taken
+ci_trial_5,both,ci,,,,,0,,,24 checks at 879fb66: 23 passed; hold-share-fault could not judge (SPEF of the final partition on the bad copy)
+ci_trial_6,both,ci,,,,,0,,,25 passed 0 failed in 1260 s from a clean clone of dc97cde
