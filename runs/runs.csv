@@ -38,3 +38,4 @@ qcab_top_branches_1_fixed,qcab_top,final,-9.7,-55.7,2.2,,0,92048,114544,control:
 qcab_top_buffers_1,qcab_top,final,-9.8,-25.1,7.3,,0,92086,108072,placement repair dropped (-keep_resize_below_overflow 0) on 33e4c27: 63289 buffers against 66908; 823 pins over limits in the ECO's last round; not taken
 ci_trial_5,both,ci,,,,,0,,,24 checks at 879fb66: 23 passed; hold-share-fault could not judge (SPEF of the final partition on the bad copy)
 ci_trial_6,both,ci,,,,,0,,,25 passed 0 failed in 1260 s from a clean clone of dc97cde
+signoff_run_1,both,signoff,3.5,,1.2,,0,16986,111606,make signoff from a clean clone of d7a1683 in 8823 s: SIGNOFF PASS at qcab_port (+19.2/+7.6 ps) and qcab_top (+3.5/+1.2 ps); 12 of 13 lines pass; flat timing -14.0 ps open

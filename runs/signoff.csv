@@ -11,8 +11,8 @@ qcab_port,exceptions,20
 qcab_port,hold_slack_ns,0.007581
 qcab_port,max_delays_ns,0.7407
 qcab_port,period_ns,0.7407
-qcab_port,power_mw,20.8932
-qcab_port,setup_slack_ns,0.019187
+qcab_port,power_mw,20.8935
+qcab_port,setup_slack_ns,0.019188
 qcab_port,synth_cells,38127
 qcab_port,timed_endpoints,82851
 qcab_port,wire_length_um,405203
@@ -20,16 +20,16 @@ qcab_top,bench_cycles,4975
 qcab_top,bench_even_tags_slot_rate_pct,100
 qcab_top,bench_slot_rate_pct,100
 qcab_top,bench_write_latency_cycles,15
-qcab_top,cell_area_um2,16970.2
+qcab_top,cell_area_um2,16986.2
 qcab_top,core_area_um2,135186
 qcab_top,die_area_um2,136859
 qcab_top,excepted_endpoints,375
 qcab_top,exceptions,19
-qcab_top,hold_slack_ns,0.004708
+qcab_top,hold_slack_ns,0.001183
 qcab_top,max_delays_ns,0.7407
 qcab_top,period_ns,0.7407
-qcab_top,power_mw,277.968
-qcab_top,setup_slack_ns,0.002879
+qcab_top,power_mw,279.682
+qcab_top,setup_slack_ns,0.003481
 qcab_top,synth_cells,62455
 qcab_top,timed_endpoints,104318
-qcab_top,wire_length_um,1.89e+06
+qcab_top,wire_length_um,1.86099e+06
