@@ -40,12 +40,12 @@ Source                  Build
 closure build           the layouts of commit 33e4c27, which ``make signoff`` rebuilt from a
                         clean checkout of commit d7a1683 byte for byte (run ``signoff_run_1``):
                         flow reports, own checks and hand-off views of both levels
-sign-off                the whole sign-off run of the partition built from commit 1429f57 and of
-                        the top built from commit e2ac356 with that partition in its four places
+sign-off                the whole sign-off command on both levels in the same run
+                        (``signoff_run_1``), SIGNOFF PASS at each
 specification           a target or budget of the block specification, not a measurement
 ======================  ===========================================================================
 
-The release figures will replace those of the closure build.
+The figures of a release will replace these.
 
 2. Outline and placement
 ========================
@@ -436,16 +436,16 @@ Item                               Count  Power         IR drop VDD / VSS   Budg
 =================================  =====  ============  ==================  =================  ==============
 ``qcab_port``, from its M6 pins    4      20.89 mW      0.238% / 0.246%     1.0%               sign-off
                                           each
-``qcab_top``, from its M9 pins     1      278 mW in     1.377% / 1.577%     2.0%               sign-off
+``qcab_top``, from its M9 pins     1      279.7 mW in   1.380% / 1.580%     2.0%               sign-off
                                           all
-Block, worst partition cell        1                    1.615% / 1.823%     3.0%               sign-off
+Block, worst partition cell        1                    1.618% / 1.826%     3.0%               sign-off
                                                         (sum)
 ``fakeram_256x128``                8      2.5 mW each   not reported        in the top's 2.0%  specification
 ``fakeregfile_128x64``             8      1.5 mW each   not reported        in the top's 2.0%  specification
 Block supply current at 0.70 V     1      about 0.40 A                                         sign-off
 =================================  =====  ============  ==================  =================  ==============
 
-The top's 278 mW include the four partitions at their own 20.89 mW and
+The top's 279.7 mW include the four partitions at their own 20.89 mW and
 the macros at the specification's figures. The block's drop is the sum of
 the two levels' worst drops, and its current is the top's power divided by
 the typical supply.
@@ -650,11 +650,10 @@ mesh output hold at FF are given in the following table.
 =========================================================  ==========================  ==============
 Reading                                                    Worst mesh output hold, FF  Source
 =========================================================  ==========================  ==============
-Layout tool, hand-off ``func`` SDC                         -4.5 ps                     closure build
+Layout tool, hand-off ``func`` SDC of FF                   +2.8 ps                     closure build
 Layout tool, flow constraints, reference chosen at FF      +2.5 ps                     closure build
 Flat timing, reference chosen at FF                        +2.8 ps                     closure build
-SS reference register later than the FF one, at FF         6.9 ps                      closure build
-Sign-off, ``func`` / ``shift``                             +23.1 / +42.9 ps            sign-off
+Sign-off, ``func`` / ``shift``                             +25.9 / +56.6 ps            sign-off
 =========================================================  ==========================  ==============
 
 The mesh outputs therefore hold for their 30 ps after the reference edge
@@ -831,11 +830,10 @@ rest on assumptions. They are listed in the following table.
      - What the chip should do
      - Source
    * - Top setup and hold
-     - Sign-off met setup at SS by +2.9 ps (``mesh_rsp_rd_data`` into
-       ``u_rob.rsp_data``) and hold in ``shift`` at FF by +4.7 ps. On the
-       closure build its timing group met setup by +3.5 ps and hold by
-       +1.2 ps, and the flow's timer setup by +0.2 ps and hold at FF by
-       +2.5 ps.
+     - Sign-off met setup at SS by +3.5 ps (``mesh_rsp_rd_data`` into
+       ``u_rob.rsp_data``) and hold in ``shift`` at FF by +1.2 ps
+       (``axi_bready`` into ``u_csr.axi_bvalid``). The flow's timer met
+       setup by +0.2 ps and hold at FF by +2.5 ps.
      - take no margin from the mesh budgets
      - sign-off, closure build
    * - Flat timing of the mesh outputs
@@ -882,7 +880,7 @@ rest on assumptions. They are listed in the following table.
      - keep ``test_mode`` at 0 in functional operation
      - sign-off
    * - IR drop feed
-     - The top's drop (1.577% on VSS) is judged with every M9 pin fed as
+     - The top's drop (1.580% on VSS) is judged with every M9 pin fed as
        an ideal source, not from bumps.
      - compute the drop again on the chip's feed
      - sign-off
