@@ -249,8 +249,9 @@ Equivalence, RTL to last netlist            ``qcab_port`` and ``qcab_top``      
 Coverage and mutants are run by sign-off on the testbench of section 2, and
 every mutant that survives is answered by a better test or shown to change
 no output. The results below are from sign-off's coverage, bench and mutants
-checks on the RTL of revision eb24bcd with the testbench as it stands (runs
-``tb_mut_top_after`` and ``tb_mut_port_after``), and are given in the
+checks on the RTL of revision eb24bcd with the testbench as it stands
+(``make signoff`` run ``signoff_run_1``, which repeated the results of the
+runs ``tb_mut_top_after`` and ``tb_mut_port_after``), and are given in the
 following table.
 
 ======================================  ============================  ===================  ========
