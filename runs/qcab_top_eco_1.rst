@@ -107,7 +107,10 @@ that meet the 30 ps output hold at FF. An ECO on that single-corner
 reading was tried on the same routed top. It met flat setup by +4.2 ps,
 but its routed repair resized those hold cells and flat hold at FF failed
 by 6.4 ps at 14 ``mesh_wdat_data`` outputs. With the hold cells held, the
-repair left 201 ends failing by up to 9.0 ps. The mesh outputs have no
+repair left 201 ends failing by up to 9.0 ps. A margin of 20 ps in the
+flow's two-corner reading moved 268 cells to SLVT and repaired on the
+routes, and flat setup still read -12.8 ps, because the flow's reading
+does not see those outputs within 20 ps. The mesh outputs have no
 window left between the layout tool's setup reading and the output hold
 at FF on this layout, so flat timing stays in ``signoff/pending`` with the
 figure of the flow's ECO.
