@@ -317,15 +317,50 @@ $(PORT_FINAL).gds: $(PORT_FINAL).def $(PORT_LAYOUT)/klayout.lyt
 TOP_LAYOUT := $(BUILD)/qcab_top/layout
 TOP_FINAL  := $(TOP_LAYOUT)/final
 
+# Output window ECO, after 8_eco: four sessions of one corner each, with
+# the sign-off mode's constraints, so that the port budgets count from
+# the reference register that sign-off and flat timing take at that
+# corner. The setup target and hold floor leave a few picoseconds for the
+# final extraction and the flat netlist.
+WINDOW_SETUP_TARGET := 3
+WINDOW_HOLD_FLOOR   := 3
+WINDOW_WORK         := $(TOP_LAYOUT)/9_window_work
+WINDOW_SS_ENV = $(call layout_env,qcab_top) SDC_FILE=$(basename $(qcab_top_SDC))_func.sdc \
+    WINDOW_SPEF=$(TOP_LAYOUT)/8_eco.spef WINDOW_WORK=$(WINDOW_WORK) \
+    WINDOW_SETUP_TARGET=$(WINDOW_SETUP_TARGET) WINDOW_HOLD_FLOOR=$(WINDOW_HOLD_FLOOR) \
+    LAYOUT_STAGE=9_window LAYOUT_OUTPUT=$(TOP_LAYOUT)/9_window
+WINDOW_FF_ENV = $(WINDOW_SS_ENV) CORNERS=ff LIBS_FF='$(LIBS_FF)' \
+    MACRO_LIBS_FF='$(SRAM_LIBS) $(PORT_VIEWS)/qcab_port_ff.lib'
+
+$(eval $(call stamp_rule,$(BUILD)/qcab_top/stamps/9_window.sha, \
+    $(TOP_LAYOUT)/8_eco.odb flow/common/window.tcl $(LAYOUT_COMMON) $(call sdc_files,qcab_top) \
+    $(qcab_top_MACRO_LEFS) $(qcab_top_MACRO_LIBS) $(PORT_VIEWS)/qcab_port_ff.lib, \
+    $(WINDOW_FF_ENV)))
+
+# $(call window_step,STEP,ENV,INPUT)
+window_step = $(2) WINDOW_STEP=$(1) LAYOUT_INPUT=$(3) \
+    $(LAYOUT) -exit flow/common/window.tcl > $(BUILD)/qcab_top/logs/9_window_$(1).log 2>&1 \
+    || { tail -30 $(BUILD)/qcab_top/logs/9_window_$(1).log; exit 1; }
+
+$(TOP_LAYOUT)/9_window.odb: $(BUILD)/qcab_top/stamps/9_window.sha
+	@echo "qcab_top 9_window"
+	@rm -rf $(WINDOW_WORK) && mkdir -p $(WINDOW_WORK)
+	@SECONDS=0; \
+	$(call window_step,select,$(WINDOW_SS_ENV),$(TOP_LAYOUT)/8_eco.odb) && \
+	$(call window_step,hold,$(WINDOW_FF_ENV),$(TOP_LAYOUT)/8_eco.odb) && \
+	$(call window_step,apply,$(WINDOW_SS_ENV),$(TOP_LAYOUT)/8_eco.odb) && \
+	$(call window_step,check,$(WINDOW_FF_ENV),$(WINDOW_WORK)/apply.odb) && \
+	echo "qcab_top 9_window $$SECONDS s" >> $(BUILD)/qcab_top/logs/runtimes.log
+
 $(eval $(call stamp_rule,$(BUILD)/qcab_top/stamps/final.sha, \
-    $(TOP_LAYOUT)/8_eco.odb flow/common/final.tcl $(LAYOUT_COMMON) $(call sdc_files,qcab_top) \
+    $(TOP_LAYOUT)/9_window.odb flow/common/final.tcl $(LAYOUT_COMMON) $(call sdc_files,qcab_top) \
     $(qcab_top_MACRO_LEFS) $(qcab_top_MACRO_LIBS) $(qcab_top_7_route_INPUTS), \
     $(call layout_env,qcab_top) $(7_route_ENV) $(qcab_top_7_route_ENV)))
 
 $(TOP_FINAL).odb $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef &: $(BUILD)/qcab_top/stamps/final.sha
 	@echo "qcab_top final"
 	@SECONDS=0; $(call layout_env,qcab_top) $(7_route_ENV) $(qcab_top_7_route_ENV) LAYOUT_STAGE=final \
-	    LAYOUT_INPUT=$(TOP_LAYOUT)/8_eco.odb LAYOUT_OUTPUT=$(TOP_FINAL) \
+	    LAYOUT_INPUT=$(TOP_LAYOUT)/9_window.odb LAYOUT_OUTPUT=$(TOP_FINAL) \
 	    $(LAYOUT) -exit flow/common/final.tcl > $(BUILD)/qcab_top/logs/final.log 2>&1 \
 	    || { tail -30 $(BUILD)/qcab_top/logs/final.log; exit 1; }; \
 	    echo "qcab_top final $$SECONDS s" >> $(BUILD)/qcab_top/logs/runtimes.log

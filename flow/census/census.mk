@@ -6,7 +6,7 @@
 
 CENSUS_DIR    := $(BUILD)/census
 CENSUS_LAYOUT := $(BUILD)/qcab_top/layout
-CENSUS_STAGES := 1_floorplan 2_pdn 3_scan 4_place 5_scan_stitch 5_grt 6_cts 7_route 8_eco final
+CENSUS_STAGES := 1_floorplan 2_pdn 3_scan 4_place 5_scan_stitch 5_grt 6_cts 7_route 8_eco 9_window final
 
 # Commands of the placement stage after which the replay writes names
 CENSUS_COMMANDS := buffer_ports global_placement repair_design repair_timing

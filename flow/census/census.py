@@ -175,7 +175,8 @@ def main():
         rows.append([cls] + [cross[cls][s] for s in names] + [by_class[cls]["count"]])
     rows.append(["total"] + [sum(cross[c][s] for c in cross) for s in names] + [total_count])
     short = {"synth": "synth", "1_floorplan": "fp", "2_pdn": "pdn", "3_scan": "scan", "4_place": "place",
-             "5_scan_stitch": "stitch", "5_grt": "grt", "6_cts": "cts", "7_route": "route", "8_eco": "eco", "final": "final"}
+             "5_scan_stitch": "stitch", "5_grt": "grt", "6_cts": "cts", "7_route": "route", "8_eco": "eco", "9_window": "window",
+             "final": "final"}
     print(table(["class"] + [short.get(s, s) for s in names] + ["total"], rows,
                 ["{}"] + ["{}"] * (len(names) + 1)))
 
