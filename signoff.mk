@@ -14,7 +14,8 @@
 #   FAIL NAME (...)   failed, could not run, or left no verdict
 #
 # The target fails unless every line is PASS. SIGNOFF_RECORD=1 lets the
-# sign-off command refresh runs/signoff.csv from this run.
+# sign-off command refresh runs/signoff.csv from this run, and
+# SIGNOFF_RELEASE=1 applies the release bars to both levels.
 
 .PHONY: signoff signoff-build signoff-levels signoff-scripts signoff-summary \
         $(foreach level,$(LEVELS),signoff-$(level)) hold-report-judged
@@ -23,6 +24,7 @@ SIGNOFF_OUT      := $(BUILD)/signoff_run
 SIGNOFF_VERDICTS := $(SIGNOFF_OUT)/verdicts.txt
 SIGNOFF_JOBS     ?= 4
 SIGNOFF_RECORD   ?= 0
+SIGNOFF_RELEASE  ?= 0
 
 # Own scripts on the final layouts, and the keys that each judges
 SIGNOFF_SCRIPTS := flat-timing clock-skew hold-report slvt-share scan-shift four-state shift-paths \
@@ -70,10 +72,11 @@ signoff-build:
 
 # The whole sign-off command. Its last line is the verdict; SIGNOFF OPEN
 # (failures all pending) is kept apart from a pass.
-SIGNOFF_RECORD_FLAG := $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
+SIGNOFF_RECORD_FLAG  := $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
+SIGNOFF_RELEASE_FLAG := $(if $(filter 1,$(SIGNOFF_RELEASE)),--release)
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
-	$(call signoff_verdict,signoff-$*,signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_FLAG) \
+	$(call signoff_verdict,signoff-$*,signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_FLAG) $(SIGNOFF_RELEASE_FLAG) \
 	    && tail -1 $(SIGNOFF_OUT)/signoff-$*.log | grep -q '^SIGNOFF PASS',)
 	@grep -E '^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)' $(SIGNOFF_OUT)/signoff-$*.log | tail -1 | sed 's/^/    /'
 
