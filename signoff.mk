@@ -14,8 +14,9 @@
 #   FAIL NAME (...)   failed, could not run, or left no verdict
 #
 # The target fails unless every line is PASS. SIGNOFF_RECORD=1 lets the
-# sign-off command refresh runs/signoff.csv from this run, and
-# SIGNOFF_RELEASE=1 applies the release bars to both levels.
+# sign-off command refresh runs/signoff.csv from this run. SIGNOFF_RELEASE=1
+# applies the release bars to both levels, which compare the figures with
+# the committed record, so the two never go together.
 
 .PHONY: signoff signoff-build signoff-levels signoff-scripts signoff-summary \
         $(foreach level,$(LEVELS),signoff-$(level)) hold-report-judged
@@ -25,6 +26,10 @@ SIGNOFF_VERDICTS := $(SIGNOFF_OUT)/verdicts.txt
 SIGNOFF_JOBS     ?= 4
 SIGNOFF_RECORD   ?= 0
 SIGNOFF_RELEASE  ?= 0
+
+ifeq ($(SIGNOFF_RECORD)$(SIGNOFF_RELEASE),11)
+$(error SIGNOFF_RECORD=1 and SIGNOFF_RELEASE=1 go in runs of their own)
+endif
 
 # Own scripts on the final layouts, and the keys that each judges
 SIGNOFF_SCRIPTS := flat-timing clock-skew hold-report slvt-share scan-shift four-state shift-paths \
