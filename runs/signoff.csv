@@ -28,8 +28,8 @@ qcab_top,exceptions,19
 qcab_top,hold_slack_ns,0.001183
 qcab_top,max_delays_ns,0.7407
 qcab_top,period_ns,0.7407
-qcab_top,power_mw,279.682
-qcab_top,setup_slack_ns,0.003481
+qcab_top,power_mw,279.695
+qcab_top,setup_slack_ns,0.005179
 qcab_top,synth_cells,62455
 qcab_top,timed_endpoints,104318
 qcab_top,wire_length_um,1.86099e+06
