@@ -122,5 +122,6 @@ behind ``mesh_rsp_rd_data`` gained too::
     PASS  sdc          26 of 26 items passed, 2658 s
     figures: period_ns=0.7407 setup_slack_ns=0.005179 hold_slack_ns=0.001183 ...
 
-The same commit's ``make signoff`` from a clean checkout,
-``signoff_run_2``, rebuilds this layout and judges it whole.
+``make signoff`` from a clean checkout of commit f0d88ef
+(``signoff_run_2``) rebuilt this layout byte for byte and judged it
+whole, with SIGNOFF PASS at both levels and every line passing.
