@@ -37,15 +37,17 @@ table whose source column names the build that gave it, as follows.
 ======================  ===========================================================================
 Source                  Build
 ======================  ===========================================================================
-closure build           the layouts of commit 33e4c27, which ``make signoff`` rebuilt from a
-                        clean checkout of commit d7a1683 byte for byte (run ``signoff_run_1``):
-                        flow reports, own checks and hand-off views of both levels
+release build           the layouts that ``make signoff`` built from a clean checkout of commit
+                        f0d88ef (run ``signoff_run_2``): flow reports, own checks and hand-off
+                        views of both levels. Up to the top's ``8_eco`` they equal the layouts
+                        of commit 33e4c27, and the top's ``9_window`` then moved 344 cells to
+                        faster threshold voltages.
 sign-off                the whole sign-off command on both levels in the same run
-                        (``signoff_run_1``), SIGNOFF PASS at each
+                        (``signoff_run_2``), SIGNOFF PASS at each
 specification           a target or budget of the block specification, not a measurement
 ======================  ===========================================================================
 
-The figures of a release will replace these.
+These are the figures of release 1.0.
 
 2. Outline and placement
 ========================
@@ -59,16 +61,16 @@ following table, in um, with the origin at the block's south-west corner.
 ================================  ===============================================  ==================
 Item                              Value                                            Source
 ================================  ===============================================  ==================
-Block outline                     505.872 x 270.54                                 closure build
-Core (standard-cell rows)         (1.08, 1.08) to (504.792, 269.46)                closure build
-Partition outline                 113.886 x 133.92                                 closure build
-``u_port0`` to ``u_port3``        south-west corners at x = 9.936, 133.92,         closure build
+Block outline                     505.872 x 270.54                                 release build
+Core (standard-cell rows)         (1.08, 1.08) to (504.792, 269.46)                release build
+Partition outline                 113.886 x 133.92                                 release build
+``u_port0`` to ``u_port3``        south-west corners at x = 9.936, 133.92,         release build
                                   257.904, 381.888 and y = 6.48, orientation N
-Link port buffer rows             16 rows from y = 1.08 to 5.40, under the         closure build
+Link port buffer rows             16 rows from y = 1.08 to 5.40, under the         release build
                                   partitions
-ROB macros, bank 0 / bank 1       x 1.08 to 89.56 / 416.312 to 504.792,            closure build
+ROB macros, bank 0 / bank 1       x 1.08 to 89.56 / 416.312 to 504.792,            release build
                                   y 185.424 to 269.424
-MBB macros, four mirrored pairs   x 217.86 to 327.876, y 227.76 to 261.36          closure build
+MBB macros, four mirrored pairs   x 217.86 to 327.876, y 227.76 to 261.36          release build
 ================================  ===============================================  ==================
 
 The block is built and timed in orientation N, in which its mesh pins
@@ -112,21 +114,21 @@ edge in um (x on the north and south edges, y on the west and east).
 ==========  ===============================================  =====  ======  ==================  ==============
 Edge        Group                                            Pins   Layer   Span                Source
 ==========  ===============================================  =====  ======  ==================  ==============
-north       ``mesh_rsp_rd_*`` (``mesh_rsp_rd_crd`` out)      525    M5      91.692 to 205.164   closure build
-north       ``mesh_rsp_wr_*`` (``mesh_rsp_wr_crd`` out)      12     M5      205.356 to 207.756  closure build
-north       ``mesh_wdat_*`` (``mesh_wdat_crd`` in)           587    M5      207.948 to 337.788  closure build
-north       ``mesh_req_rd_*`` (``mesh_req_rd_crd`` in)       55     M5      338.220 to 375.756  closure build
-north       ``mesh_req_wr_*`` (``mesh_req_wr_crd`` in)       55     M5      376.428 to 413.964  closure build
-north       ``cclk``                                         1      M7      252.944             closure build
-south       ``link0_*``, ``lclk0``, ``lclk0_rst_n``          305    M3, M5  10.956 to 119.637   closure build
-south       ``link1_*``, ``lclk1``, ``lclk1_rst_n``          305    M3, M5  134.940 to 243.621  closure build
-south       ``link2_*``, ``lclk2``, ``lclk2_rst_n``          305    M3, M5  258.924 to 367.605  closure build
-south       ``link3_*``, ``lclk3``, ``lclk3_rst_n``          305    M3, M5  382.908 to 491.589  closure build
-west        ``axi_*``                                        106    M4, M6  130.620 to 174.416  closure build
-west        ``cclk_rst_n``, ``pclk_phase``, ``pclk_rst_n``,  5      M4, M6  174.876 to 176.556  closure build
+north       ``mesh_rsp_rd_*`` (``mesh_rsp_rd_crd`` out)      525    M5      91.692 to 205.164   release build
+north       ``mesh_rsp_wr_*`` (``mesh_rsp_wr_crd`` out)      12     M5      205.356 to 207.756  release build
+north       ``mesh_wdat_*`` (``mesh_wdat_crd`` in)           587    M5      207.948 to 337.788  release build
+north       ``mesh_req_rd_*`` (``mesh_req_rd_crd`` in)       55     M5      338.220 to 375.756  release build
+north       ``mesh_req_wr_*`` (``mesh_req_wr_crd`` in)       55     M5      376.428 to 413.964  release build
+north       ``cclk``                                         1      M7      252.944             release build
+south       ``link0_*``, ``lclk0``, ``lclk0_rst_n``          305    M3, M5  10.956 to 119.637   release build
+south       ``link1_*``, ``lclk1``, ``lclk1_rst_n``          305    M3, M5  134.940 to 243.621  release build
+south       ``link2_*``, ``lclk2``, ``lclk2_rst_n``          305    M3, M5  258.924 to 367.605  release build
+south       ``link3_*``, ``lclk3``, ``lclk3_rst_n``          305    M3, M5  382.908 to 491.589  release build
+west        ``axi_*``                                        106    M4, M6  130.620 to 174.416  release build
+west        ``cclk_rst_n``, ``pclk_phase``, ``pclk_rst_n``,  5      M4, M6  174.876 to 176.556  release build
             ``scan_en``, ``test_mode``
-west        ``scan_in[15:0]``                                16     M4, M6  176.976 to 183.228  closure build
-east        ``scan_out[15:0]``                               16     M4      14.412 to 132.444   closure build
+west        ``scan_in[15:0]``                                16     M4, M6  176.976 to 183.228  release build
+east        ``scan_out[15:0]``                               16     M4      14.412 to 132.444   release build
 ==========  ===============================================  =====  ======  ==================  ==============
 
 Each link group has 178 pins on M3 and 125 on M5, and its clock
@@ -151,13 +153,13 @@ table.
 =======  ==========================================================  =====  ======  ==============
 Edge     Group                                                       Pins   Layer   Source
 =======  ==========================================================  =====  ======  ==============
-north    ``preq_*``, ``wline_*``, ``cpl_*``, ``csr_*``               1,192  M3, M5  closure build
-north    ``cclk`` at x = 56.940                                      1      M5      closure build
-south    ``link_*``                                                  303    M3, M5  closure build
-south    ``lclk`` at x = 56.940                                      1      M5      closure build
-west     ``cclk_rst_n``, ``lclk_rst_n``, ``test_mode``,              20     M4      closure build
+north    ``preq_*``, ``wline_*``, ``cpl_*``, ``csr_*``               1,192  M3, M5  release build
+north    ``cclk`` at x = 56.940                                      1      M5      release build
+south    ``link_*``                                                  303    M3, M5  release build
+south    ``lclk`` at x = 56.940                                      1      M5      release build
+west     ``cclk_rst_n``, ``lclk_rst_n``, ``test_mode``,              20     M4      release build
          ``scan_en``, ``scan_in[15:0]``
-east     ``scan_out[15:0]``                                          16     M4      closure build
+east     ``scan_out[15:0]``                                          16     M4      release build
 =======  ==========================================================  =====  ======  ==============
 
 The partition routes to M6 and has its supply pins on M6, 25 horizontal
@@ -218,8 +220,8 @@ following table, for the smallest input slew.
 ==============  ==================  ==================  ==================  ==============
 Pin             SS                  TT                  FF                  Source
 ==============  ==================  ==================  ==================  ==============
-``cclk``        132.9 to 438.7 ps   108.3 to 335.5 ps   93.8 to 276.8 ps    closure build
-``lclkN``       228.6 to 246.7 ps   169.9 to 184.1 ps   135.4 to 148.3 ps   closure build
+``cclk``        132.9 to 438.7 ps   108.3 to 335.5 ps   93.8 to 276.8 ps    release build
+``lclkN``       228.6 to 246.7 ps   169.9 to 184.1 ps   135.4 to 148.3 ps   release build
 ==============  ==================  ==================  ==================  ==============
 
 The low end on ``cclk`` is the PCLK divider register, which is clocked
@@ -261,15 +263,15 @@ figures are given in the following table, at SS without derates.
 =====================================================  ====================  ==================  ==============
 Item                                                   Measured              Target              Source
 =====================================================  ====================  ==================  ==============
-CCLK skew across the hierarchy                         68.5 ps               at most 120 ps      closure build
-CCLK skew within each partition                        26.5 ps               at most 60 ps       closure build
-LCLK skew within each partition                        6.6 ps                at most 60 ps       closure build
-CCLK / LCLK / PCLK insertion                           453.6 / 255.0 /       650 / 650 /         closure build
+CCLK skew across the hierarchy                         68.5 ps               at most 120 ps      release build
+CCLK skew within each partition                        26.5 ps               at most 60 ps       release build
+LCLK skew within each partition                        6.6 ps                at most 60 ps       release build
+CCLK / LCLK / PCLK insertion                           453.6 / 255.0 /       650 / 650 /         release build
                                                        408.9 ps              450 ps
-South-strip registers less partition registers         -44.3 to +31.7 ps     within 50 ps        closure build
-SRAM clock pins against the mean CCLK register         29.8 to 61.3 ps       25 to 75 ps early   closure build
+South-strip registers less partition registers         -44.3 to +31.7 ps     within 50 ps        release build
+SRAM clock pins against the mean CCLK register         29.8 to 61.3 ps       25 to 75 ps early   release build
                                                        early
-PCLK registers less the CCLK registers they meet       -24.6 to +8.9 ps      within about 50 ps  closure build
+PCLK registers less the CCLK registers they meet       -24.6 to +8.9 ps      within about 50 ps  release build
 =====================================================  ====================  ==================  ==============
 
 5. Resets
@@ -481,10 +483,10 @@ the chains. The chains are given in the following table.
 ========  ==========  ==============  ===========  ===================  ==============
 Chains    Flip-flops  Lockup latches  Polarity     Last stage           Source
 ========  ==========  ==============  ===========  ===================  ==============
-0 to 4    6,504       10              true         latch on ``lclk3``   closure build
-5         6,504       5               true         latch on ``cclk``    closure build
-6 to 9    6,500       5               true         latch on ``cclk``    closure build
-10 to 15  6,499       5               inverted     latch on ``cclk``    closure build
+0 to 4    6,504       10              true         latch on ``lclk3``   release build
+5         6,504       5               true         latch on ``cclk``    release build
+6 to 9    6,500       5               true         latch on ``cclk``    release build
+10 to 15  6,499       5               inverted     latch on ``cclk``    release build
 ========  ==========  ==============  ===========  ===================  ==============
 
 The segments that make up each chain are given in the following table.
@@ -492,13 +494,13 @@ The segments that make up each chain are given in the following table.
 ==================================  ====================  ====================  ==============
 Item                                Top segment           Partition segment     Source
 ==================================  ====================  ====================  ==============
-Flip-flops                          1,443 or 1,444        1,264 or 1,265        closure build
-Lockup latches, chains 0 to 4       2                     2                     closure build
-Lockup latches, chains 5 to 15      1                     1                     closure build
+Flip-flops                          1,443 or 1,444        1,264 or 1,265        release build
+Lockup latches, chains 0 to 4       2                     2                     release build
+Lockup latches, chains 5 to 15      1                     1                     release build
 ==================================  ====================  ====================  ==============
 
 A load at 200 MHz takes as many cycles as the longest chain, 6,504
-cycles or 32.5 us in the closure build. An inverted chain delivers at
+cycles or 32.5 us in the release build. An inverted chain delivers at
 ``scan_out[j]`` the complement of what was shifted into ``scan_in[j]``.
 The shift of all 16 chains was simulated on the routed netlists.
 
@@ -602,7 +604,7 @@ one register and a buffer at each pin.
 ------------------------
 
 The worst slack left at each port group is given in the following tables,
-read by the layout tool on the closure build's top with the partition's
+read by the layout tool on the release build's top with the partition's
 Liberty views and the hand-off SDC of each mode and corner. Setup is read at SS and
 hold at SS and FF. The layout tool reads a CCLK output about 30 ps worse
 for setup than sign-off (section 11).
@@ -613,17 +615,17 @@ The functional mode is given in the following table.
 Port group                                         Setup SS     Hold SS      Hold FF      Source
                                                    (ps)         (ps)         (ps)
 =================================================  ===========  ===========  ===========  ==============
-``mesh_req_rd_*``, ``mesh_req_wr_*`` outputs       +8.0         +53.8        +12.4        closure build
-Mesh credit inputs (``*_crd``)                     +6.3         +110.6       +67.3        closure build
-``mesh_wdat_*`` outputs                            -14.0        +52.9        +2.8         closure build
-``mesh_rsp_*`` inputs                              +0.9         +63.4        +46.5        closure build
-``mesh_rsp_rd_crd``, ``mesh_rsp_wr_crd``           +2.3         +82.0        +12.3        closure build
-Link inputs, all four ports                        +136.5       +96.6        +20.5        closure build
-Link outputs, all four ports                       +120.5       +311.7       +177.0       closure build
-AXI inputs                                         +308.8       +48.9        +11.3        closure build
-AXI outputs                                        +527.5       +100.8       +45.7        closure build
-``pclk_phase``                                     +180.9       +84.1        +35.5        closure build
-Reset pins (bound of 740.7 ps)                     +349.7       none         none         closure build
+``mesh_req_rd_*``, ``mesh_req_wr_*`` outputs       +8.0         +53.8        +12.4        release build
+Mesh credit inputs (``*_crd``)                     +6.3         +110.6       +67.3        release build
+``mesh_wdat_*`` outputs                            +3.0         +50.6        +2.8         release build
+``mesh_rsp_*`` inputs                              +3.1         +63.4        +46.5        release build
+``mesh_rsp_rd_crd``, ``mesh_rsp_wr_crd``           +5.0         +80.8        +12.3        release build
+Link inputs, all four ports                        +136.5       +96.6        +20.5        release build
+Link outputs, all four ports                       +120.5       +311.7       +177.0       release build
+AXI inputs                                         +308.8       +48.9        +11.3        release build
+AXI outputs                                        +527.5       +100.8       +45.7        release build
+``pclk_phase``                                     +180.9       +84.1        +35.5        release build
+Reset pins (bound of 740.7 ps)                     +349.7       none         none         release build
 =================================================  ===========  ===========  ===========  ==============
 
 The scan shift mode is given in the following table.
@@ -632,33 +634,34 @@ The scan shift mode is given in the following table.
 Port group                                         Setup SS     Hold SS      Hold FF      Source
                                                    (ps)         (ps)         (ps)
 =================================================  ===========  ===========  ===========  ==============
-Mesh outputs                                       +2,609       +85.5        +32.8        closure build
-Mesh inputs                                        +2,614       +25.0        +6.5         closure build
-Link inputs / outputs                              +2,450       +96.6        +20.5        closure build
-AXI inputs                                         +2,459       +64.2        +7.3         closure build
-AXI outputs, ``pclk_phase``                        +2,655       +57.8        +28.7        closure build
-``scan_in``                                        +2,491       +53.5        +18.3        closure build
-``scan_out``                                       +81.1        +2,423       +2,421       closure build
+Mesh outputs                                       +2,621       +85.5        +32.8        release build
+Mesh inputs                                        +2,616       +25.0        +6.5         release build
+Link inputs / outputs                              +2,450       +96.6        +20.5        release build
+AXI inputs                                         +2,459       +64.2        +7.3         release build
+AXI outputs, ``pclk_phase``                        +2,655       +57.8        +28.7        release build
+``scan_in``                                        +2,491       +53.5        +18.3        release build
+``scan_out``                                       +81.1        +2,423       +2,421       release build
 =================================================  ===========  ===========  ===========  ==============
 
-The hand-off SDCs name the reference register that was chosen at SS. At
-FF that register is clocked later than the one nearest the FF mean, so
-the mesh outputs read less hold at FF with these files than in the flow,
-which chooses its reference at each corner. The readings of the worst
+The hand-off SDC of each corner names the reference register nearest
+that corner's mean, as sign-off and flat timing take it. The flow's
+sessions load SS and FF together and take the register nearest both
+means, which shares more of the clock path with the mesh registers
+(Quetzal-CAB Block Specification, section 9.3). The readings of the worst
 mesh output hold at FF are given in the following table.
 
 =========================================================  ==========================  ==============
 Reading                                                    Worst mesh output hold, FF  Source
 =========================================================  ==========================  ==============
-Layout tool, hand-off ``func`` SDC of FF                   +2.8 ps                     closure build
-Layout tool, flow constraints, reference chosen at FF      +2.5 ps                     closure build
-Flat timing, reference chosen at FF                        +2.8 ps                     closure build
-Sign-off, ``func`` / ``shift``                             +25.9 / +56.6 ps            sign-off
+Layout tool, hand-off ``func`` SDC of FF                   +2.8 ps                     release build
+Layout tool, flow constraints, SS and FF in one session    +2.5 ps                     release build
+Flat timing, reference chosen at FF                        +2.8 ps                     release build
+Sign-off, ``func`` / ``shift``                             +25.0 / +55.7 ps            sign-off
 =========================================================  ==========================  ==============
 
 The mesh outputs therefore hold for their 30 ps after the reference edge
-and almost nothing more at FF, and their setup at SS is within a few
-picoseconds in both directions depending on the timer. The chip must not
+and almost nothing more at FF, and their setup at SS is +3.0 ps in the
+layout tool's one-corner reading and +50.7 ps in sign-off's. The chip must not
 take a budget from either side of the mesh ports. The link and AXI ports
 and ``pclk_phase`` leave more than 100 ps of setup in ``func``, and
 ``scan_out`` leaves less than 100 ps of its 2.0 ns output budget in
@@ -811,7 +814,7 @@ Before it writes the manifest, ``make handoff`` reads the views back. The
 abstract and the three models of each level are linked through a wrapper
 that instantiates the block, and their pin sets must agree (2,598 pins at
 the top and 1,533 at the partition, none missing on either side in the
-closure build). Each SDC is read on the hand-off netlist with the models
+release build). Each SDC is read on the hand-off netlist with the models
 of its corner, and any warning or unfound object fails. The GDS must have the
 level as its single top cell.
 
@@ -830,22 +833,21 @@ rest on assumptions. They are listed in the following table.
      - What the chip should do
      - Source
    * - Top setup and hold
-     - Sign-off met setup at SS by +3.5 ps (``mesh_rsp_rd_data`` into
-       ``u_rob.rsp_data``) and hold in ``shift`` at FF by +1.2 ps
+     - Sign-off met setup at SS by +5.2 ps (``mesh_req_rd_crd`` into
+       ``u_req_arb.read_credit_in``) and hold in ``shift`` at FF by +1.2 ps
        (``axi_bready`` into ``u_csr.axi_bvalid``). The flow's timer met
-       setup by +0.2 ps and hold at FF by +2.5 ps.
+       setup by +2.4 ps and hold at FF by +2.5 ps.
      - take no margin from the mesh budgets
-     - sign-off, closure build
-   * - Flat timing of the mesh outputs
-     - Flat timing misses ``func`` setup at SS by 14.0 ps at 160
-       ``mesh_wdat_data`` outputs, where sign-off meets the top by
-       +3.5 ps. Repair on the routes, an ECO on the flow's reading and an
-       ECO on the single-corner reading all failed, the last by breaking
-       output hold at FF by 6.4 ps on 14 mesh outputs. The mesh outputs
-       have no window left between that setup reading and the 30 ps
-       output hold.
-     - time the mesh ports with sign-off's reading
-     - closure build
+     - sign-off, release build
+   * - Mesh outputs in one-corner timing
+     - Timed one corner a session, as sign-off and flat timing time them,
+       the ``mesh_wdat_*`` outputs meet setup at SS by +3.0 ps and hold at
+       FF by +2.8 ps, after the top's output window ECO moved 344 cells to
+       faster threshold voltages. The flow's two-corner session reads them
+       about 19 ps better for setup and 11 ps better for hold, because it
+       takes a reference register that shares more of their clock path.
+     - time the mesh ports one corner a session
+     - release build
    * - Two timers on CCLK outputs
      - For a setup check of an output the layout tool takes the early
        arrival at the budget's reference register and credits the common
@@ -870,7 +872,7 @@ rest on assumptions. They are listed in the following table.
        section 7, they pass, with the bus hold met. The SRAM clock pins
        are 29.8 to 61.3 ps early, inside the 25 to 75 ps window.
      - none, inside the block
-     - closure build
+     - release build
    * - Surviving mutants
      - The top's draws 19 and 98 survive and neither changes a pin of the
        top. Draw 19 makes port 0's count of write-data credits 31 too high
@@ -887,7 +889,7 @@ rest on assumptions. They are listed in the following table.
    * - ``scan_out`` setup
      - 81.1 ps of the tester's 2.0 ns output budget left at SS.
      - keep the tester's strobe at 2.0 ns or later before the edge
-     - closure build
+     - release build
 
-Of these, the flat timing miss of the mesh outputs is the one item that
-stands open in the sign-off list of pending items.
+None of these stands in the sign-off list of pending items, which is
+empty in release 1.0.

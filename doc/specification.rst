@@ -1188,10 +1188,10 @@ what still fails.
 The reference register also depends on the corners loaded. Sign-off and
 flat timing load one corner a session and take the register nearest that
 corner's mean, while the flow's two-corner session takes the register
-nearest both means, which at the top shares more of its clock path with
-the MBB's output registers. The top's ``mesh_wdat_data`` outputs thus read
-about 19 ps worse at SS in one corner than in two, and their hold at FF
-about 11 ps worse. A second ECO stage at the top judges the ports in the
+nearest both means. At the top that register shares more of its clock
+path with the MBB's output registers and earns more common-path credit,
+so the ``mesh_wdat_data`` outputs read about 19 ps worse at SS in one
+corner than in two, and their hold at FF about 11 ps worse. A second ECO stage at the top judges the ports in the
 single-corner reading of the functional mode: paths under 3 ps of setup
 at SS get faster threshold voltages, their hold cells included, in the
 order that costs the least hold at FF for each picosecond gained, as long

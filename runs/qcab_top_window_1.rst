@@ -19,13 +19,16 @@ top, and times the result. The layouts up to ``8_eco`` are those of
 
 The flow's stages load SS and FF in one session. The port budgets'
 helper then takes the register whose arrival lies nearest the mean at
-both corners, which at the top is an MBB register. Flat timing and
-sign-off load one corner a session and take the register nearest that
-corner's mean, a ROB register at each corner here. The ROB register
-shares only the first 80 ps or so of the tree with the MBB's output
-registers, so it earns less common-path credit, and its arrival stands
-later than the flow's register at both corners. The same outputs read so
-in the three sessions, all on the final SPEF:
+both corners, which at the top is an MBB register
+(``u_mbb.g_port[2].line_data[402]``). Flat timing and sign-off load one
+corner a session and take the register nearest that corner's mean, a ROB
+register at each corner here (``u_rob.g_queue[1].data[129]`` at SS,
+``u_rob.centre_data[290]`` at FF). The registers arrive within 2 ps of
+each other, but the MBB register shares far more of the clock path with
+the MBB's output registers, so the layout tool credits it 32.3 ps of
+common-path pessimism at SS against 11.6 ps for the ROB register, and
+18.8 ps against 7.0 ps at FF. The same outputs read so in the three
+sessions, all on the final SPEF:
 
 =====================  =========================  =========================
 Reading                ``mesh_wdat_data[247]``    ``mesh_wdat_data[285]``
@@ -45,9 +48,9 @@ The failing outputs run from an SDFHx1 through an inverter, one or two
 hold cells (HB1 to HB3, RVT) and an output buffer. In the one-corner
 readings every one of them keeps hold at FF to spare: the failing 156
 ``mesh_wdat_data`` outputs hold 8.0 to 18.5 ps at FF (mean 14.2 ps). Their
-hold cells were sized in the flow's reading, whose FF reference stands
-later, so a faster threshold voltage on them gains setup at SS at a small
-cost in hold. ``mesh_wdat_data[247]``'s HB3 moved to SLVT gains 32.9 ps at
+hold cells were added before routing and are more than the output hold
+needs once routed, so a faster threshold voltage on them gains setup at
+SS at a small cost in hold. ``mesh_wdat_data[247]``'s HB3 moved to SLVT gains 32.9 ps at
 SS and costs 6.7 ps at FF.
 
 2. The stage
