@@ -360,9 +360,10 @@ are listed in the following table.
      - Setup and hold across the hierarchy with the partitions' netlists and
        parasitics in place, in ``func`` and ``shift``, including the link
        ports, the 512-bit buses and the shift paths between trees, at SS,
-       TT and FF (``make flat-timing``). Misses func setup at SS by 14.0 ps
-       at 160 ``mesh_wdat_data`` outputs (run ``signoff_run_1``), listed
-       with its cause in the open items.
+       TT and FF (``make flat-timing``). Met in both modes, func setup at
+       SS by +3.0 ps and hold at FF by +2.8 ps (run ``signoff_run_2``).
+       A copy of the partition with its link-input hold cells made buffers
+       must fail hold at FF and TT.
      - top, flat
      - run
    * - Skew
@@ -378,17 +379,17 @@ are listed in the following table.
      - Hold-repair cells under 7% of standard-cell area, reported by cause:
        domain crossing, SRAM pin, scan segment, port and register pairs,
        with each cause's worst hold slack at SS, TT and FF in both modes
-       (``make hold-share``): 2.47% and 3.54% (run ``signoff_run_1``).
+       (``make hold-share``): 2.47% and 3.54% (run ``signoff_run_2``).
      - each level
      - run
    * - SLVT share
      - SLVT cells at most 35% of the cells (``make slvt-share``): 5.9% in
-       the partition and 21.1% at the top (run ``signoff_run_1``).
+       the partition and 21.3% at the top (run ``signoff_run_2``).
      - each level
      - run
    * - TT hold
      - Hold met at the typical corner in both modes, from the flat run:
-       +10.0 ps (run ``signoff_run_1``).
+       +10.0 ps (run ``signoff_run_2``).
      - each level
      - run
    * - Shift-path proof
@@ -415,8 +416,10 @@ CI runs the lock, design, bench, coverage and mutant checks of sign-off on
 every landing, the flow at full size through detailed routing at every
 level, the early sign-off checks and the floorplan check. The lock, design
 and bench checks of sign-off pass at both levels. ``make signoff`` rebuilds
-every level from an empty build folder, ECO stage included, runs the whole
-sign-off command on both levels and the scripts of section 6 with the
-equivalence jobs and the hand-off, and prints one verdict line for each. A
-check or script that fails stays in the list of open items with its figure
-and cause, and no test is replaced by one that passes.
+every level from an empty build folder, both ECO stages included, runs the
+whole sign-off command on both levels and the scripts of section 6 with
+the equivalence jobs and the hand-off, and prints one verdict line for
+each. A check or script that fails stays in the list of open items with
+its figure and cause, and no test is replaced by one that passes. Run
+``signoff_run_2`` passed all 13 lines with SIGNOFF PASS at both levels, and
+the list of open items is empty.
