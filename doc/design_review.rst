@@ -27,12 +27,11 @@ runs that cover it. A cover marked "run" has been run on the design as it
 stands, and one marked "pending" is planned. Every testbench run marked
 "run" passes in both simulators used for the testbench, on the RTL of
 revision eb24bcd, at which the RTL is frozen. ``make model`` passes for
-both protocol models, the pipeline model at two and at three tags. The
-partition passes the whole sign-off command (run ``qcab_port_signoff_3``).
-The top is stitched, routed and extracted, and sign-off's slack and
-electrical checks pass on it (run ``qcab_top_route_4``); the project's flat
-timing, skew, share, scan shift and shift-path checks have run on both
-final layouts.
+both protocol models, the pipeline model at two and at three tags. Both
+levels pass the whole sign-off command in ``make signoff`` from a clean
+checkout (run ``signoff_run_2``), and the project's flat timing, skew,
+share, scan shift and shift-path checks pass on both final layouts in the
+same run. Runs named in a row are those that decided its fix.
 
 .. list-table::
    :header-rows: 1
