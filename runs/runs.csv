@@ -42,3 +42,5 @@ signoff_run_1,both,signoff,3.5,,1.2,,0,16986,111606,make signoff from a clean cl
 qcab_top_window_1,qcab_top,9_window,3.0,0,2.8,,0,16986,111606,output window ECO (9_window) on the top of d7a1683: 344 cells to faster threshold voltages; flat func setup at SS -14.0 to +3.0 ps; flow gate +0.22 to +2.42 ps; sign-off timing setup +5.2 ps hold +1.2 ps
 ci_trial_7,both,ci,,,,,0,,,25 passed 0 failed in 1587 s from a clean clone of f0d88ef (beside make signoff signoff_run_2)
 signoff_run_2,both,signoff,5.2,,1.2,,0,16986,111606,make signoff from a clean clone of f0d88ef in 10685 s: SIGNOFF PASS at qcab_port (+19.2/+7.6 ps) and qcab_top (+5.2/+1.2 ps); 13 of 13 lines pass; flat setup +3.0 ps
+release_1_0_qcab_port,qcab_port,release,19.2,,7.6,,0,10200,45544,signoff run --release at 31ccbd5 on the build of signoff_run_2: SIGNOFF PASS (27 passed) in 2951 s
+release_1_0_qcab_top,qcab_top,release,5.2,,1.2,,0,16986,111606,signoff run --release at 31ccbd5 on the build of signoff_run_2: SIGNOFF PASS (29 passed) in 3486 s
