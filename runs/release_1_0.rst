@@ -6,13 +6,14 @@
 Release 1.0 of Quetzal-CAB
 ===========================
 
-Release 1.0 is commit 31ccbd5, tagged ``v1.0``. Its layouts are those that
-``make signoff SIGNOFF_RECORD=1`` built from a clean checkout of commit
-f0d88ef (run ``signoff_run_2``), and 31ccbd5 adds only that run's record
-(``runs/signoff.csv``), the run records and the layout scripts' README,
-none of which is an input of a build step. The release bars were then
-applied to both levels at 31ccbd5 on the same build, one run a level, as
-the sign-off command refuses to write the record in a release run.
+Release 1.0 is commit f0d88ef, tagged ``v1.0``. ``make signoff
+SIGNOFF_RECORD=1`` built and signed off its layouts from a clean checkout
+of that commit (run ``signoff_run_2``). The release bars compare the
+figures with the committed record, and the sign-off command refuses to
+write the record in a release run, so they were applied at commit
+31ccbd5, which adds that run's record (``runs/signoff.csv``), the run
+records and the layout scripts' README and no input of a build step, on
+the same build, one run a level.
 
 1. make signoff
 ===============
@@ -160,5 +161,6 @@ reports/hold_report.rpt                 2,610  d0e481026961453b
 The DRC deck ran on a sample of windows, as the sign-off command draws
 them, and took the SRAMs, which have no layout in the kit, as their LEF
 pins. The top's IR drop is judged with its supplies fed over every M9
-pin, not from bumps. ``make signoff`` was not repeated at commit 31ccbd5
-itself, whose build inputs are those of f0d88ef.
+pin, not from bumps. ``make signoff`` was not repeated at commit 31ccbd5,
+whose build inputs are those of f0d88ef, and the release bars were not
+applied at f0d88ef, whose record holds the figures of ``signoff_run_1``.

@@ -19,18 +19,18 @@ of the north band, and the MBB regfiles under the write-data pins.
 
 ## Targets and results
 
-Release 1.0 is commit 31ccbd5, tagged `v1.0`. `make signoff` from a
-clean checkout of commit f0d88ef (run `signoff_run_2`, 2 h 58 min) rebuilt
+Release 1.0 is commit f0d88ef, tagged `v1.0`. `make signoff` from a
+clean checkout of that commit (run `signoff_run_2`, 2 h 58 min) rebuilt
 both levels with both ECO stages, and every one of its 13 lines passed:
 the whole sign-off command ended SIGNOFF PASS on the partition and on the
 top, with the outlines at RTL freeze as goals, and every own script,
 equivalence job and the hand-off passed. `signoff/pending` is empty. The
-release commit adds that run's record (`runs/signoff.csv`) and documents,
-none of them an input of a build step, and at that commit the sign-off
-command's release bars passed on both levels on the same build, SIGNOFF
-PASS with every figure within the record (`runs/release_1_0.rst`). Later
-commits bring the documents and run records to the release, and none of
-them changes an input of a build step.
+next commit, 31ccbd5, adds that run's record (`runs/signoff.csv`) and no
+input of a build step, and there the sign-off command's release bars
+passed on both levels on the same build, SIGNOFF PASS with every figure
+within the record (`runs/release_1_0.rst`). Later commits bring the
+documents and run records to the release, and none of them changes an
+input of a build step.
 
 The table gives each target of the specification against the measured
 figure, all from `signoff_run_2`. Sign-off figures are on its own
