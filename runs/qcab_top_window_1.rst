@@ -48,10 +48,11 @@ The failing outputs run from an SDFHx1 through an inverter, one or two
 hold cells (HB1 to HB3, RVT) and an output buffer. In the one-corner
 readings every one of them keeps hold at FF to spare: the failing 156
 ``mesh_wdat_data`` outputs hold 8.0 to 18.5 ps at FF (mean 14.2 ps). Their
-hold cells were added before routing and are more than the output hold
-needs once routed, so a faster threshold voltage on them gains setup at
-SS at a small cost in hold. ``mesh_wdat_data[247]``'s HB3 moved to SLVT gains 32.9 ps at
-SS and costs 6.7 ps at FF.
+hold cells leave more than the output hold needs on the routed layout,
+and the flow's own reading, with its larger credit, sees 23.7 ps at
+``mesh_wdat_data[247]``. A faster threshold voltage on them therefore gains
+setup at SS at a small cost in hold: ``mesh_wdat_data[247]``'s HB3 moved to
+SLVT gains 32.9 ps at SS and costs 6.7 ps at FF.
 
 2. The stage
 ============
