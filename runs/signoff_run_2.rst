@@ -102,4 +102,10 @@ The DRC deck ran on a sample of windows, 36 of the partition's 168 and
 top it took the SRAMs, which have no layout in the kit, as their LEF pins.
 The release bars are applied in a run of their own, because the sign-off
 command refuses to write the record in a release run
-(``runs/release_1_0.rst``).
+(``runs/release_1_0.rst``). A first try at commit 71f92a3 asked for both
+and ended after its build (918 s) with::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+It was stopped there, and ``make signoff`` now refuses the two together
+(commit f0d88ef).
