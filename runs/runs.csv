@@ -45,3 +45,4 @@ signoff_run_2,both,signoff,5.2,,1.2,,0,16986,111606,make signoff from a clean cl
 release_1_0_qcab_port,qcab_port,release,19.2,,7.6,,0,10200,45544,signoff run --release at 31ccbd5 on the build of signoff_run_2: SIGNOFF PASS (27 passed) in 2951 s
 release_1_0_qcab_top,qcab_top,release,5.2,,1.2,,0,16986,111606,signoff run --release at 31ccbd5 on the build of signoff_run_2: SIGNOFF PASS (29 passed) in 3486 s
 signoff_try_71f92a3,both,signoff,,,,,,,,make signoff with SIGNOFF_RECORD=1 and SIGNOFF_RELEASE=1 from a clean clone of 71f92a3: build passed in 918 s; SIGNOFF ERROR at the partition (record and release refused together); stopped
+ci_trial_8,both,ci,,,,,0,,,25 passed 0 failed in about 1420 s from a clean clone of 4e236d5 (release documents)

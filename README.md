@@ -97,8 +97,8 @@ Closed in release 1.0:
   (`runs/hold_report_1.rst`), the buffer census of the top
   (`runs/qcab_top_buffers_1.rst`), and the hand-off views with their
   read-backs.
-- CI (`make ci`) on a fresh checkout, 25 checks (`ci_trial_7` in
-  `runs/runs.csv`).
+- CI (`make ci`) on a fresh checkout, 25 checks, passed at f0d88ef and at
+  4e236d5 (`ci_trial_7` and `ci_trial_8` in `runs/runs.csv`).
 
 Open, none of them a pending item of sign-off:
 
