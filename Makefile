@@ -84,6 +84,9 @@ qcab_top_MACRO_LEFS   := $(SRAM_LEFS) $(PORT_VIEWS)/qcab_port.lef
 qcab_top_MACRO_LIBS   := $(SRAM_LIBS) $(PORT_VIEWS)/qcab_port_ss.lib
 qcab_top_SYNTH_LIBS   := $(SRAM_LIBS)
 qcab_top_MAX_LAYER    := M7
+# The band's long buses route on M4 to M7, so placement and repair
+# estimate signal wires from M4 and M5.
+qcab_top_WIRE_LAYERS  := M4 M5
 qcab_top_SCAN_EXCLUDE := $(qcab_port_SCAN_EXCLUDE)
 qcab_top_PICTURE_UNITS := u_port0 u_port1 u_port2 u_port3 u_rob u_mbb u_order u_req_arb
 
@@ -202,6 +205,7 @@ layout_env = DESIGN=$(1) \
     MIN_ROUTING_LAYER=M2 \
     MIN_CLOCK_LAYER=M4 \
     MAX_ROUTING_LAYER=$($(1)_MAX_LAYER) \
+    $(if $($(1)_WIRE_LAYERS),SIGNAL_WIRE_LAYERS='$($(1)_WIRE_LAYERS)') \
     DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
     SCAN_EXCLUDE='$($(1)_SCAN_EXCLUDE)' \
     REPORT_DIR=$(BUILD)/$(1)/reports

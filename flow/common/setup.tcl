@@ -44,6 +44,13 @@ read_sdc $::env(SDC_FILE)
 # Wires, from the platform's fitted values
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Signal wires of a level whose long nets run on the upper layers are
+# estimated from those layers. The platform's signal value is that of M3,
+# about three times the resistance of M6 and M7.
+if {[info exists ::env(SIGNAL_WIRE_LAYERS)]} {
+    set_wire_rc -signal -layers $::env(SIGNAL_WIRE_LAYERS)
+}
+
 # Routing layers, once the floorplan has made tracks
 if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     set_routing_layers \

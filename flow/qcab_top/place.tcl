@@ -259,22 +259,71 @@ anchor_edge $link_entries south $gap_top
 puts "place: [llength $link_buffers] link port buffers put under the partitions"
 
 # ------------------------------------------------------------------
+# ROB centre register
+# ------------------------------------------------------------------
+# The centre register selects a line from the read registers of the two
+# banks, which stand at the two ends of the band. Left to the placer it
+# went next to bank 1, and bank 0's lines crossed 290 um of the band. It
+# is held in a box midway between the banks' inner edges, under the MBB,
+# so that each bank's line runs about half the band.
+
+set centre_half_width 25.0
+set centre_y0         152.0
+set centre_y1         200.0
+set bank0_east 0
+set bank1_west [$die xMax]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {[string match "*u_rob_bank0_sram*" [$inst getName]]} {
+        set bank0_east [expr {max($bank0_east, [[$inst getBBox] xMax])}]
+    } elseif {[string match "*u_rob_bank1_sram*" [$inst getName]]} {
+        set bank1_west [expr {min($bank1_west, [[$inst getBBox] xMin])}]
+    }
+}
+set centre_x [expr {($bank0_east + $bank1_west) / 2.0 / $dbu}]
+set centre_region [odb::dbRegion_create $block rob_centre]
+odb::dbBox_create $centre_region \
+    [expr {round(($centre_x - $centre_half_width) * $dbu)}] [expr {round($centre_y0 * $dbu)}] \
+    [expr {round(($centre_x + $centre_half_width) * $dbu)}] [expr {round($centre_y1 * $dbu)}]
+set centre_group [odb::dbGroup_create $centre_region rob_centre]
+set centre_count 0
+foreach inst [$block getInsts] {
+    if {[string match "u_rob.centre_data*" [$inst getName]]} {
+        $centre_group addInst $inst
+        incr centre_count
+    }
+}
+puts [format "place: %d ROB centre registers held within %.1f um of x = %.1f um" \
+    $centre_count $centre_half_width $centre_x]
+
+# ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
 # Partitions and SRAMs stay where the floorplan put them (FIRM). The
 # band is about a fifth full, and a target density of 0.5 spreads its
 # crossbar logic over more tracks than 0.6 does (2.9% of the die over
 # capacity at global routing, against 7.3%).
+#
+# Timing-driven placement keeps its weights but leaves the netlist alone.
+# Its own buffering, on the platform's M3 wire estimate, put 34,600
+# repeaters on the band's buses, many of them chains of BUFx2 that
+# repair later kept for their delay.
 
-global_placement -timing_driven -density 0.5
+global_placement -timing_driven -density 0.5 -keep_resize_below_overflow 0
 foreach blockage $channel_blockages {
     odb::dbBlockage_destroy $blockage
 }
 dict for {register flag} $anchored {
     $register setPlacementStatus PLACED
 }
+
+# Electrical repair keeps a fifth of each slew and load limit in hand for
+# the routed wires. Without it the routed top broke its limits on about
+# 1,300 pins and missed hold at FF.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 
 # Timing repair

@@ -34,15 +34,45 @@ set_propagated_clock [all_clocks]
 # ahead of it.
 set before [instance_names]
 
-# Electrical repair runs only where the global routes break a slew, load
-# or fanout limit. Run on every net, it also buffered about 21,000 nets
-# that cross or enter the partitions and SRAMs to edges sharper than any
-# limit asks, which took the top past 80,000 buffers.
+# Electrical repair runs only on the nets whose global routes break a
+# slew, load or fanout limit, and every other net is held by dont_touch.
+# Run on every net, it also buffered 21,000 to 49,000 nets that cross or
+# enter the partitions and SRAMs to edges sharper than any limit asks.
 set limits_broken [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
                          [sta::max_fanout_violation_count]}]
 puts "route: $limits_broken slew, load and fanout violations on the global routes"
 if {$limits_broken > 0} {
+    with_output_to_variable violators {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators
+    }
+    set broken_nets {}
+    foreach line [split $violators "\n"] {
+        set name [lindex $line 0]
+        if {$name eq ""} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0} {
+            set pin [get_ports -quiet $name]
+        }
+        if {[llength $pin] == 1} {
+            foreach net [get_nets -quiet -of_objects $pin] {
+                if {![catch {get_full_name $net} net_name]} {
+                    dict set broken_nets $net_name 1
+                }
+            }
+        }
+    }
+    set held_nets {}
+    foreach net [get_nets -hierarchical *] {
+        if {![dict exists $broken_nets [get_full_name $net]]} {
+            lappend held_nets $net
+        }
+    }
+    puts "route: electrical repair on [dict size $broken_nets] nets, [llength $held_nets] held"
+    set_dont_touch $held_nets
     repair_design
+    unset_dont_touch $held_nets
 }
 repair_timing -setup
 
