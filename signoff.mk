@@ -23,7 +23,9 @@
 
 SIGNOFF_OUT      := $(BUILD)/signoff_run
 SIGNOFF_VERDICTS := $(SIGNOFF_OUT)/verdicts.txt
-SIGNOFF_JOBS     ?= 4
+# The partition's run goes beside the own scripts, the top's alone.
+SIGNOFF_JOBS_qcab_port ?= 4
+SIGNOFF_JOBS_qcab_top  ?= 8
 SIGNOFF_RECORD   ?= 0
 SIGNOFF_RELEASE  ?= 0
 
@@ -32,12 +34,13 @@ $(error SIGNOFF_RECORD=1 and SIGNOFF_RELEASE=1 go in runs of their own)
 endif
 
 # Own scripts on the final layouts, and the keys that each judges
-SIGNOFF_SCRIPTS := flat-timing clock-skew hold-report slvt-share scan-shift four-state shift-paths \
-                   equiv-qcab_port equiv-qcab_top
+SIGNOFF_SCRIPTS := flat-timing clock-skew hold-report slvt-share buffer-census scan-shift four-state \
+                   shift-paths equiv-qcab_port equiv-qcab_top
 SIGNOFF_KEYS_flat-timing := flat_timing hold_tt
 SIGNOFF_KEYS_clock-skew  := clock_skew_flat clock_offset
 SIGNOFF_KEYS_hold-report := hold_repair_share
 SIGNOFF_KEYS_slvt-share  := slvt_share
+SIGNOFF_KEYS_buffer-census := repeaters
 
 SIGNOFF_LINES := build $(addprefix signoff-,$(LEVELS)) handoff $(SIGNOFF_SCRIPTS)
 
@@ -81,7 +84,7 @@ SIGNOFF_RECORD_FLAG  := $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 SIGNOFF_RELEASE_FLAG := $(if $(filter 1,$(SIGNOFF_RELEASE)),--release)
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
-	$(call signoff_verdict,signoff-$*,signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD_FLAG) $(SIGNOFF_RELEASE_FLAG) \
+	$(call signoff_verdict,signoff-$*,signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_RECORD_FLAG) $(SIGNOFF_RELEASE_FLAG) \
 	    && tail -1 $(SIGNOFF_OUT)/signoff-$*.log | grep -q '^SIGNOFF PASS',)
 	@grep -E '^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)' $(SIGNOFF_OUT)/signoff-$*.log | tail -1 | sed 's/^/    /'
 
@@ -91,6 +94,7 @@ signoff-scripts:
 	$(call signoff_verdict,clock-skew,$(MAKE) --no-print-directory clock-skew,$(SIGNOFF_KEYS_clock-skew))
 	$(call signoff_verdict,hold-report,$(MAKE) --no-print-directory hold-share,$(SIGNOFF_KEYS_hold-report))
 	$(call signoff_verdict,slvt-share,$(MAKE) --no-print-directory slvt-share,$(SIGNOFF_KEYS_slvt-share))
+	$(call signoff_verdict,buffer-census,$(MAKE) --no-print-directory buffer-census,$(SIGNOFF_KEYS_buffer-census))
 	$(call signoff_verdict,scan-shift,$(MAKE) --no-print-directory scan-shift,)
 	$(call signoff_verdict,four-state,$(MAKE) --no-print-directory four-state,)
 	$(call signoff_verdict,shift-paths,$(MAKE) --no-print-directory shift-paths,)

@@ -8,6 +8,10 @@ CENSUS_DIR    := $(BUILD)/census
 CENSUS_LAYOUT := $(BUILD)/qcab_top/layout
 CENSUS_STAGES := 1_floorplan 2_pdn 3_scan 4_place 5_scan_stitch 5_grt 6_cts 7_route 8_eco 9_window final
 
+# Most buffers, inverters and delay cells in the final top, a target of
+# release 1.1
+CENSUS_LIMIT := 50000
+
 # Commands of the placement stage after which the replay writes names
 CENSUS_COMMANDS := buffer_ports global_placement repair_design repair_timing
 
@@ -31,5 +35,5 @@ buffer-census: $(CENSUS_LAYOUT)/final.odb
 	    timeout $(CHECK_TIMEOUT) $(LAYOUT) -exit flow/census/census_steps.tcl > $(CENSUS_DIR)/replay.log 2>&1 \
 	    || { tail -20 $(CENSUS_DIR)/replay.log; exit 1; }
 	@$(PYTHON_EXE) flow/census/census.py --synth $(BUILD)/qcab_top/synth/synth.v --folder $(CENSUS_DIR) \
-	    --stages '$(CENSUS_STAGES)' > $(CENSUS_DIR)/census.rpt
+	    --stages '$(CENSUS_STAGES)' --limit $(CENSUS_LIMIT) > $(CENSUS_DIR)/census.rpt
 	@cat $(CENSUS_DIR)/census.rpt

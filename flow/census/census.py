@@ -97,6 +97,7 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--stages", required=True)
     parser.add_argument("--top", default="qcab_top")
+    parser.add_argument("--limit", type=int, help="most repeaters allowed in the final layout")
     args = parser.parse_args()
 
     stages = args.stages.split()
@@ -236,6 +237,12 @@ def main():
           (len(synth_repeaters), sum(survived.values())))
     for cls, count in survived.most_common():
         print("  %-16s %6d" % (cls, count))
+
+    # Verdict
+    if args.limit is not None:
+        word = "PASS" if total_count <= args.limit else "FAIL"
+        print("\n%s repeaters %d (%s, %s, limit %d)" %
+              (word, total_count, args.top, stages[-1], args.limit))
 
 
 if __name__ == "__main__":
