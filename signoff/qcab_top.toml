@@ -102,3 +102,15 @@ reason = "registers are 32-bit words, so the byte address bits are ignored"
 what   = "latch"
 names  = ["*lockup*"]
 reason = "lockup latches (DLLx1) follow every change of clock tree in a chain"
+
+# ------------------------------------------------------------------
+# Area and power of release 1.1
+# ------------------------------------------------------------------
+# Release 1.0 gave 16,986 um2 of standard cells and 279.7 mW.
+[[goal]]
+figure = "cell_area_um2"
+max    = 15900
+
+[[goal]]
+figure = "power_mw"
+max    = 262
