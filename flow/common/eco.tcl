@@ -33,6 +33,71 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------
+# Limits on the extracted wires
+# ------------------------------------------------------------------
+# Nets whose extracted wires break a slew or load limit are repaired
+# alone, with every other net held by dont_touch, and routed again.
+# Global routing can read a long net under the limit that its detailed
+# route then breaks.
+
+set limits_broken [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $limits_broken pins over a slew or load limit on the extracted wires"
+if {$limits_broken > 0} {
+    with_output_to_variable violators {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    set broken_nets {}
+    foreach line [split $violators "\n"] {
+        set name [lindex $line 0]
+        if {$name eq ""} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0} {
+            set pin [get_ports -quiet $name]
+        }
+        if {[llength $pin] == 1} {
+            foreach net [get_nets -quiet -of_objects $pin] {
+                if {![catch {get_full_name $net} net_name]} {
+                    dict set broken_nets $net_name 1
+                }
+            }
+        }
+    }
+    set held_nets {}
+    foreach net [get_nets -hierarchical *] {
+        if {![dict exists $broken_nets [get_full_name $net]]} {
+            lappend held_nets $net
+        }
+    }
+    puts "eco: electrical repair on [dict size $broken_nets] nets: [dict keys $broken_nets]"
+
+    set fill_cells {}
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        foreach flavour {L R SL} {
+            lappend fill_cells ${cell}_ASAP7_75t_$flavour
+        }
+    }
+    set_dont_touch $held_nets
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    detailed_placement
+    global_route -end_incremental
+    unset_dont_touch $held_nets
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $report_dir/${stage}_limits_drc.rpt
+
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $output.spef
+    read_spef $output.spef
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    puts "eco: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] pins over a limit after the repair"
+}
+
+# ------------------------------------------------------------------
 # Helpers
 # ------------------------------------------------------------------
 
