@@ -69,8 +69,10 @@ Trial  Change against release 1.0                       Placed  Clock   Final   
 7      6 without 1                                      52,027  58,060  65,821  17,001  +0.1    +11.9  +5.8
 8      6 with three tenths in hand                      49,672  56,043  62,812  16,587  -13.9   +12.1  -19.0
 9      6 with a fifth in hand at the clock stage too    -       54,742  -       -       -       -      -
-10     6, and the nets within a fifth of the slew       48,595  54,779  RESULT  RESULT  RESULT  RESULT RESULT
+10     6, and the nets within a fifth of the slew       48,595  54,779  59,332  16,523  +3.1    +14.8  -2.0
        limit on global routes repaired
+11     6, and the nets that break a limit on the        48,595  54,779  59,462  16,760  +4.4    +14.8  +2.2
+       extracted wires repaired in the ECO stage
 =====  ===============================================  ======  ======  ======  ======  ======  =====  =====
 
 Trial 3 was stopped in detailed routing after its route stage had added
@@ -95,8 +97,16 @@ Sign-off on the trial 6 database (``--only slack,electrical``) met setup
 by 8.9 ps and hold by 2.3 ps, and failed the slew limit on three pins, each
 the far end of a ROB line of about 160 um from a BUFx4 to the centre
 register's select (``remap292909/A1`` at 364.7 ps against 320 ps). Global
-routing had read those nets under the limit. Trial 10 repairs every net
-that global routing reads within a fifth of the 320 ps limit.
+routing had read those nets under the limit. Trial 10 repaired every net
+that global routing read within a fifth of the 320 ps limit (10 nets, 76
+buffers). The routes that followed moved enough to leave a mesh output
+2.0 ps short of hold at FF in the window stage's one-corner reading, so
+trial 10 was not taken. Trial 11 keeps trial 6 up to routing and repairs,
+in the ECO stage, only the nets whose extracted wires break a slew or load
+limit, with every other net held by dont_touch, and routes them again. It
+found six pins over the limit on six nets, resized 9 cells and inserted 21
+buffers in 8 nets, routed them with no violation and left no pin over a
+limit. Release 1.1 is trial 11.
 
 3. Power
 ========

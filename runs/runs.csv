@@ -46,3 +46,14 @@ release_1_0_qcab_port,qcab_port,release,19.2,,7.6,,0,10200,45544,signoff run --r
 release_1_0_qcab_top,qcab_top,release,5.2,,1.2,,0,16986,111606,signoff run --release at 31ccbd5 on the build of signoff_run_2: SIGNOFF PASS (29 passed) in 3486 s
 signoff_try_71f92a3,both,signoff,,,,,,,,make signoff with SIGNOFF_RECORD=1 and SIGNOFF_RELEASE=1 from a clean clone of 71f92a3: build passed in 918 s; SIGNOFF ERROR at the partition (record and release refused together); stopped
 ci_trial_8,both,ci,,,,,0,,,25 passed 0 failed in about 1420 s from a clean clone of 4e236d5 (release documents)
+qcab_top_area_1_t1,qcab_top,final,3.5,0,4.6,,,17245,114867,signal wire estimate from M4 and M5: 60128 repeaters placed and 70182 final against 66908 (runs/qcab_top_area_1.rst)
+qcab_top_area_1_t2,qcab_top,final,-2.5,-2.5,1.4,,,17242,112564,t1 and the ROB centre register midway between the banks: 67809 repeaters
+qcab_top_area_1_t3,qcab_top,7_route,,,,,,,,t2 without buffering inside global placement: 48479 repeaters placed; electrical repair on every global route added 48710 buffers; stopped in detailed routing
+qcab_top_area_1_t4,qcab_top,final,-12.1,-67.9,-5.1,,,16379,108753,t3 without the wire estimate and with repair on global routes by net: 63937 repeaters; ECO rounds undone; fails setup and hold
+qcab_top_area_1_t5,qcab_top,final,4.4,0,0.6,,,16938,106985,t3 with repair on global routes by net: 62280 repeaters; 3 slew violations on extracted wires
+qcab_top_area_1_t6,qcab_top,final,4.5,0,2.2,,,16758,104154,t5 with a fifth of each slew and load limit in hand at placement: 59440 repeaters; sign-off slack passed (+8.9 / +2.3 ps) and electrical failed on 3 pins
+qcab_top_area_1_t7,qcab_top,final,0.1,0,5.8,,,17001,110538,t6 without the wire estimate: 65821 repeaters
+qcab_top_area_1_t8,qcab_top,final,-13.9,-292.7,-19.0,,,16587,107507,t6 with three tenths of each limit in hand: 62812 repeaters; fails setup and hold
+qcab_top_area_1_t9,qcab_top,7_route,,,-7.8,,,,,t6 with a fifth in hand at the clock stage too: routed hold -7.8 ps at FF; stopped
+qcab_top_area_1_t10,qcab_top,final,3.1,0,-2.0,,,16523,104046,t6 with nets within a fifth of the slew limit repaired on global routes: 59332 repeaters; mesh output hold -2.0 ps at FF one corner a session; not taken
+qcab_top_area_1_t11,qcab_top,final,4.4,0,2.2,,,16760,104176,t6 with the ECO stage repairing nets over a limit on extracted wires: 59462 repeaters; taken for release 1.1
