@@ -905,6 +905,11 @@ South strip                               per-port request, completion and first
 West end of the south strip               AXI4-Lite block, clock divider, reset synchronizers
 ========================================  ====================================================================
 
+The ROB's centre register is held in a box midway between the banks' inner
+edges, 50 um wide about x = 252.9 um and from y = 152 to 200 um, under the
+MBB. The placer otherwise put it beside bank 1, and bank 0's read lines
+crossed about 290 um of the band.
+
 The macros stand as in the following table at revision 1303d1e, in um.
 
 ==============================  ===================  ==============================
