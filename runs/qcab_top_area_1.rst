@@ -134,6 +134,23 @@ or not. Gating each macro's clock with its own enable is the change that
 can, and it is an RTL and clock-plan change that this release does not
 make.
 
+The activity that sign-off's power check simulated gives the duty of the
+enables, which bounds what such gating saves. The table gives it with the
+clock-pin power that would remain, before the clock gates' own power.
+
+==================  =================  ===========  ===========
+Macros              Enable high        Now          Gated
+==================  =================  ===========  ===========
+MBB regfiles        read 56.5%,        59.6 mW      33.7 mW
+                    write 56.5%
+ROB bank 0 SRAMs    70.6%              15.1 mW      10.7 mW
+ROB bank 1 SRAMs    49.1%              15.1 mW      7.4 mW
+Total                                  89.9 mW      51.8 mW
+==================  =================  ===========  ===========
+
+About 38 mW would go, which puts the top near 243 mW with the partitions
+as they are.
+
 4. Failed and not checked
 =========================
 
