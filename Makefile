@@ -329,9 +329,16 @@ TOP_FINAL  := $(TOP_LAYOUT)/final
 WINDOW_SETUP_TARGET := 3
 WINDOW_HOLD_FLOOR   := 3
 WINDOW_WORK         := $(TOP_LAYOUT)/9_window_work
+
+# Partition branch buffers that go to SLVT in the same stage, which
+# brings that partition's registers earlier against the south-strip
+# registers that face them (runs/qcab_top_branches_2.rst).
+WINDOW_FAST_BRANCHES := partition_clock_3
+
 WINDOW_SS_ENV = $(call layout_env,qcab_top) SDC_FILE=$(basename $(qcab_top_SDC))_func.sdc \
     WINDOW_SPEF=$(TOP_LAYOUT)/8_eco.spef WINDOW_WORK=$(WINDOW_WORK) \
     WINDOW_SETUP_TARGET=$(WINDOW_SETUP_TARGET) WINDOW_HOLD_FLOOR=$(WINDOW_HOLD_FLOOR) \
+    WINDOW_FAST_BRANCHES='$(WINDOW_FAST_BRANCHES)' \
     LAYOUT_STAGE=9_window LAYOUT_OUTPUT=$(TOP_LAYOUT)/9_window
 WINDOW_FF_ENV = $(WINDOW_SS_ENV) CORNERS=ff LIBS_FF='$(LIBS_FF)' \
     MACRO_LIBS_FF='$(SRAM_LIBS) $(PORT_VIEWS)/qcab_port_ff.lib'

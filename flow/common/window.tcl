@@ -241,10 +241,30 @@ switch $step {
                 incr restored
             }
         }
+        # Partition branch buffers to SLVT
+        set branch_rows {}
+        foreach name $::env(WINDOW_FAST_BRANCHES) {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "window: no branch buffer $name"
+            }
+            set old_master [[$inst getMaster] getName]
+            if {![regsub {_ASAP7_75t_(L|R)$} $old_master {_ASAP7_75t_SL} new_master]} {
+                error "window: branch buffer $name is $old_master, not LVT or RVT"
+            }
+            $inst setDoNotTouch 0
+            $inst swapMaster [[ord::get_db] findMaster $new_master]
+            $inst setDoNotTouch 1
+            lappend branch_rows "$name $old_master -> $new_master"
+        }
+
         set report [open $report_dir/9_window_hold.rpt w]
         puts $report "hold floor $floor ps at FF, $restored swaps taken back"
         foreach row $rows {
             puts $report "  $row"
+        }
+        foreach row $branch_rows {
+            puts $report "branch buffer $row"
         }
         foreach {delay check} {max setup min hold} {
             set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] 0]
