@@ -2,7 +2,7 @@
 # handoff.mk        Hand-off views of both levels for chip integration
 # ------------------------------------------------------------------
 
-.PHONY: handoff handoff-reports handoff-readback handoff-fault
+.PHONY: handoff handoff-reports handoff-readback handoff-fault handoff-margins
 
 HANDOFF_DIR     ?= $(BUILD)/handoff
 HANDOFF_WORK    := $(BUILD)/handoff_work
@@ -286,3 +286,25 @@ handoff-fault: $(HANDOFF_DIR)/qcab_port/qcab_port_func_ss.sdc
 	grep -q "port '$(HANDOFF_FAULT_NAME)' not found" $(HANDOFF_FAULT_DIR)/readback.log \
 	    || { echo "FAIL handoff-fault: no unfound $(HANDOFF_FAULT_NAME) (log $(HANDOFF_FAULT_DIR)/readback.log)"; exit 1; }; \
 	echo "PASS handoff-fault: failed as expected"; grep -E 'not found|FAIL' $(HANDOFF_FAULT_DIR)/readback.log | sed 's/^/    /'
+
+# ------------------------------------------------------------------
+# Port margins of the top
+# ------------------------------------------------------------------
+
+# Worst setup and hold slack of each port group of the top, with the
+# hand-off SDC of each mode at SS and FF, for the integration notes
+HANDOFF_MARGIN_CASES := func_ss func_ff shift_ss shift_ff
+
+handoff-margins: $(foreach case,$(HANDOFF_MARGIN_CASES),$(HANDOFF_DIR)/qcab_top/qcab_top_$(case).sdc)
+	@for case in $(HANDOFF_MARGIN_CASES); do \
+	    corner=$${case#*_}; \
+	    case $$corner in ss) libs='$(LIBS_SS) $(call handoff_macro_libs,qcab_top,ss)';; \
+	                      ff) libs='$(LIBS_FF) $(call handoff_macro_libs,qcab_top,ff)';; esac; \
+	    HANDOFF_LIBS="$$libs" HANDOFF_ODB=$(TOP_FINAL).odb HANDOFF_SPEF=$(TOP_FINAL).spef \
+	        HANDOFF_SDC=$(HANDOFF_DIR)/qcab_top/qcab_top_$$case.sdc \
+	        HANDOFF_OUTPUT=$(HANDOFF_WORK)/qcab_top/margins_$$case.txt \
+	        timeout $(HANDOFF_TIMEOUT) $(LAYOUT) -exit $(HANDOFF_SCRIPTS)/port_margins.tcl \
+	        > $(HANDOFF_WORK)/qcab_top/margins_$$case.log 2>&1 \
+	        || { tail -20 $(HANDOFF_WORK)/qcab_top/margins_$$case.log; exit 1; }; \
+	    echo "== $$case (ps)"; cat $(HANDOFF_WORK)/qcab_top/margins_$$case.txt; \
+	done | tee $(HANDOFF_DIR)/qcab_top/qcab_top_port_margins.rpt
