@@ -6,7 +6,7 @@
 Release 1.0 of Quetzal-CAB
 ===========================
 
-Release 1.0 is commit f0d88ef, tagged ``v1.0``. ``make signoff
+Release 1.0 is commit f0d88ef. ``make signoff
 SIGNOFF_RECORD=1`` built and signed off its layouts from a clean checkout
 of that commit (run ``signoff_run_2``). The release bars compare the
 figures with the committed record, and the sign-off command refuses to
