@@ -58,3 +58,4 @@ qcab_top_area_1_t9,qcab_top,7_route,,,-7.8,,,,,t6 with a fifth in hand at the cl
 qcab_top_area_1_t10,qcab_top,final,3.1,0,-2.0,,,16523,104046,t6 with nets within a fifth of the slew limit repaired on global routes: 59332 repeaters; mesh output hold -2.0 ps at FF one corner a session; not taken
 qcab_top_area_1_t11,qcab_top,final,4.4,0,2.2,,,16760,104176,t6 with the ECO stage repairing nets over a limit on extracted wires: 59462 repeaters; taken for release 1.1
 ci_trial_9,both,ci,,,,,0,,,24 passed 1 failed in 2005 s from a clean clone of 7c756a4: clock-skew failed on u_port3's south-strip window (-53.6 ps against 50 ps); runs/qcab_top_branches_2.rst
+ci_trial_10,both,ci,,,,,0,,,25 passed 0 failed in 1708 s from a clean clone of e250a8f with an empty HOME (release 1.1 inputs)
