@@ -28,10 +28,12 @@ stands, and one marked "pending" is planned. Every testbench run marked
 "run" passes in both simulators used for the testbench, on the RTL of
 revision eb24bcd, at which the RTL is frozen. ``make model`` passes for
 both protocol models, the pipeline model at two and at three tags. Both
-levels pass the whole sign-off command in ``make signoff`` from a clean
-checkout (run ``signoff_run_2``), and the project's flat timing, skew,
-share, scan shift and shift-path checks pass on both final layouts in the
-same run. Runs named in a row are those that decided its fix.
+levels passed the whole sign-off command in ``make signoff`` from a clean
+checkout (run ``signoff_run_2``, release 1.0). In run ``signoff_run_3``
+(release 1.1, no RTL change) the partition passed, the top passed every
+check but its two release 1.1 goals of area and power, which are listed
+as open, and the project's flat timing, skew, share, scan shift and
+shift-path checks passed on both final layouts. Runs named in a row are those that decided its fix.
 
 .. list-table::
    :header-rows: 1

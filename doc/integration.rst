@@ -38,16 +38,15 @@ table whose source column names the build that gave it, as follows.
 Source                  Build
 ======================  ===========================================================================
 release build           the layouts that ``make signoff`` built from a clean checkout of commit
-                        f0d88ef (run ``signoff_run_2``): flow reports, own checks and hand-off
-                        views of both levels. Up to the top's ``8_eco`` they equal the layouts
-                        of commit 33e4c27, and the top's ``9_window`` then moved 344 cells to
-                        faster threshold voltages.
+                        e250a8f (run ``signoff_run_3``, release 1.1): flow reports, own checks
+                        and hand-off views of both levels. The partition's layout is that of
+                        release 1.0, byte for byte.
 sign-off                the whole sign-off command on both levels in the same run
-                        (``signoff_run_2``), SIGNOFF PASS at each
+                        (``signoff_run_3``)
 specification           a target or budget of the block specification, not a measurement
 ======================  ===========================================================================
 
-These are the figures of release 1.0.
+These are the figures of release 1.1.
 
 2. Outline and placement
 ========================
@@ -187,9 +186,9 @@ hierarchy, over the clock pins of the edge-triggered registers.
    * - ``cclk``
      - mesh PLL
      - 740.7 ps (1.35 GHz)
-     - 385.1 to 453.6 ps over 92,493 registers, mean 416.6 ps
-     - 408.3 ps at SS, 255.8 ps at FF, the arrival at the reference
-       register of the mesh budgets
+     - 375.0 to 448.9 ps over 92,493 registers, mean 418.9 ps
+     - 430.5 ps at SS, 252.9 ps at FF, the late arrival with the SDC's
+       derates at the reference register of the mesh budgets
    * - ``lclk0`` to ``lclk3``
      - link layer of port N
      - 1000.0 ps (1.0 GHz at most)
@@ -199,8 +198,8 @@ hierarchy, over the clock pins of the edge-triggered registers.
    * - PCLK (internal)
      - ``cclk`` divided by two
      - 1481.4 ps
-     - 404.6 to 408.9 ps from the ``cclk`` pin over 142 registers
-     - 405.9 ps at SS, 246.3 ps at FF, at the reference register of the
+     - 399.5 to 414.3 ps from the ``cclk`` pin over 142 registers
+     - 425.6 ps at SS, 248.6 ps at FF, late with derates, at the reference register of the
        AXI budgets, to be met by the AXI master's ``cclk`` registers
    * - every clock pin, ``shift`` only
      - tester
@@ -263,15 +262,15 @@ figures are given in the following table, at SS without derates.
 =====================================================  ====================  ==================  ==============
 Item                                                   Measured              Target              Source
 =====================================================  ====================  ==================  ==============
-CCLK skew across the hierarchy                         68.5 ps               at most 120 ps      release build
+CCLK skew across the hierarchy                         73.9 ps               at most 120 ps      release build
 CCLK skew within each partition                        26.5 ps               at most 60 ps       release build
 LCLK skew within each partition                        6.6 ps                at most 60 ps       release build
-CCLK / LCLK / PCLK insertion                           453.6 / 255.0 /       650 / 650 /         release build
-                                                       408.9 ps              450 ps
-South-strip registers less partition registers         -44.3 to +31.7 ps     within 50 ps        release build
-SRAM clock pins against the mean CCLK register         29.8 to 61.3 ps       25 to 75 ps early   release build
+CCLK / LCLK / PCLK insertion                           448.9 / 255.0 /       650 / 650 /         release build
+                                                       414.3 ps              450 ps
+South-strip registers less partition registers         -45.6 to +36.6 ps     within 50 ps        release build
+SRAM clock pins against the mean CCLK register         42.4 to 68.3 ps       25 to 75 ps early   release build
                                                        early
-PCLK registers less the CCLK registers they meet       -24.6 to +8.9 ps      within about 50 ps  release build
+PCLK registers less the CCLK registers they meet       -27.1 to +5.2 ps      within about 50 ps  release build
 =====================================================  ====================  ==================  ==============
 
 5. Resets
@@ -438,16 +437,16 @@ Item                               Count  Power         IR drop VDD / VSS   Budg
 =================================  =====  ============  ==================  =================  ==============
 ``qcab_port``, from its M6 pins    4      20.89 mW      0.238% / 0.246%     1.0%               sign-off
                                           each
-``qcab_top``, from its M9 pins     1      279.7 mW in   1.380% / 1.580%     2.0%               sign-off
+``qcab_top``, from its M9 pins     1      280.7 mW in   1.385% / 1.578%     2.0%               sign-off
                                           all
-Block, worst partition cell        1                    1.618% / 1.826%     3.0%               sign-off
+Block, worst partition cell        1                    1.623% / 1.824%     3.0%               sign-off
                                                         (sum)
 ``fakeram_256x128``                8      2.5 mW each   not reported        in the top's 2.0%  specification
 ``fakeregfile_128x64``             8      1.5 mW each   not reported        in the top's 2.0%  specification
 Block supply current at 0.70 V     1      about 0.40 A                                         sign-off
 =================================  =====  ============  ==================  =================  ==============
 
-The top's 279.7 mW include the four partitions at their own 20.89 mW and
+The top's 280.7 mW include the four partitions at their own 20.89 mW and
 the macros at the specification's figures. The block's drop is the sum of
 the two levels' worst drops, and its current is the top's power divided by
 the typical supply.
@@ -605,7 +604,8 @@ one register and a buffer at each pin.
 
 The worst slack left at each port group is given in the following tables,
 read by the layout tool on the release build's top with the partition's
-Liberty views and the hand-off SDC of each mode and corner. Setup is read at SS and
+Liberty views and the hand-off SDC of each mode and corner
+(``make handoff-margins``). Setup is read at SS and
 hold at SS and FF. The layout tool reads a CCLK output about 30 ps worse
 for setup than sign-off (section 11).
 
@@ -615,17 +615,17 @@ The functional mode is given in the following table.
 Port group                                         Setup SS     Hold SS      Hold FF      Source
                                                    (ps)         (ps)         (ps)
 =================================================  ===========  ===========  ===========  ==============
-``mesh_req_rd_*``, ``mesh_req_wr_*`` outputs       +8.0         +53.8        +12.4        release build
-Mesh credit inputs (``*_crd``)                     +6.3         +110.6       +67.3        release build
-``mesh_wdat_*`` outputs                            +3.0         +50.6        +2.8         release build
-``mesh_rsp_*`` inputs                              +3.1         +63.4        +46.5        release build
-``mesh_rsp_rd_crd``, ``mesh_rsp_wr_crd``           +5.0         +80.8        +12.3        release build
-Link inputs, all four ports                        +136.5       +96.6        +20.5        release build
-Link outputs, all four ports                       +120.5       +311.7       +177.0       release build
-AXI inputs                                         +308.8       +48.9        +11.3        release build
-AXI outputs                                        +527.5       +100.8       +45.7        release build
-``pclk_phase``                                     +180.9       +84.1        +35.5        release build
-Reset pins (bound of 740.7 ps)                     +349.7       none         none         release build
+``mesh_req_rd_*``, ``mesh_req_wr_*`` outputs       +22.0        +64.3        +13.1        release build
+Mesh credit inputs (``*_crd``)                     +6.8         +97.6        +59.5        release build
+``mesh_wdat_*`` outputs                            +3.4         +60.4        +6.3         release build
+``mesh_rsp_*`` inputs                              +3.8         +66.2        +44.9        release build
+``mesh_rsp_rd_crd``, ``mesh_rsp_wr_crd``           +6.2         +73.8        +13.4        release build
+Link inputs, all four ports                        +136.7       +96.7        +20.6        release build
+Link outputs, all four ports                       +120.6       +309.4       +175.2       release build
+AXI inputs                                         +213.1       +67.0        +21.6        release build
+AXI outputs                                        +526.4       +100.8       +43.8        release build
+``pclk_phase``                                     +148.3       +75.2        +36.0        release build
+Reset pins (bound of 740.7 ps)                     +458.9       none         none         release build
 =================================================  ===========  ===========  ===========  ==============
 
 The scan shift mode is given in the following table.
@@ -634,13 +634,13 @@ The scan shift mode is given in the following table.
 Port group                                         Setup SS     Hold SS      Hold FF      Source
                                                    (ps)         (ps)         (ps)
 =================================================  ===========  ===========  ===========  ==============
-Mesh outputs                                       +2,621       +85.5        +32.8        release build
-Mesh inputs                                        +2,616       +25.0        +6.5         release build
-Link inputs / outputs                              +2,450       +96.6        +20.5        release build
-AXI inputs                                         +2,459       +64.2        +7.3         release build
-AXI outputs, ``pclk_phase``                        +2,655       +57.8        +28.7        release build
-``scan_in``                                        +2,491       +53.5        +18.3        release build
-``scan_out``                                       +81.1        +2,423       +2,421       release build
+Mesh outputs                                       +2,619       +67.3        +35.8        release build
+Mesh inputs                                        +2,616       +26.7        +4.5         release build
+Link inputs / outputs                              +2,451       +96.6        +20.5        release build
+AXI inputs                                         +2,356       +80.8        +20.8        release build
+AXI outputs, ``pclk_phase``                        +2,659       +59.1        +23.6        release build
+``scan_in``                                        +2,524       +74.0        +16.5        release build
+``scan_out``                                       +84.5        +2,420       +2,429       release build
 =================================================  ===========  ===========  ===========  ==============
 
 The hand-off SDC of each corner names the reference register nearest
@@ -653,15 +653,15 @@ mesh output hold at FF are given in the following table.
 =========================================================  ==========================  ==============
 Reading                                                    Worst mesh output hold, FF  Source
 =========================================================  ==========================  ==============
-Layout tool, hand-off ``func`` SDC of FF                   +2.8 ps                     release build
-Layout tool, flow constraints, SS and FF in one session    +2.5 ps                     release build
-Flat timing, reference chosen at FF                        +2.8 ps                     release build
-Sign-off, ``func`` / ``shift``                             +25.0 / +55.7 ps            sign-off
+Layout tool, hand-off ``func`` SDC of FF                   +6.3 ps                     release build
+Layout tool, flow constraints, SS and FF in one session    +2.2 ps                     release build
+Flat timing, reference chosen at FF                        +6.3 ps                     release build
+Sign-off, ``func`` / ``shift``                             +29.8 / over +53.2 ps       sign-off
 =========================================================  ==========================  ==============
 
 The mesh outputs therefore hold for their 30 ps after the reference edge
-and almost nothing more at FF, and their setup at SS is +3.0 ps in the
-layout tool's one-corner reading and +50.7 ps in sign-off's. The chip must not
+and little more at FF, and their setup at SS is +3.4 ps in the
+layout tool's one-corner reading and +54.5 ps in sign-off's. The chip must not
 take a budget from either side of the mesh ports. The link and AXI ports
 and ``pclk_phase`` leave more than 100 ps of setup in ``func``, and
 ``scan_out`` leaves less than 100 ps of its 2.0 ns output budget in
@@ -821,8 +821,9 @@ level as its single top cell.
 11. Known weaknesses
 ====================
 
-The block is signed off, but several margins are thin and several figures
-rest on assumptions. They are listed in the following table.
+Release 1.1 passes every check of release 1.0, and its top misses only the
+release 1.1 goals of area and power, which stand in the pending list.
+Several margins are thin and several figures rest on assumptions. They are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -833,19 +834,19 @@ rest on assumptions. They are listed in the following table.
      - What the chip should do
      - Source
    * - Top setup and hold
-     - Sign-off met setup at SS by +5.2 ps (``mesh_req_rd_crd`` into
-       ``u_req_arb.read_credit_in``) and hold in ``shift`` at FF by +1.2 ps
-       (``axi_bready`` into ``u_csr.axi_bvalid``). The flow's timer met
-       setup by +2.4 ps and hold at FF by +2.5 ps.
+     - Sign-off met setup at SS by +8.5 ps (``mesh_rsp_rd_data[350]`` into
+       ``u_rob.rsp_data``) and hold in ``shift`` at FF by +2.8 ps
+       (``mesh_rsp_rd_data[27]`` into ``u_rob.rsp_data``). The flow's timer
+       met setup by +4.4 ps and hold at FF by +2.2 ps.
      - take no margin from the mesh budgets
      - sign-off, release build
    * - Mesh outputs in one-corner timing
      - Timed one corner a session, as sign-off and flat timing time them,
-       the ``mesh_wdat_*`` outputs meet setup at SS by +3.0 ps and hold at
-       FF by +2.8 ps, after the top's output window ECO moved 344 cells to
-       faster threshold voltages. The flow's two-corner session reads them
-       about 19 ps better for setup and 11 ps better for hold, because it
-       takes a reference register that shares more of their clock path.
+       the ``mesh_wdat_*`` outputs meet setup at SS by +3.4 ps and hold at
+       FF by +6.3 ps, after the top's output window ECO. The flow's
+       two-corner session takes a reference register that shares more of
+       their clock path, so the two readings differ by several
+       picoseconds.
      - time the mesh ports one corner a session
      - release build
    * - Two timers on CCLK outputs
@@ -864,13 +865,14 @@ rest on assumptions. They are listed in the following table.
      - none, inside the block
      - sign-off
    * - South strip and SRAM clock offsets
-     - The south-strip registers sit -44.3 to +31.7 ps from the partition
+     - The south-strip registers sit -45.6 to +36.6 ps from the partition
        registers that they face, and ``u_port3``'s pairs centre at
-       -27.7 ps. The branch aims come from one round of routed arrivals,
-       which does not converge. Against the plan's 30 ps the offsets are
+       -22.0 ps after its branch buffer was moved to SLVT in the window
+       stage; they reached -53.6 ps before. The branch aims come from one
+       round of routed arrivals of release 1.0, which does not converge. Against the plan's 30 ps the offsets are
        open. Against the 50 ps derived in the block specification,
        section 7, they pass, with the bus hold met. The SRAM clock pins
-       are 29.8 to 61.3 ps early, inside the 25 to 75 ps window.
+       are 42.4 to 68.3 ps early, inside the 25 to 75 ps window.
      - none, inside the block
      - release build
    * - Surviving mutants
@@ -882,14 +884,21 @@ rest on assumptions. They are listed in the following table.
      - keep ``test_mode`` at 0 in functional operation
      - sign-off
    * - IR drop feed
-     - The top's drop (1.580% on VSS) is judged with every M9 pin fed as
+     - The top's drop (1.578% on VSS) is judged with every M9 pin fed as
        an ideal source, not from bumps.
      - compute the drop again on the chip's feed
      - sign-off
    * - ``scan_out`` setup
-     - 81.1 ps of the tester's 2.0 ns output budget left at SS.
+     - 84.5 ps of the tester's 2.0 ns output budget left at SS.
      - keep the tester's strobe at 2.0 ns or later before the edge
      - release build
 
-None of these stands in the sign-off list of pending items, which is
-empty in release 1.0.
+   * - Top area and power
+     - 16,760 um2 of standard cells and 280.7 mW, against the release 1.1
+       goals of 15,900 um2 and 262 mW. The sixteen SRAMs' clock pins take
+       89.9 mW in every cycle, accessed or not.
+     - budget 281 mW for the block
+     - sign-off
+
+Only the last row stands in the sign-off list of pending items, with the
+top's repeater count.

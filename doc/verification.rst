@@ -361,7 +361,7 @@ are listed in the following table.
        parasitics in place, in ``func`` and ``shift``, including the link
        ports, the 512-bit buses and the shift paths between trees, at SS,
        TT and FF (``make flat-timing``). Met in both modes, func setup at
-       SS by +3.0 ps and hold at FF by +2.8 ps (run ``signoff_run_2``).
+       SS by +3.4 ps and hold at FF by +6.3 ps (run ``signoff_run_3``).
        A copy of the partition with its link-input hold cells made buffers
        must fail hold at FF and TT.
      - top, flat
@@ -379,17 +379,24 @@ are listed in the following table.
      - Hold-repair cells under 7% of standard-cell area, reported by cause:
        domain crossing, SRAM pin, scan segment, port and register pairs,
        with each cause's worst hold slack at SS, TT and FF in both modes
-       (``make hold-share``): 2.47% and 3.54% (run ``signoff_run_2``).
+       (``make hold-share``): 2.47% and 4.27% (run ``signoff_run_3``).
      - each level
      - run
    * - SLVT share
      - SLVT cells at most 35% of the cells (``make slvt-share``): 5.9% in
-       the partition and 21.3% at the top (run ``signoff_run_2``).
+       the partition and 16.9% at the top (run ``signoff_run_3``).
      - each level
      - run
+   * - Buffer census
+     - Buffers, inverters and delay cells of the final top at most 50,000,
+       by class and by the stage that added them (``make buffer-census``):
+       59,462, listed as open (run ``signoff_run_3``). The layout of
+       release 1.0 fails it with 66,908.
+     - top
+     - run, listed
    * - TT hold
      - Hold met at the typical corner in both modes, from the flat run:
-       +10.0 ps (run ``signoff_run_2``).
+       +8.1 ps (run ``signoff_run_3``).
      - each level
      - run
    * - Shift-path proof
@@ -421,5 +428,9 @@ whole sign-off command on both levels and the scripts of section 6 with
 the equivalence jobs and the hand-off, and prints one verdict line for
 each. A check or script that fails stays in the list of open items with
 its figure and cause, and no test is replaced by one that passes. Run
-``signoff_run_2`` passed all 13 lines with SIGNOFF PASS at both levels, and
-the list of open items is empty.
+``signoff_run_2`` (release 1.0) passed all 13 lines with SIGNOFF PASS at
+both levels. Run ``signoff_run_3`` (release 1.1) passed 12 of its 14
+lines: the partition ended SIGNOFF PASS, the top SIGNOFF OPEN on its two
+release 1.1 goals (standard-cell area and power) alone, and the buffer
+census OPEN on its target of 50,000 repeaters. These three items are the
+list of open items, each with its figure and cause.

@@ -59,3 +59,5 @@ qcab_top_area_1_t10,qcab_top,final,3.1,0,-2.0,,,16523,104046,t6 with nets within
 qcab_top_area_1_t11,qcab_top,final,4.4,0,2.2,,,16760,104176,t6 with the ECO stage repairing nets over a limit on extracted wires: 59462 repeaters; taken for release 1.1
 ci_trial_9,both,ci,,,,,0,,,24 passed 1 failed in 2005 s from a clean clone of 7c756a4: clock-skew failed on u_port3's south-strip window (-53.6 ps against 50 ps); runs/qcab_top_branches_2.rst
 ci_trial_10,both,ci,,,,,0,,,25 passed 0 failed in 1708 s from a clean clone of e250a8f with an empty HOME (release 1.1 inputs)
+signoff_run_3,both,signoff,8.5,,2.8,,0,16760,104697,make signoff SIGNOFF_RECORD=1 from a clean clone of e250a8f beside the lock: 12 of 14 lines passed; partition SIGNOFF PASS; top SIGNOFF OPEN on the listed goals cell_area_um2 (16760) and power_mw (280.67); census OPEN (59462); 7036 s
+release_1_1_qcab_port,qcab_port,release,19.2,,7.6,,0,10200,45544,signoff run --release at 3c8b704 on the build of signoff_run_3: SIGNOFF PASS (28 passed) in 2626 s
