@@ -117,7 +117,18 @@ The top's first release run, with 8 cores at 3c8b704, stopped after
 mutant and equivalence checks ended in errors for want of space. It was
 run again on the same build after those folders were removed.
 
-@@TOPRELEASE@@
+The second run took 3,162 s and ended with::
+
+    FAIL  goals        3 of 5 items passed, 0 s
+            fail cell_area_um2: 16760 (at most 15900)
+            fail power_mw: 280.67 (at most 262)
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL qcab_top (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars take no pending item, so the two open goals fail them,
+and every other check passed, the record check among them. The top of
+release 1.1 is therefore not released under the bars. Its layout passes
+every check that release 1.0 passed.
 
 4. Hand-off views
 =================

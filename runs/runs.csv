@@ -61,3 +61,4 @@ ci_trial_9,both,ci,,,,,0,,,24 passed 1 failed in 2005 s from a clean clone of 7c
 ci_trial_10,both,ci,,,,,0,,,25 passed 0 failed in 1708 s from a clean clone of e250a8f with an empty HOME (release 1.1 inputs)
 signoff_run_3,both,signoff,8.5,,2.8,,0,16760,104697,make signoff SIGNOFF_RECORD=1 from a clean clone of e250a8f beside the lock: 12 of 14 lines passed; partition SIGNOFF PASS; top SIGNOFF OPEN on the listed goals cell_area_um2 (16760) and power_mw (280.67); census OPEN (59462); 7036 s
 release_1_1_qcab_port,qcab_port,release,19.2,,7.6,,0,10200,45544,signoff run --release at 3c8b704 on the build of signoff_run_3: SIGNOFF PASS (28 passed) in 2626 s
+release_1_1_qcab_top,qcab_top,release,8.5,,2.8,,0,16760,104697,signoff run --release at 3c8b704 on the build of signoff_run_3: SIGNOFF FAIL on goals cell_area_um2 and power_mw alone (29 passed, record 19 of 19) in 3162 s; a first run at 3c8b704 stopped when the disk filled

@@ -22,7 +22,7 @@ the write-data pins.
 
 | Release | Commit | `make signoff` run | Result |
 |---|---|---|---|
-| 1.1 | e250a8f | `signoff_run_3` | 12 of 14 lines passed: SIGNOFF PASS at the partition, SIGNOFF OPEN at the top on its two listed release 1.1 goals, the census OPEN on its listed target, every other own script passed (`runs/release_1_1.rst`) |
+| 1.1 | e250a8f | `signoff_run_3` | 12 of 14 lines passed: SIGNOFF PASS at the partition, SIGNOFF OPEN at the top on its two listed release 1.1 goals, the census OPEN on its listed target, every other own script passed; release bars at 3c8b704 passed at the partition and failed at the top on the two goals alone (`runs/release_1_1.rst`) |
 | 1.0 | f0d88ef | `signoff_run_2` | 13 of 13 lines passed, SIGNOFF PASS at both levels; release bars passed at 31ccbd5 (`runs/release_1_0.rst`) |
 
 Release 1.1 keeps the outline, clocks, budgets and RTL of release 1.0 and
@@ -138,7 +138,7 @@ Open:
 - The three targets of release 1.1 (repeaters, area, power), listed in
   `signoff/pending` with their figures and causes. With the two goals
   open, the top's sign-off ends SIGNOFF OPEN, not PASS, and its release
-  bars cannot pass (the partition's release run passed at 3c8b704; the top's is recorded in `runs/release_1_1.rst`).
+  bars cannot pass (at 3c8b704 the partition's release run passed and the top's failed on the two goals alone, 29 checks passed, `runs/release_1_1.rst`).
 - The top's IR drop is judged with its supplies fed over every M9 pin, not
   from bumps.
 - Thin margins: the top's sign-off hold in shift at FF is +2.8 ps, the mesh response inputs meet setup at SS by +8.5 ps and hold in shift at FF by +4.5 ps (the layout tool's reading), the mesh outputs meet setup at SS by +3.4 ps in the layout tool's one-corner reading, and the write latency equals its limit.
