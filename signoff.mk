@@ -10,10 +10,12 @@
 # ends in one verdict line:
 #
 #   PASS NAME         passed
-#   OPEN NAME (...)   failed only on items of signoff/pending
+#   OPEN NAME (...)   failed only on items of signoff/pending; a level
+#                     whose sign-off command ended SIGNOFF OPEN
 #   FAIL NAME (...)   failed, could not run, or left no verdict
 #
-# The target fails unless every line is PASS. SIGNOFF_RECORD=1 lets the
+# The target fails unless every line is PASS. It stops at once when the
+# build folder's disk has less than SIGNOFF_FREE_GB free. SIGNOFF_RECORD=1 lets the
 # sign-off command refresh runs/signoff.csv from this run. SIGNOFF_RELEASE=1
 # applies the release bars to both levels, which compare the figures with
 # the committed record, so the two never go together.
@@ -66,9 +68,18 @@ define signoff_verdict
 	tail -1 $(SIGNOFF_VERDICTS)
 endef
 
+# A whole run writes about 20 GB under the build folder. It stops before
+# the build when less is free, rather than dying part-way on a full disk.
+SIGNOFF_FREE_GB ?= 40
+
 signoff:
 	@rm -rf $(SIGNOFF_OUT)
 	@mkdir -p $(SIGNOFF_OUT)
+	@free=$$(df -P -k $(BUILD)/ | awk 'NR == 2 {print int($$4 / 1048576)}'); \
+	if [ -z "$$free" ] || [ "$$free" -lt $(SIGNOFF_FREE_GB) ]; then \
+	    echo "FAIL build (only $${free:-unknown} GB free under $(BUILD), $(SIGNOFF_FREE_GB) GB needed)" | tee $(SIGNOFF_VERDICTS); \
+	    exit 1; \
+	fi
 	@$(MAKE) --no-print-directory signoff-build
 	@$(MAKE) --no-print-directory -j2 signoff-qcab_port signoff-scripts
 	@$(MAKE) --no-print-directory signoff-qcab_top
@@ -78,15 +89,27 @@ signoff:
 signoff-build:
 	$(call signoff_verdict,build,$(MAKE) --no-print-directory port views top pictures,)
 
-# The whole sign-off command. Its last line is the verdict; SIGNOFF OPEN
-# (failures all pending) is kept apart from a pass.
+# The whole sign-off command. Its own verdict line gives the level's line:
+# SIGNOFF PASS with exit 0 gives PASS, SIGNOFF OPEN (every failure listed
+# as pending) gives OPEN, and anything else FAIL. Only PASS counts as
+# passed.
 SIGNOFF_RECORD_FLAG  := $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 SIGNOFF_RELEASE_FLAG := $(if $(filter 1,$(SIGNOFF_RELEASE)),--release)
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
-	$(call signoff_verdict,signoff-$*,signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_RECORD_FLAG) $(SIGNOFF_RELEASE_FLAG) \
-	    && tail -1 $(SIGNOFF_OUT)/signoff-$*.log | grep -q '^SIGNOFF PASS',)
-	@grep -E '^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)' $(SIGNOFF_OUT)/signoff-$*.log | tail -1 | sed 's/^/    /'
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "signoff: signoff-$* started $$(date -u +%H:%M:%S)"
+	@SECONDS=0; log=$(SIGNOFF_OUT)/signoff-$*.log; \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_RECORD_FLAG) $(SIGNOFF_RELEASE_FLAG) > $$log 2>&1; \
+	status=$$?; \
+	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)' $$log | tail -1); \
+	case "$$status:$$verdict" in \
+	    "0:SIGNOFF PASS"*) echo "PASS signoff-$* ($$SECONDS s)" ;; \
+	    *":SIGNOFF OPEN"*) echo "OPEN signoff-$* ($$verdict, exit $$status after $$SECONDS s, log $$log)" ;; \
+	    *) echo "FAIL signoff-$* ($${verdict:-no verdict line}, exit $$status after $$SECONDS s, log $$log)" ;; \
+	esac >> $(SIGNOFF_VERDICTS); \
+	tail -1 $(SIGNOFF_VERDICTS); \
+	echo "    $${verdict:-no SIGNOFF line in $$log}"
 
 # Own scripts one after another, beside the partition's sign-off
 signoff-scripts:
