@@ -5,6 +5,7 @@
     "rtl/common/qcab_clk_mux.v",
     "rtl/common/qcab_reset_sync.v",
     "rtl/common/qcab_sync.v",
+    "rtl/sram/qcab_sram_clk_gate.v",
     "rtl/sram/qcab_sram_sp256x128.v",
     "rtl/sram/qcab_sram_tp128x64.v",
     "rtl/port/port_complete.v",

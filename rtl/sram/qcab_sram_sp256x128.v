@@ -4,6 +4,7 @@
 
 module qcab_sram_sp256x128 (
     input  wire         clk,
+    input  wire         test_enable,
     input  wire         enable,
     input  wire         write_enable,
     input  wire [7:0]   addr,
@@ -11,8 +12,20 @@ module qcab_sram_sp256x128 (
     output wire [127:0] read_data
 );
 
+    wire macro_clk;
+
+    // The macro's clock pin draws its power on every edge, enabled or
+    // not, so the clock runs only in the cycles that access it. Scan
+    // shift keeps it running through test_enable.
+    qcab_sram_clk_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (test_enable),
+        .gated_clk   (macro_clk)
+    );
+
     fakeram_256x128 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (enable),
         .we_in   (write_enable),
         .addr_in (addr),

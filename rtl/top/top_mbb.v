@@ -299,6 +299,7 @@ module top_mbb (
 
     qcab_sram_tp128x64 u_mbb_sram0 (
         .clk          (cclk),
+        .test_enable  (scan_en),
         .read_enable  (mbb_read_enable),
         .read_addr    (mbb_read_addr),
         .read_data    (mbb_read_data[63:0]),
@@ -310,6 +311,7 @@ module top_mbb (
 
     qcab_sram_tp128x64 u_mbb_sram1 (
         .clk          (cclk),
+        .test_enable  (scan_en),
         .read_enable  (mbb_read_enable),
         .read_addr    (mbb_read_addr),
         .read_data    (mbb_read_data[127:64]),
@@ -321,6 +323,7 @@ module top_mbb (
 
     qcab_sram_tp128x64 u_mbb_sram2 (
         .clk          (cclk),
+        .test_enable  (scan_en),
         .read_enable  (mbb_read_enable),
         .read_addr    (mbb_read_addr),
         .read_data    (mbb_read_data[191:128]),
@@ -332,6 +335,7 @@ module top_mbb (
 
     qcab_sram_tp128x64 u_mbb_sram3 (
         .clk          (cclk),
+        .test_enable  (scan_en),
         .read_enable  (mbb_read_enable),
         .read_addr    (mbb_read_addr),
         .read_data    (mbb_read_data[255:192]),
@@ -343,6 +347,7 @@ module top_mbb (
 
     qcab_sram_tp128x64 u_mbb_sram4 (
         .clk          (cclk),
+        .test_enable  (scan_en),
         .read_enable  (mbb_read_enable),
         .read_addr    (mbb_read_addr),
         .read_data    (mbb_read_data[319:256]),
@@ -354,6 +359,7 @@ module top_mbb (
 
     qcab_sram_tp128x64 u_mbb_sram5 (
         .clk          (cclk),
+        .test_enable  (scan_en),
         .read_enable  (mbb_read_enable),
         .read_addr    (mbb_read_addr),
         .read_data    (mbb_read_data[383:320]),
@@ -365,6 +371,7 @@ module top_mbb (
 
     qcab_sram_tp128x64 u_mbb_sram6 (
         .clk          (cclk),
+        .test_enable  (scan_en),
         .read_enable  (mbb_read_enable),
         .read_addr    (mbb_read_addr),
         .read_data    (mbb_read_data[447:384]),
@@ -376,6 +383,7 @@ module top_mbb (
 
     qcab_sram_tp128x64 u_mbb_sram7 (
         .clk          (cclk),
+        .test_enable  (scan_en),
         .read_enable  (mbb_read_enable),
         .read_addr    (mbb_read_addr),
         .read_data    (mbb_read_data[511:448]),

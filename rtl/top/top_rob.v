@@ -554,6 +554,7 @@ module top_rob (
 
     qcab_sram_sp256x128 u_rob_bank0_sram0 (
         .clk          (cclk),
+        .test_enable  (scan_en),
         .enable       (bank_enable[0]),
         .write_enable (bank_write[0]),
         .addr         (bank0_addr),
@@ -563,6 +564,7 @@ module top_rob (
 
     qcab_sram_sp256x128 u_rob_bank0_sram1 (
         .clk          (cclk),
+        .test_enable  (scan_en),
         .enable       (bank_enable[0]),
         .write_enable (bank_write[0]),
         .addr         (bank0_addr),
@@ -572,6 +574,7 @@ module top_rob (
 
     qcab_sram_sp256x128 u_rob_bank0_sram2 (
         .clk          (cclk),
+        .test_enable  (scan_en),
         .enable       (bank_enable[0]),
         .write_enable (bank_write[0]),
         .addr         (bank0_addr),
@@ -581,6 +584,7 @@ module top_rob (
 
     qcab_sram_sp256x128 u_rob_bank0_sram3 (
         .clk          (cclk),
+        .test_enable  (scan_en),
         .enable       (bank_enable[0]),
         .write_enable (bank_write[0]),
         .addr         (bank0_addr),
@@ -590,6 +594,7 @@ module top_rob (
 
     qcab_sram_sp256x128 u_rob_bank1_sram0 (
         .clk          (cclk),
+        .test_enable  (scan_en),
         .enable       (bank_enable[1]),
         .write_enable (bank_write[1]),
         .addr         (bank1_addr),
@@ -599,6 +604,7 @@ module top_rob (
 
     qcab_sram_sp256x128 u_rob_bank1_sram1 (
         .clk          (cclk),
+        .test_enable  (scan_en),
         .enable       (bank_enable[1]),
         .write_enable (bank_write[1]),
         .addr         (bank1_addr),
@@ -608,6 +614,7 @@ module top_rob (
 
     qcab_sram_sp256x128 u_rob_bank1_sram2 (
         .clk          (cclk),
+        .test_enable  (scan_en),
         .enable       (bank_enable[1]),
         .write_enable (bank_write[1]),
         .addr         (bank1_addr),
@@ -617,6 +624,7 @@ module top_rob (
 
     qcab_sram_sp256x128 u_rob_bank1_sram3 (
         .clk          (cclk),
+        .test_enable  (scan_en),
         .enable       (bank_enable[1]),
         .write_enable (bank_write[1]),
         .addr         (bank1_addr),
