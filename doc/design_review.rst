@@ -19,14 +19,16 @@ operation, limits, errors, mode changes and the budgets, and reported only
 faults that a failing case showed. Findings R1 to R16 come from
 that review. Cases C1 to C4 concern the ordering and reset rules of the
 interface specification and were settled there. Finding M1 comes from the
-pipeline protocol model. A finding is serious when its case breaks
+pipeline protocol model. Findings G1 to G4 come from the review of the
+SRAM clock gating of release 1.2. A finding is serious when its case breaks
 function, throughput or a target, and minor when it costs area or margin.
 
 Each row gives the failing case, the fix now in the design and the tests or
 runs that cover it. A cover marked "run" has been run on the design as it
 stands, and one marked "pending" is planned. Every testbench run marked
 "run" passes in both simulators used for the testbench, on the RTL of
-revision eb24bcd, at which the RTL is frozen. ``make model`` passes for
+revision 5cf9f7e, at which the RTL is frozen again after the SRAM clock
+gates (revision eb24bcd before them). ``make model`` passes for
 both protocol models, the pipeline model at two and at three tags. Both
 levels passed the whole sign-off command in ``make signoff`` from a clean
 checkout (run ``signoff_run_2``, release 1.0). In run ``signoff_run_3``
@@ -268,3 +270,88 @@ shift-path checks passed on both final layouts. Runs named in a row are those th
        conflict (run), ``test=workload`` and ``test=even_tags`` (run),
        directed case in ``test=order`` (run), pipeline model of the design's
        rule at three tags, 1,497,232 states (run)
+   * - G1
+     - A macro clock pin loads its gate with 25 fF, which the wrappers' ICGx1
+       drives in 177 ps at SS with 357 ps of slew at its output, over the
+       cell's own limit of 320 ps. At TT the macro pin sees 165 ps of slew
+       against sign-off's clock-pin limit of 60 ps (26.1 ps at release 1.1).
+       The clock stage sized every other clock gate of the top, up to
+       ICGx8DC, but not these 24, whose clock pins are off CCLK while the
+       tree is built. In the top laid out with the change, the ECO stage
+       found 26 pins over a slew or load limit, 24 of them on the nets from
+       the SRAM gates to the macros, and all 24 remained after its repair.
+     - serious
+     - Both SRAM wrappers take their gates from a wrapper of their own,
+       ``qcab_sram_clk_gate``, with ICGx8DC_ASAP7_75t_R, about 65 ps at SS
+       with its wire. With 5 fF of wire it gives 27 ps of slew at TT, where
+       ICGx4 gives 53 ps, too close to the limit.
+     - sign-off's electrical and clocks checks of the release 1.2 build
+       (``runs/release_1_2.rst``)
+   * - G2
+     - The gate adds 177 to 209 ps at SS between each SRAM branch and its
+       macro clock pins, so the branch must be fed about that much higher in
+       the tree. In the clock stage of the top laid out with the change, 12
+       of the 24 macro clock pins missed the window of section 7 (25 to 75 ps
+       ahead of the mean CCLK register, there 494.4 ps). ROB bank 0 macros 0
+       and 1 came 50.5 and 49.5 ps late and bank 1's four 11.9 to 20.3 ps
+       late, so the early clock no longer covers their inputs' 55 ps of
+       hold, and ROB bank 0 macros 2 and 3 and MBB regfiles 6 and 7 came
+       only 17.0 to 18.8 ps early. Most SRAM branches were fed from nets high
+       in the tree (``clknet_2_0__f_cclk``, ``clknet_2_1__f_cclk``) that also
+       feed partition branches, and the register mean moved 61.5 ps between
+       the two tap passes, against 25.8 ps in a build of the same scripts
+       without the gates. PCLK registers were left 48 to 52 ps ahead of the
+       CCLK mean, and after global routing the CCLK to PCLK paths missed
+       setup by 85.1 ps (``u_csr.status_drops`` to ``u_csr.axi_rdata``),
+       where the build without the gates kept 73.9 ps. The branch aims come
+       from run ``qcab_top_route_5``, which had no gates.
+     - serious
+     - With the gate of G1, each SRAM branch buffer stands at its tap and
+       drives the wire to its gates, so the tree sees one buffer input, and
+       the PCLK divider is fed through a buffer at its tap and a relay
+       midway. The aims were written again from a routed layout with the
+       gates.
+     - clock stage trials of ``runs/qcab_top_gating_1.rst`` (run), the
+       project's clock-skew check of the release 1.2 build
+   * - G3
+     - With the enable of all 24 SRAM clock gates tied to 1, which loses the
+       whole saving, or their test enable tied to 0, which stops the macros
+       in scan shift against section 5.1, every run of ``make bench`` still
+       passes (run on both variants). The testbench holds ``scan_en`` at 0,
+       the top's scan shift simulation observes only the chains, equivalence
+       holds ``scan_en`` at 0, and sign-off's mutants draw nothing from a port
+       connection and set aside a change seen only when a test enable rises.
+       One gate tied to 1 costs 1 to 2 mW, which the power goal would not
+       show.
+     - minor
+     - The clock stage, which already finds each macro's gate, also stops
+       unless the gate's enable is the net of the macro's own enable pin
+       (``ce_in``, ``ren_in`` for ``rclk``, ``wen_in`` for ``wclk``) and its
+       test enable is on ``scan_en``. A simulation of the RTL outside the
+       locked testbench asserts that a macro clock pin rises only after a
+       cycle with its enable high while ``scan_en`` is 0, and at every CCLK
+       edge while ``scan_en`` is 1.
+     - the clock stage's gate check, seen to stop on two planted faults
+       (run, ``runs/qcab_top_gating_1.rst``), and ``make sram-gates`` with
+       its twin ``make sram-gates-fault`` (run)
+   * - G4
+     - The specification gives no budget for the enables and no load or
+       drive for the gates, so neither G1 nor the ``send_go`` path can be
+       judged from it. The register to SRAM input budget of section 9.1
+       (613.5 ps) does not hold at a gate, whose clock pin runs ahead by the
+       SRAM offset plus the gate's own delay. With ICGx1 at SS,
+       ``send_go`` has 740.7 - 22.2 - (50 + 209) - 60 = about 400 ps before
+       the 5% derate, through three cells and a fanout of 21.
+     - minor
+     - Section 5.1 gives the gate's load (25 fF and its wire) and the
+       clock-pin slew it must meet, and section 9.1 gains a row for register
+       to SRAM clock gate enable with the chosen gate's delay and setup.
+     - specification, sections 5.1 and 9.1 (done)
+
+Rows G1 to G4 come from the review of the SRAM clock gating, an RTL change
+made after freeze for release 1.2, by a reviewer who had no part in it. The
+reviewer worked through every macro access and read-data use cycle by cycle,
+a reset of each domain, power-up, scan shift and capture, the enable and
+clock timing against the kit's Liberty, and the clock stage of a top laid
+out with the change. No fault was found in function, resets or scan. The
+fixes in the rows are those made after the review.

@@ -733,6 +733,31 @@ Both macros have their pins on the west edge only, on M4. Their views give
 only. Their timing is therefore derated by 10%, to 240 ps and 55 ps, and every
 figure that rests on them is an estimate.
 
+Each macro clock pin is driven by an integrated clock gate of its own
+inside the wrapper (``qcab_sram_clk_gate``), because a macro draws 2.69 pJ
+on its clock pin in every cycle, accessed or not. The pin loads the gate
+with 25 fF, so the gate is the kit's largest (``ICGx8DC``), which drives it
+in about 65 ps at SS with an output slew inside the clock limits; the
+smallest gate takes about 170 ps, with a slew over them. The gates are
+listed in the following table. Each gate's test enable is ``scan_en``, so
+scan shift clocks every macro as an ungated clock would. A gated macro
+keeps its last read data, which no reader uses after the cycle that
+follows its read.
+
+==========  ==========================  =======================================  ================================
+Wrapper     Gate                        Enable                                   Source of the enable
+==========  ==========================  =======================================  ================================
+ROB         ``u_clock_gate`` (``clk``)  the bank's chip enable                   ``bank_enable`` register
+MBB         ``u_read_gate`` (``rclk``)  the read enable                          ``send_go``, from two registers
+MBB         ``u_write_gate`` (``wclk``) the write enable                         ``mbb_write_enable`` register
+==========  ==========================  =======================================  ================================
+
+Each enable reaches its gate from registers through a few gates at most,
+and the gate's own setup and hold checks time it at every corner in both
+modes, with the budget of section 9.1. The clock stage stops unless each
+gate's enable is its macro pin's own enable and its test enable is
+``scan_en``, since the bench passes with either connection wrong.
+
 5.2 Reorder buffer
 ------------------
 
@@ -1001,8 +1026,8 @@ Insertion delay of LCLKk from the block pin                  at most 650 ps, abo
                                                              inside the partition
 Insertion delay of PCLK from the block pin                   at most 450 ps
 South-strip registers to the partition registers they face   within 50 ps, centred
-SRAM clock pins                                              own branch, 25 to 75 ps early, aimed
-                                                             at 50 ps
+SRAM clock pins                                              own branch through each macro's clock
+                                                             gate, 25 to 75 ps early, aimed at 50 ps
 PCLK registers to the CCLK registers they exchange with      within about 50 ps
 ===========================================================  ==================================
 
@@ -1030,6 +1055,10 @@ and its wire still cover most of the hold time, and the padding stays at
 about one delay cell on the inputs that need any (35 to 77 SRAM-pin hold
 cells over the layouts built). The read path from the SRAM has more than
 300 ps to spare and does not bound the window.
+
+Each SRAM pair's branch buffer drives the clock gates of its two macros
+(four gates for an MBB pair, one for each port), which stand beside the
+macro pins, and the branch is timed at the macro pins, after the gates.
 
 Each branch is aimed on placement estimates, and the routed arrival
 differs from the estimate by an amount of its own, from 2 to 14 ps for an
@@ -1120,6 +1149,9 @@ partition's ``lclk`` pin, and the partition's LCLK insertion (L, about
    * - register to SRAM input
      - 718.5 - 50 (early clock) - 55 (derated setup) = 613.5 ps
      - wire and address logic
+   * - register to SRAM clock gate enable
+     - 718.5 - 50 (early clock) - 65 (gate) - 110 (gate setup) = 493.5 ps
+     - clock to output, wire and at most a few gates, about 150 ps
    * - CCLK register to PCLK register
      - 740.7 - 44.4 - 50 (skew) = 646.3 ps
      - register to register
