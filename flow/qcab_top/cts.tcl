@@ -46,6 +46,10 @@ proc output_of {inst} {
     return "NULL"
 }
 
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 # Takes out the buffers in front of a pin, which then hangs on the net
 # that fed the first of them
 proc unbuffer {iterm} {
@@ -119,31 +123,74 @@ set_dont_touch [get_cells [lmap gate $pclk_gates {$gate getName}]]
 puts "cts: PCLK divider [$divider getName], [llength $pclk_gates] gates held beside it"
 
 # ------------------------------------------------------------------
-# SRAM clock pins
+# SRAM clock gates
 # ------------------------------------------------------------------
-# The SRAM clock pins are taken off CCLK while the tree is built, so
-# that the builder neither balances the registers against them nor puts
-# them on a macro tree of its own. They are joined to the finished tree
-# afterwards, at nets that run ahead of the registers.
+# Each SRAM clock pin is driven by a clock gate of its own beside the
+# macro. The gates' clock pins are taken off CCLK while the tree is
+# built, so that the builder neither balances the registers against the
+# macros nor puts them on a macro tree of its own. They are joined to
+# the finished tree afterwards, at nets that run ahead of the registers,
+# and the arrival is measured at the macros' own clock pins.
 
 set sram_masters {fakeram_256x128 fakeregfile_128x64}
 set sram_clock_pins {}
+set sram_gate_pins [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $sram_masters} {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {[$iterm isClocked] || [regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
-            lappend sram_clock_pins $iterm
+        if {![$iterm isClocked] && ![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
+            continue
         }
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq "NULL" || ![regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+            error "cts: [pin_name $iterm] is not driven by a clock gate"
+        }
+        lappend sram_clock_pins $iterm
+        dict set sram_gate_pins [pin_name $iterm] [[$driver getInst] findITerm CLK]
     }
 }
 if {[llength $sram_clock_pins] != 24} {
     error "cts: expected 24 SRAM clock pins, found [llength $sram_clock_pins]"
 }
-set cclk_net [[lindex $sram_clock_pins 0] getNet]
+# Each gate must follow its own macro pin's enable and pass every edge
+# in scan shift. A gate left open or shut by a wrong connection still
+# passes the bench, so the connections are checked here, through the
+# buffers that placement put on the nets.
+proc source_net {net} {
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+            return $net
+        }
+        set net [[input_of [$driver getInst]] getNet]
+    }
+    return $net
+}
+
+set enable_of {clk ce_in rclk ren_in wclk wen_in}
+set scan_enable [$block findBTerm scan_en]
+if {$scan_enable eq "NULL"} {
+    error "cts: no scan_en port"
+}
 foreach iterm $sram_clock_pins {
-    $iterm disconnect
+    set gate [[dict get $sram_gate_pins [pin_name $iterm]] getInst]
+    set enable [[$iterm getInst] findITerm [dict get $enable_of [[$iterm getMTerm] getName]]]
+    if {[source_net [[$gate findITerm ENA] getNet]] ne [source_net [$enable getNet]]} {
+        error "cts: the gate of [pin_name $iterm] is not enabled by [pin_name $enable]"
+    }
+    if {[source_net [[$gate findITerm SE] getNet]] ne [$scan_enable getNet]} {
+        error "cts: the gate of [pin_name $iterm] does not take scan_en as its test enable"
+    }
+}
+
+set cclk_net [[dict get $sram_gate_pins [pin_name [lindex $sram_clock_pins 0]]] getNet]
+dict for {name gate_pin} $sram_gate_pins {
+    if {[$gate_pin getNet] ne $cclk_net} {
+        error "cts: the clock gate of $name is not on [$cclk_net getName]"
+    }
+    $gate_pin disconnect
 }
 
 # ------------------------------------------------------------------
@@ -198,17 +245,13 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------
 # Clock branches
 # ------------------------------------------------------------------
-# Each pair of SRAMs gets a clock buffer of its own in its pin channel,
+# Each pair of SRAMs gets a clock branch of its own in its pin channel,
 # fed from the tree net whose arrival puts the macros 50 ps ahead of the
 # mean register arrival once routed. That covers their 50 ps hold without
 # padding.
 # Each partition's cclk pin and the PCLK divider are fed the same way,
 # the PCLK registers 20 ps ahead of the CCLK registers and no later than
 # 420 ps, which leaves 30 ps of the 450 ps limit to routing.
-
-proc pin_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
 
 proc pin_arrival {iterm} {
     return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
@@ -275,29 +318,41 @@ proc new_branch {name pins} {
     return $buffer
 }
 
-# Feeds a branch buffer from the tree net that brings the mean arrival at
-# the measured pins closest to the aim, and returns {tap arrival}. The
-# wire from the tap to the buffer is not buffered, and its delay grows
-# faster than its length, so a tap is judged by what it gives when
-# connected. The taps whose arrival plus a guess of the branch comes
-# nearest the aim are tried in turn, each trial correcting the guess,
-# and the closest result is kept. The lag is the delay from the branch's
-# own pins to the measured pins, which is that of the PCLK divider and
-# tree.
-proc feed_branch {buffer measured aim lag} {
-    lassign [$buffer getLocation] x y
-    set input [$buffer findITerm A]
+# Feeds the input pins of a branch buffer from the tree net that brings
+# the mean arrival at the measured pins closest to the aim, and returns
+# {tap arrival}. The wire from the tap to the inputs is not buffered, and
+# its delay grows faster than its length, so a tap is judged by what it
+# gives when connected. The taps whose arrival plus a guess of the branch
+# comes nearest the aim are tried in turn, each trial correcting the
+# guess, and the closest result is kept. The lag is the delay from the
+# branch's own pins to the measured pins, which is that of the PCLK
+# divider and tree. A buffer given to follow moves to each tap tried, and
+# the candidates are then sought around the measured pins, and a relay
+# buffer behind it stands midway to them. Taps are sought within the
+# reach given.
+proc feed_branch {inputs measured aim lag {follow ""} {reach 200.0} {relay ""}} {
+    set x 0.0
+    set y 0.0
+    set around $inputs
+    if {$follow ne ""} {
+        set around $measured
+    }
+    foreach iterm $around {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {$x + double($pin_x) / [llength $around]}]
+        set y [expr {$y + double($pin_y) / [llength $around]}]
+    }
     set candidates {}
     foreach entry $::tree_nets {
         lassign $entry net driver
         lassign [$driver getAvgXY] found driver_x driver_y
         set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($::dbu)}]
-        if {$distance <= 200.0} {
+        if {$distance <= $reach} {
             lappend candidates [list $net $driver [expr {[pin_arrival $driver] + $lag + 0.4 * $distance}]]
         }
     }
     if {![llength $candidates]} {
-        error "cts: no tree net within 200 um of [$buffer getName]"
+        error "cts: no tree net within $reach um of [pin_name [lindex $around 0]]"
     }
 
     set branch_delay 25.0
@@ -308,22 +363,46 @@ proc feed_branch {buffer measured aim lag} {
         }]]
         lassign [lindex $ranked 0] miss net driver base
         set candidates [lmap entry [lrange $ranked 1 end] {lrange $entry 1 end}]
-        if {[$input getNet] ne "NULL"} {
-            $input disconnect
+        if {$follow ne ""} {
+            lassign [$driver getAvgXY] found driver_x driver_y
+            $follow setLocation $driver_x $driver_y
         }
-        $input connect $net
+        if {$relay ne ""} {
+            $relay setLocation [expr {round(($driver_x + $x) / 2.0)}] [expr {round(($driver_y + $y) / 2.0)}]
+        }
+        foreach input $inputs {
+            if {[$input getNet] ne "NULL"} {
+                $input disconnect
+            }
+            $input connect $net
+        }
         estimate_parasitics -placement
         set arrival [mean [lmap iterm $measured {pin_arrival $iterm}]]
         set branch_delay [expr {$arrival - $base}]
-        lappend tried [list [expr {abs($arrival - $aim)}] $net $arrival]
+        set location {}
+        if {$follow ne ""} {
+            set location [list [$follow getLocation]]
+        }
+        if {$relay ne ""} {
+            lappend location [$relay getLocation]
+        }
+        lappend tried [list [expr {abs($arrival - $aim)}] $net $arrival $location]
         if {abs($arrival - $aim) <= 5.0} {
             break
         }
     }
 
-    lassign [lindex [lsort -real -index 0 $tried] 0] miss tap arrival
-    $input disconnect
-    $input connect $tap
+    lassign [lindex [lsort -real -index 0 $tried] 0] miss tap arrival location
+    if {$follow ne ""} {
+        $follow setLocation {*}[lindex $location 0]
+    }
+    if {$relay ne ""} {
+        $relay setLocation {*}[lindex $location 1]
+    }
+    foreach input $inputs {
+        $input disconnect
+        $input connect $tap
+    }
     return [list [$tap getName] $arrival]
 }
 
@@ -348,16 +427,24 @@ proc view_clock_tree {lib pin} {
     return [mean $delays]
 }
 
-# SRAM pairs, one branch a pair, whose pins face one channel
+# SRAM pairs, one branch a pair, whose pins face one channel. The pair's
+# clock gates stand at the macro pins and add about 65 ps, so a branch
+# taps the tree higher up than a buffer at the pins would. A long wire
+# from such a net slows every register under it, and in trials the mean
+# register arrival moved by 60 ps between the tap passes. So the branch
+# buffer stands at its tap and drives the wire to the gates, and the tree
+# sees one buffer input.
 set left_nets {}
 set branches {}
 set groups [dict create]
+set gate_groups [dict create]
 foreach iterm $sram_clock_pins {
     set name [[$iterm getInst] getName]
     if {![regexp {(rob_bank[01]|mbb)_sram([0-7])} $name -> unit index]} {
         error "cts: SRAM $name outside the ROB banks and the MBB"
     }
     dict lappend groups ${unit}_pair[expr {$index / 2}] $iterm
+    dict lappend gate_groups ${unit}_pair[expr {$index / 2}] [dict get $sram_gate_pins [pin_name $iterm]]
 }
 # Each branch is aimed on placement estimates at the offset that its
 # routed arrival asks for. The routed arrivals of a pair stood 2 to 14 ps
@@ -365,7 +452,8 @@ foreach iterm $sram_clock_pins {
 # its own, so the aims come from a table made from a routed layout.
 source $::env(BRANCH_AIMS)
 dict for {group pins} $groups {
-    lappend branches [list $group [new_branch sram_clock_$group $pins] $pins [dict get $branch_aims $group]]
+    set buffer [new_branch sram_clock_$group [dict get $gate_groups $group]]
+    lappend branches [list $group [list [$buffer findITerm A]] $pins [dict get $branch_aims $group] $buffer]
 }
 
 # Partition clock pins
@@ -388,11 +476,16 @@ set partition_clocks [lmap port {0 1 2 3} {[$block findInst u_port$port] findITe
 # The table's aim centres the south-strip registers on the partition
 # registers that they face, once routed.
 foreach port {0 1 2 3} iterm $partition_clocks {
-    lappend branches [list u_port$port [new_branch partition_clock_$port [list $iterm]] [list $iterm] \
+    lappend branches [list u_port$port [list [[new_branch partition_clock_$port [list $iterm]] findITerm A]] [list $iterm] \
         [expr {-$partition_tree + [dict get $branch_aims u_port$port]}]]
 }
 
-# The divider's clock pin, measured at the PCLK registers
+# The divider's clock pin, measured at the PCLK registers. The PCLK tree
+# behind the divider takes about 270 ps, so the divider needs the root
+# net of the tree, which can lie 300 um away. An unbuffered wire that
+# long on the root put every CCLK register 60 ps later in a trial, so the
+# branch runs through a buffer at its tap and a relay midway, and its
+# taps are sought within 400 um.
 set divider_clock ""
 foreach iterm [$divider getITerms] {
     if {[$iterm isClocked]} {
@@ -406,6 +499,8 @@ foreach pin [get_pins -of_objects [all_registers -clock PCLK -edge_triggered] -f
 }
 set pclk_lag [expr {[mean [lmap iterm $pclk_pins {pin_arrival $iterm}]] - [pin_arrival $divider_clock]}]
 set pclk_buffer [new_branch pclk_divider_clock [list $divider_clock]]
+set pclk_relay  [new_branch pclk_divider_clock_relay [list [$pclk_buffer findITerm A]]]
+set pclk_tap    [new_branch pclk_divider_clock_tap [list [$pclk_relay findITerm A]]]
 
 # Taps are chosen twice, because the branches load the tree nets that
 # feed them and put the registers' mean back by about 25 ps.
@@ -419,12 +514,14 @@ foreach pass {1 2} {
     }
     puts $branch [format "\npass %d, mean CCLK register clock arrival %.1f ps" $pass $register_mean]
     foreach entry $branches {
-        lassign $entry name buffer measured offset
-        lassign [feed_branch $buffer $measured [expr {$register_mean + $offset}] 0.0] tap arrival
+        lassign $entry name inputs measured offset follow
+        lassign [feed_branch $inputs $measured [expr {$register_mean + $offset}] 0.0 $follow \
+            [expr {$follow eq "" ? 200.0 : 400.0}]] tap arrival
         puts $branch [format "%-22s fed from %-22s arrival %6.1f ps (%+.1f ps against %+.1f ps)" \
             $name $tap $arrival [expr {$arrival - $register_mean}] $offset]
     }
-    lassign [feed_branch $pclk_buffer $pclk_pins [expr {min($register_mean - 20.0, 420.0)}] $pclk_lag] tap arrival
+    lassign [feed_branch [list [$pclk_tap findITerm A]] $pclk_pins [expr {min($register_mean - 20.0, 420.0)}] $pclk_lag \
+        $pclk_tap 400.0 $pclk_relay] tap arrival
     puts $branch [format "%-22s fed from %-22s PCLK registers %6.1f ps (%+.1f ps)" \
         pclk_divider $tap $arrival [expr {$arrival - $register_mean}]]
 }
@@ -451,7 +548,8 @@ foreach iterm [concat $sram_clock_pins $partition_clocks [list $divider_clock]] 
     puts $branch [format "%-44s %8.1f ps  %+7.1f ps" [pin_name $iterm] $arrival [expr {$arrival - $register_mean}]]
 }
 close $branch
-set_dont_touch [get_cells {sram_clock_* partition_clock_* pclk_divider_clock}]
+set_dont_touch [get_cells {sram_clock_* partition_clock_* pclk_divider_clock*}]
+set_dont_touch [get_cells [lmap iterm [dict values $sram_gate_pins] {[$iterm getInst] getName}]]
 
 estimate_parasitics -placement
 report_clock_trees $report_dir/${stage}_clocks.rpt
