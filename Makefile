@@ -546,6 +546,9 @@ include tests/scan_shift/scan_shift.mk
 # Proof behind the shift mode's hold exceptions
 include tests/shift_paths/shift_paths.mk
 
+# Clock gates of the SRAM macros against their enables and scan_en
+include tests/sram_gates/sram_gates.mk
+
 # Own layout checks: flat timing, clock trees, hold-repair and SLVT shares
 include checks/checks.mk
 

@@ -5,7 +5,7 @@
 # Own layout checks, each with a twin on a bad input
 OWN_CHECKS := flat-timing clock-skew hold-share slvt-share
 
-.PHONY: ci ci-flow ci-floorplan ci-bench ci-four-state ci-scan-shift ci-shift-paths ci-handoff ci-summary \
+.PHONY: ci ci-flow ci-floorplan ci-bench ci-four-state ci-sram-gates ci-scan-shift ci-shift-paths ci-handoff ci-summary \
         $(foreach level,$(LEVELS),ci-function-$(level) ci-early-$(level) ci-gate-$(level) ci-equiv-$(level)) \
         ci-gate-cases ci-equiv-fault $(foreach check,$(OWN_CHECKS),ci-$(check) ci-$(check)-fault)
 
@@ -36,7 +36,7 @@ ci:
 	    ci-gate-qcab_port ci-gate-qcab_top ci-gate-cases
 	@$(MAKE) --no-print-directory -j3 ci-equiv-qcab_port ci-equiv-qcab_top ci-equiv-fault \
 	    $(foreach check,$(OWN_CHECKS),ci-$(check) ci-$(check)-fault)
-	@$(MAKE) --no-print-directory ci-bench ci-four-state ci-scan-shift ci-shift-paths ci-handoff
+	@$(MAKE) --no-print-directory ci-bench ci-four-state ci-sram-gates ci-scan-shift ci-shift-paths ci-handoff
 	@$(MAKE) --no-print-directory ci-summary
 
 # Sign-off's function group, and its early checks on each placed layout.
@@ -73,7 +73,7 @@ ci-bench:
 
 # A check that left no verdict counts as failed.
 CI_CHECKS := $(foreach level,$(LEVELS),function-$(level) early-$(level) gate-$(level) equiv-$(level)) \
-             flow floorplan gate-cases equiv-fault bench four-state scan-shift shift-paths handoff \
+             flow floorplan gate-cases equiv-fault bench four-state sram-gates scan-shift shift-paths handoff \
              $(foreach check,$(OWN_CHECKS),$(check) $(check)-fault)
 
 # Control outputs in four states, and a shift through every chain
@@ -82,6 +82,11 @@ ci-four-state:
 
 ci-scan-shift:
 	$(call ci_record,scan-shift,$(MAKE) --no-print-directory scan-shift scan-shift-cut)
+
+# The SRAM macro clock gates against their enables and scan_en, and the
+# planted faults
+ci-sram-gates:
+	$(call ci_record,sram-gates,$(MAKE) --no-print-directory sram-gates sram-gates-fault)
 
 # The hand-off views with their read-backs, and the misspelled SDC
 ci-handoff:

@@ -37,7 +37,7 @@ endif
 
 # Own scripts on the final layouts, and the keys that each judges
 SIGNOFF_SCRIPTS := flat-timing clock-skew hold-report slvt-share buffer-census scan-shift four-state \
-                   shift-paths equiv-qcab_port equiv-qcab_top
+                   sram-gates shift-paths equiv-qcab_port equiv-qcab_top
 SIGNOFF_KEYS_flat-timing := flat_timing hold_tt
 SIGNOFF_KEYS_clock-skew  := clock_skew_flat clock_offset
 SIGNOFF_KEYS_hold-report := hold_repair_share
@@ -120,6 +120,7 @@ signoff-scripts:
 	$(call signoff_verdict,buffer-census,$(MAKE) --no-print-directory buffer-census,$(SIGNOFF_KEYS_buffer-census))
 	$(call signoff_verdict,scan-shift,$(MAKE) --no-print-directory scan-shift,)
 	$(call signoff_verdict,four-state,$(MAKE) --no-print-directory four-state,)
+	$(call signoff_verdict,sram-gates,$(MAKE) --no-print-directory sram-gates,)
 	$(call signoff_verdict,shift-paths,$(MAKE) --no-print-directory shift-paths,)
 	$(call signoff_verdict,equiv-qcab_port,$(MAKE) --no-print-directory equiv-qcab_port,)
 	$(call signoff_verdict,equiv-qcab_top,$(MAKE) --no-print-directory equiv-qcab_top,)

@@ -356,6 +356,21 @@ are listed in the following table.
        (``make four-state-fault``).
      - top
      - run
+   * - SRAM clock gates
+     - Properties bound to both SRAM wrappers check every one of the 24
+       macro clock gates at each CCLK edge. With the test enable at 0 the
+       macro clock pin rises exactly once in a cycle whose edge samples the
+       macro's own enable high and never in one that samples it low, and
+       with the test enable at 1 it rises once in every cycle. A property
+       bound to the top checks that the test enable of all 16 wrappers
+       equals ``scan_en``. They run in the testbench's ``workload`` and
+       ``random1`` runs, in a harness of the two wrappers with random
+       enables and test enable, and in the idle top with ``scan_en``
+       stretches (``make sram-gates``). Copies with one gate's enable tied
+       to 1, one gate's test enable tied to 0 and one wrapper's test enable
+       tied to 0 at the top must fail on it (``make sram-gates-fault``).
+     - top
+     - run
    * - Flat timing
      - Setup and hold across the hierarchy with the partitions' netlists and
        parasitics in place, in ``func`` and ``shift``, including the link
