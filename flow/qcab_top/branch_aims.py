@@ -28,7 +28,7 @@ STRIP_TARGET = 0.0
 def read_aims(path):
     aims = {}
     for line in Path(path).read_text().splitlines():
-        found = re.fullmatch(r"\s*dict set branch_aims (\S+)\s+(-?[\d.]+)", line)
+        found = re.match(r"\s*dict set branch_aims (\S+)\s+(-?[\d.]+)(\s|$)", line)
         if found:
             aims[found.group(1)] = float(found.group(2))
     return aims
@@ -49,14 +49,48 @@ def read_figures(path):
     return srams, strips
 
 
+def read_built(path):
+    """Offsets that the tree stage reached on placement estimates, in the
+    aims' terms: an SRAM pair's mean pin offset, and a partition's pin
+    offset plus the view's own tree."""
+    built, pairs, tree = {}, {}, None
+    for line in Path(path).read_text().splitlines():
+        found = re.match(r"partition view's own CCLK tree (-?[\d.]+) ps", line)
+        if found:
+            tree = float(found.group(1))
+        words = line.split()
+        if len(words) != 5 or words[2] != "ps" or words[4] != "ps":
+            continue
+        found = re.search(r"(rob_bank[01]|mbb)_sram([0-7])", words[0])
+        if found:
+            pairs.setdefault(f"{found.group(1)}_pair{int(found.group(2)) // 2}", []).append(float(words[3]))
+        found = re.fullmatch(r"(u_port[0-3])/cclk", words[0])
+        if found:
+            if tree is None:
+                sys.exit(f"branch aims: no partition tree in {path}")
+            built[found.group(1)] = float(words[3]) + tree
+    for name, offsets in pairs.items():
+        built[name] = sum(offsets) / len(offsets)
+    return built
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("aims", help="the aims that built the layout (branch_aims.tcl)")
     parser.add_argument("figures", help="the clock check's figures of that layout (func_ss.clocks)")
     parser.add_argument("--run", required=True, help="name of the routed run, for the file's header")
+    parser.add_argument("--built", help="the tree stage's branch report of that layout (6_cts_early_branches.rpt); "
+                        "each aim then moves from what the stage reached, not from what it aimed at")
     arguments = parser.parse_args()
 
     aims = read_aims(arguments.aims)
+    start = dict(aims)
+    if arguments.built:
+        built = read_built(arguments.built)
+        missing = sorted(set(aims) - set(built))
+        if missing:
+            sys.exit(f"branch aims: {', '.join(missing)} not in {arguments.built}")
+        start = {name: built[name] for name in aims}
     srams, strips = read_figures(arguments.figures)
     if not aims or not srams or not strips:
         sys.exit("branch aims: no aims, SRAM offsets or south-strip offsets read")
@@ -67,13 +101,13 @@ def main():
             if name not in strips:
                 sys.exit(f"branch aims: no south-strip offset for {name}")
             measured, target = strips[name], STRIP_TARGET
-            aim = aims[name] + (measured - target)
+            aim = start[name] + (measured - target)
         else:
             if name not in srams:
                 sys.exit(f"branch aims: no SRAM offset for {name}")
             measured, target = sum(srams[name]) / len(srams[name]), SRAM_TARGET
-            aim = aims[name] + (target - measured)
-        rows.append((name, aim, aims[name], measured, target))
+            aim = start[name] + (target - measured)
+        rows.append((name, aim, aims[name], start[name], measured, target))
 
     print("# ------------------------------------------------------------------")
     print("# branch_aims.tcl   Clock branch aims on placement estimates")
@@ -83,12 +117,12 @@ def main():
     print("# Each aim is in ps. An SRAM pair's is its clock pins' offset from the")
     print("# mean CCLK register, and a partition's its registers' offset from the")
     print("# mean less the view's own tree, both on placement estimates. The")
-    print("# columns after each aim give the aim before, the routed figure and")
-    print("# its target.")
+    print("# columns after each aim give the aim before, what the tree stage")
+    print("# reached, the routed figure and its target.")
     print()
     print("set branch_aims [dict create]")
-    for name, aim, before, measured, target in rows:
-        print(f"dict set branch_aims {name:<16} {aim:7.1f}   ;# {before:7.1f} {measured:7.1f} {target:7.1f}")
+    for name, aim, before, reached, measured, target in rows:
+        print(f"dict set branch_aims {name:<16} {aim:7.1f}   ;# {before:7.1f} {reached:7.1f} {measured:7.1f} {target:7.1f}")
 
 
 if __name__ == "__main__":
