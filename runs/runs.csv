@@ -62,3 +62,13 @@ ci_trial_10,both,ci,,,,,0,,,25 passed 0 failed in 1708 s from a clean clone of e
 signoff_run_3,both,signoff,8.5,,2.8,,0,16760,104697,make signoff SIGNOFF_RECORD=1 from a clean clone of e250a8f beside the lock: 12 of 14 lines passed; partition SIGNOFF PASS; top SIGNOFF OPEN on the listed goals cell_area_um2 (16760) and power_mw (280.67); census OPEN (59462); 7036 s
 release_1_1_qcab_port,qcab_port,release,19.2,,7.6,,0,10200,45544,signoff run --release at 3c8b704 on the build of signoff_run_3: SIGNOFF PASS (28 passed) in 2626 s
 release_1_1_qcab_top,qcab_top,release,8.5,,2.8,,0,16760,104697,signoff run --release at 3c8b704 on the build of signoff_run_3: SIGNOFF FAIL on goals cell_area_um2 and power_mw alone (29 passed, record 19 of 19) in 3162 s; a first run at 3c8b704 stopped when the disk filled
+qcab_top_band_e1,qcab_top,5_grt,,,,33154,,,,"arrangement E of qcab_top_band_1: ROB banks interleaved in one row 60 um west of centre, MBB east of it, centre quarters boxed up to the row; global routing failed (GRT-0116) at the ROB channel mouths; 44,718 repeaters after placement; runs/qcab_top_band_2.rst"
+qcab_top_band_e2,qcab_top,5_grt,-165.1,-56799.8,-8.1,51189,,,88168,"E with the centre boxes 10 um short of the row: global routing finished with 5.9% of the die over fill, 807 CCLK endpoints failing; 43,138 repeaters after placement; not carried on; runs/qcab_top_band_2.rst"
+qcab_top_gating_1,qcab_top,8_eco,,,,,,,,"SRAM clock gates ICGx1 in the wrappers, branch buffers at the pins: 12 of 24 SRAM clock pins outside 25 to 75 ps early at the clock stage, register mean 440.9 to 494.4 ps, 24 gate-to-macro nets over the slew limit after the ECO; runs/qcab_top_gating_1.rst"
+qcab_top_gating_2,qcab_top,6_cts,,,,12295,,,,"ICGx8DC at the clock stage, tap wires straight to the gates: register mean 440.8 to 488.7 ps, PCLK 48 ps ahead of CCLK; runs/qcab_top_gating_1.rst"
+qcab_top_gating_3,qcab_top,final,,,,4304,,,,"ICGx8DC_R in qcab_sram_clk_gate, one branch a tree net: SRAM pins -10.1 to -72.7 ps on estimates, PCLK 486.7 ps; top's own power 163.32 mW (--only power), gate connection check seen to stop on two planted faults; runs/qcab_top_gating_1.rst"
+qcab_top_gating_4,qcab_top,6_cts,,,,,,,,"as 3 with PCLK first and three settling rounds that did not converge: PCLK 456.5 to 458.2 ps; runs/qcab_top_gating_1.rst"
+qcab_top_gating_5,qcab_top,6_cts,,,,,,,,"SRAM branch buffers at their taps: register mean 423.3 to 426.2 ps, SRAM pairs within 3 ps of their pass, PCLK 474.0 to 475.6 ps; runs/qcab_top_gating_1.rst"
+qcab_top_gating_6,qcab_top,6_cts,,,,,,,,"as 5 with the PCLK buffer at its tap within 400 um: PCLK 468.4 to 470.0 ps; runs/qcab_top_gating_1.rst"
+qcab_top_gating_7,qcab_top,6_cts,,,,,,,,"as 5 with the PCLK tap wire within 400 um: root tapped, register mean 423.3 to 482.3 ps, PCLK 64 ps ahead; runs/qcab_top_gating_1.rst"
+qcab_top_gating_8,qcab_top,final,,,,,,,,"as 5 with PCLK through a tap buffer at the root and a relay: PCLK insertion 411.9 ps flat, SRAM pins -58.8 to -35.7 ps, CCLK skew 81.0 ps; clock-skew failed on u_port2's south strip (25.4 to 58.3 ps against 50); aims written from it; runs/qcab_top_gating_1.rst"
