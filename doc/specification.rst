@@ -1056,15 +1056,19 @@ about one delay cell on the inputs that need any (35 to 77 SRAM-pin hold
 cells over the layouts built). The read path from the SRAM has more than
 300 ps to spare and does not bound the window.
 
-Each SRAM pair's branch buffer drives the clock gates of its two macros
-(four gates for an MBB pair, one for each port), which stand beside the
-macro pins, and the branch is timed at the macro pins, after the gates.
+Each SRAM pair's branch buffer stands at its tap on the tree and drives
+the wire to the clock gates of its two macros (four gates for an MBB pair,
+one for each port), which stand beside the macro pins, and the branch is
+timed at the macro pins, after the gates. The tree then sees one buffer
+input at each such tap. The PCLK divider's branch reaches back to the
+root of the tree, about 300 um away, through a buffer at its tap and a
+relay midway.
 
 Each branch is aimed on placement estimates, and the routed arrival
 differs from the estimate by an amount of its own, from 2 to 14 ps for an
 SRAM pair and more for a partition. The aims therefore come from a table
-that is written from a routed layout's clock figures
-(``flow/qcab_top/branch_aims.py``). PCLK is built off the balance as
+that is written from a routed layout's clock figures and from what the
+tree stage of that layout reached (``flow/qcab_top/branch_aims.py``). PCLK is built off the balance as
 well, and the CCLK registers that exchange data with it therefore sit at
 no more than about 500 ps.
 
