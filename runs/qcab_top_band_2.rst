@@ -12,7 +12,7 @@ by 128-bit quarter so that each quarter's select sits in the channel
 between its two macros, the MBB whole east of the row, ``mesh_rsp`` over
 the row, ``mesh_wdat`` over the MBB and ``mesh_req`` west of the row. The
 study's model gave 35% fewer bit-um than release 1.1 and a worst cut at
-86% of the usable tracks. Two layouts of E were run to global routing,
+86% of the usable tracks. Three layouts of E were run to global routing,
 both with the SRAM clock gates of release 1.2 and the partition of
 release 1.0, and judged against the same scripts with the banks at the
 ends (trial ``qcab_top_gating_2``). Neither was carried further.
@@ -27,7 +27,11 @@ registers, and the MBB at x = 292.308 to 402.324 um. Requests went to
 at the east end, and write data over the MBB. ``place.tcl`` held the
 centre register's quarter k in a box 40 um wide under the channel of
 quarter k, from y = 152 um up to the row (E1), or up to 10 um short of it
-(E2).
+(E2). E3, made after the diagnosis below, put the row flush with the
+core's north edge, as the banks stand in release 1.1, which gives the
+rows under it 8.1 um more, with the boxes 10 um short of it. The
+response registers then had no strip of their own and were legalized
+beside the row.
 
 2. Results
 ==========
@@ -35,18 +39,18 @@ quarter k, from y = 152 um up to the row (E1), or up to 10 um short of it
 The following table gives both trials against the banks at the ends, at
 placement and global routing.
 
-==============================  ================  ================  ================
-Figure                          Banks at ends     E1                E2
-==============================  ================  ================  ================
-Repeaters after placement       49,075            44,718            43,138
-Global routing                  finished          failed            finished
-Overflow, tracks                12,295            33,154 (iter 45)  51,189
-Die above 100% of fill          1.5%              4.6%              5.9%
-Tightest area                   111% at           144% at           119% at
-                                (265.6, 149.3)    (264.5, 184.7)    (185.8, 139.1)
-CCLK setup at global routing    -1.3 ps           not reached       -165.1 ps, 807
-                                                                    endpoints
-==============================  ================  ================  ================
+==============================  ================  ================  ================  ================
+Figure                          Banks at ends     E1                E2                E3
+==============================  ================  ================  ================  ================
+Repeaters after placement       49,075            44,718            43,138            43,205
+Global routing                  finished          failed            finished          finished
+Overflow, tracks                12,295            33,154 (iter 45)  51,189            21,470
+Die above 100% of fill          1.5%              4.6%              5.9%              2.0%
+Tightest area                   111% at           144% at           119% at           110% at
+                                (265.6, 149.3)    (264.5, 184.7)    (185.8, 139.1)    (112.9, 223.4)
+CCLK setup at global routing    -1.3 ps           not reached       -165.1 ps, 807    -151.1 ps, 353
+                                                                    endpoints         endpoints
+==============================  ================  ================  ================  ================
 
 E1 stopped with GRT-0116. The router reported that 2,364 nets must
 cross the edge of the channel of quarter 2 between y = 177.8 and
@@ -61,7 +65,12 @@ Its overflowed edges lie in the rows just under the row's south edge
 boxes met the macros. In E2 the boxes stop 10 um short and the route
 finishes, but with four times the overflow of the banks at the ends, now
 spread along the south strip under the row, and 807 CCLK endpoints
-failing setup at global routing.
+failing setup at global routing. E3 brings the overflow down to 2.0% of
+the die, still above the banks at the ends, and misses setup by 151 ps in
+the ordering table, whose cells the row pushes out of the band's middle:
+the worst path runs from ``u_order.g_port[2].head_register[0]`` to
+``u_order.g_port[2].read_ready`` through 845 ps of buffered wire and
+logic.
 
 3. Diagnosis
 ============
@@ -81,9 +90,10 @@ wider one, across the middle, so they were not run.
 4. Outcome
 ==========
 
-E saves about 6,000 repeaters at placement but does not route in a
-120 um band, and the repeaters and area of release 1.2 stay with the
-banks at the ends. The interleaved row would need a taller band or
+E saves about 6,000 repeaters at placement, but in three layouts it
+neither routes in the 120 um band as well as the banks at the ends nor
+meets setup at global routing, so the repeaters and area of release 1.2
+stay with the banks at the ends. The interleaved row would need a taller band or
 routing above M7, which the outline and the specification's layer limit
 do not give.
 
