@@ -44,6 +44,7 @@
     "top": "qcab_tb",
     "files": [
       "rtl/common/qcab_clk_mux.v",
+      "rtl/sram/qcab_sram_clk_gate.v",
       "rtl/sram/qcab_sram_sp256x128.v",
       "rtl/sram/qcab_sram_tp128x64.v",
       "rtl/top/qcab_top.v",
