@@ -73,3 +73,4 @@ qcab_top_gating_6,qcab_top,6_cts,,,,,,,,"as 5 with the PCLK buffer at its tap wi
 qcab_top_gating_7,qcab_top,6_cts,,,,,,,,"as 5 with the PCLK tap wire within 400 um: root tapped, register mean 423.3 to 482.3 ps, PCLK 64 ps ahead; runs/qcab_top_gating_1.rst"
 qcab_top_gating_8,qcab_top,final,,,,,,,,"as 5 with PCLK through a tap buffer at the root and a relay: PCLK insertion 411.9 ps flat, SRAM pins -58.8 to -35.7 ps, CCLK skew 81.0 ps; clock-skew failed on u_port2's south strip (25.4 to 58.3 ps against 50); aims written from it; runs/qcab_top_gating_1.rst"
 qcab_top_band_e3,qcab_top,5_grt,-151.1,-45273.7,-7.7,21470,,,,"E with the ROB row flush with the core's north edge and the centre boxes 10 um short of it: 2.0% of the die over fill, 353 CCLK endpoints failing in the ordering table; 43,205 repeaters after placement; not carried on; runs/qcab_top_band_2.rst"
+signoff_run_4,both,signoff,2.7,,5.8,,0,16982,106977,"make signoff SIGNOFF_RECORD=1 from a clean clone of 2c72444 beside the lock: 12 of 15 lines in 5535 s; partition FAIL (bench could not build: its design file lacked qcab_sram_clk_gate.v), top FAIL on levels and a stale power pending row; sign-off again on the same build: partition SIGNOFF PASS at 781e73e (27 passed), top SIGNOFF OPEN at be392e1 on the listed area goal alone (28 passed), power 242.84 mW, IR 0.901/1.034%; census OPEN (62356)"
