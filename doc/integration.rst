@@ -21,10 +21,14 @@ inside the block) and each link port on its own ``lclkN`` of at most
 along the south edge, one for each link port, and the top holds the
 ordering table, the reorder buffer in eight ``fakeram_256x128`` macros, the
 mesh-bound buffer in eight ``fakeregfile_128x64`` macros, the crossbar to
-the mesh's 512-bit channels and the AXI4-Lite register port. The mesh ports
-face the mesh stop on the north edge, the link ports face the link layer on
-the south edge and the register port faces the configuration network on
-the west edge. The processor places two copies, one for each x16 link.
+the mesh's 512-bit channels and the AXI4-Lite register port. Each macro
+clock pin is driven through a clock gate of its own, enabled by that
+pin's own enable, so in functional operation a macro is clocked only in
+the cycles that access it, and a gated macro keeps its last read data.
+The mesh ports face the mesh stop on the north edge, the link ports face
+the link layer on the south edge and the register port faces the
+configuration network on the west edge. The processor places two copies,
+one for each x16 link.
 
 The ports, formats and protocol rules are given in the Quetzal-CAB
 Interface Specification, and the design in the Quetzal-CAB Block
@@ -38,15 +42,20 @@ table whose source column names the build that gave it, as follows.
 Source                  Build
 ======================  ===========================================================================
 release build           the layouts that ``make signoff`` built from a clean checkout of commit
-                        e250a8f (run ``signoff_run_3``, release 1.1): flow reports, own checks
+                        2c72444 (run ``signoff_run_4``, release 1.2): flow reports, own checks
                         and hand-off views of both levels. The partition's layout is that of
-                        release 1.0, byte for byte.
+                        release 1.0, byte for byte, and the floorplan, pins and outline of the
+                        top are those of release 1.1.
 sign-off                the whole sign-off command on both levels in the same run
-                        (``signoff_run_3``)
+                        (``signoff_run_4``)
+release 1.1 build       the layouts and sign-off of run ``signoff_run_3`` at commit e250a8f
+                        (release 1.1), which has the same floorplan, pins and partition as the
+                        release build but no SRAM clock gates. Its figures are given where the
+                        release build has none of its own.
 specification           a target or budget of the block specification, not a measurement
 ======================  ===========================================================================
 
-These are the figures of release 1.1.
+These are the figures of release 1.2.
 
 2. Outline and placement
 ========================
@@ -207,21 +216,24 @@ hierarchy, over the clock pins of the edge-triggered registers.
      - as above
      - none
 
-All insertion and latency figures of the table come from the closure
-build, and the latencies too are taken without derates. The port budgets of section 9 count from the named reference, so
-the chip's tree must clock the mesh stop's registers later than the
-block's ``cclk`` pin by the latency of the table, and must clock the link
-layer's registers at the same time as the block's ``lclkN`` pin.
+The insertion and latency figures of the table come from the release 1.1
+build. The release build's largest insertions, 427.3 ps on CCLK and
+409.5 ps on PCLK, are given in section 4.3, and its hand-off SDCs name
+their own reference registers. The port budgets of section 9 count from
+the named reference, so the chip's tree must clock the mesh stop's
+registers later than the block's ``cclk`` pin by the reference latency,
+and must clock the link layer's registers at the same time as the
+block's ``lclkN`` pin.
 
 The Liberty views give the clock pins the clock-tree paths in the
 following table, for the smallest input slew.
 
-==============  ==================  ==================  ==================  ==============
+==============  ==================  ==================  ==================  =================
 Pin             SS                  TT                  FF                  Source
-==============  ==================  ==================  ==================  ==============
-``cclk``        132.9 to 438.7 ps   108.3 to 335.5 ps   93.8 to 276.8 ps    release build
-``lclkN``       228.6 to 246.7 ps   169.9 to 184.1 ps   135.4 to 148.3 ps   release build
-==============  ==================  ==================  ==================  ==============
+==============  ==================  ==================  ==================  =================
+``cclk``        132.9 to 438.7 ps   108.3 to 335.5 ps   93.8 to 276.8 ps    release 1.1 build
+``lclkN``       228.6 to 246.7 ps   169.9 to 184.1 ps   135.4 to 148.3 ps   release 1.1 build
+==============  ==================  ==================  ==================  =================
 
 The low end on ``cclk`` is the PCLK divider register, which is clocked
 early, off the balance. A chip tree builder that balances to the middle of
@@ -256,21 +268,25 @@ half a PCLK period, 740 ps, on each side of the block.
 4.3 Clock tree figures
 ----------------------
 
-The block's own trees are balanced flat across the hierarchy. Their
-figures are given in the following table, at SS without derates.
+The block's own trees are balanced flat across the hierarchy. Each SRAM
+pair's branch buffer stands at its tap on the CCLK tree and drives the
+wire to the clock gates of its macros, and the branch is timed at the
+macro clock pins, after the gates. The PCLK divider is fed from the
+tree's root through a buffer at its tap and a relay. The trees' figures
+are given in the following table, at SS without derates.
 
 =====================================================  ====================  ==================  ==============
 Item                                                   Measured              Target              Source
 =====================================================  ====================  ==================  ==============
-CCLK skew across the hierarchy                         73.9 ps               at most 120 ps      release build
+CCLK skew across the hierarchy                         52.6 ps               at most 120 ps      release build
 CCLK skew within each partition                        26.5 ps               at most 60 ps       release build
 LCLK skew within each partition                        6.6 ps                at most 60 ps       release build
-CCLK / LCLK / PCLK insertion                           448.9 / 255.0 /       650 / 650 /         release build
-                                                       414.3 ps              450 ps
-South-strip registers less partition registers         -45.6 to +36.6 ps     within 50 ps        release build
-SRAM clock pins against the mean CCLK register         42.4 to 68.3 ps       25 to 75 ps early   release build
+CCLK / LCLK / PCLK insertion                           427.3 / 255.0 /       650 / 650 /         release build
+                                                       409.5 ps              450 ps
+South-strip registers less partition registers         -35.6 to +13.1 ps     within 50 ps        release build
+SRAM clock pins against the mean CCLK register         49.3 to 69.3 ps       25 to 75 ps early   release build
                                                        early
-PCLK registers less the CCLK registers they meet       -27.1 to +5.2 ps      within about 50 ps  release build
+PCLK registers less the CCLK registers they meet       -7.4 to +29.8 ps      within about 50 ps  release build
 =====================================================  ====================  ==================  ==============
 
 5. Resets
@@ -437,19 +453,27 @@ Item                               Count  Power         IR drop VDD / VSS   Budg
 =================================  =====  ============  ==================  =================  ==============
 ``qcab_port``, from its M6 pins    4      20.89 mW      0.238% / 0.246%     1.0%               sign-off
                                           each
-``qcab_top``, from its M9 pins     1      280.7 mW in   1.385% / 1.578%     2.0%               sign-off
+``qcab_top``, from its M9 pins     1      242.8 mW in   0.901% / 1.034%              2.0%               sign-off
                                           all
-Block, worst partition cell        1                    1.623% / 1.824%     3.0%               sign-off
-                                                        (sum)
-``fakeram_256x128``                8      2.5 mW each   not reported        in the top's 2.0%  specification
-``fakeregfile_128x64``             8      1.5 mW each   not reported        in the top's 2.0%  specification
-Block supply current at 0.70 V     1      about 0.40 A                                         sign-off
+``qcab_top`` less the partitions   1      159.27 mW                                            sign-off
+Block, worst partition cell        1                    the two levels'     3.0%               sign-off
+                                                        drops added
+``fakeram_256x128``                8      18.57 mW in   not reported        in the top's 2.0%  sign-off
+                                          all
+``fakeregfile_128x64``             8      34.35 mW in   not reported        in the top's 2.0%  sign-off
+                                          all
+``qcab_sram_clk_gate``             24     0.35 mW in                        in the top's 2.0%  sign-off
+                                          all
+Block supply current at 0.70 V     1      about 0.35 A                                         sign-off
 =================================  =====  ============  ==================  =================  ==============
 
-The top's 280.7 mW include the four partitions at their own 20.89 mW and
-the macros at the specification's figures. The block's drop is the sum of
-the two levels' worst drops, and its current is the top's power divided by
-the typical supply.
+The top's 242.8 mW include its own 159.27 mW, macros and clock gates
+among them, and the four partitions at their own 20.89 mW, which meets
+the block's goal of at most 262 mW. The macros' power is sign-off's on
+their Liberty views, with each clock pin running only in the cycles that
+use it. Ungated, in release 1.1, they took 30.24 mW (ROB) and
+59.65 mW (MBB). The block's drop is the sum of the two levels' worst
+drops, and its current is the top's power divided by the typical supply.
 
 The top's drop is computed with its supplies fed over every M9 pin of its
 grid, not from a bump map. The partition's drop is computed on the
@@ -479,27 +503,31 @@ clock tree in a chain, including every partition boundary, so the chip
 needs none at the block's scan pins. The reset synchronizers are not in
 the chains. The chains are given in the following table.
 
-========  ==========  ==============  ===========  ===================  ==============
-Chains    Flip-flops  Lockup latches  Polarity     Last stage           Source
-========  ==========  ==============  ===========  ===================  ==============
-0 to 4    6,504       10              true         latch on ``lclk3``   release build
-5         6,504       5               true         latch on ``cclk``    release build
-6 to 9    6,500       5               true         latch on ``cclk``    release build
-10 to 15  6,499       5               inverted     latch on ``cclk``    release build
-========  ==========  ==============  ===========  ===================  ==============
+==========  ==========  ==============  ===========  ===================  =============
+Chains      Flip-flops  Lockup latches  Polarity     Last stage           Source
+==========  ==========  ==============  ===========  ===================  =============
+0, 1, 3, 4  6,504       10              true         latch on ``lclk3``   release build
+2           6,504       9               true         latch on ``lclk3``   release build
+5           6,504       5               true         latch on ``cclk``    release build
+6 to 9      6,500       5               true         latch on ``cclk``    release build
+10 to 15    6,499       5               inverted     latch on ``cclk``    release build
+==========  ==========  ==============  ===========  ===================  =============
 
 The segments that make up each chain are given in the following table.
 
-==================================  ====================  ====================  ==============
+==================================  ====================  ====================  =================
 Item                                Top segment           Partition segment     Source
-==================================  ====================  ====================  ==============
+==================================  ====================  ====================  =================
 Flip-flops                          1,443 or 1,444        1,264 or 1,265        release build
-Lockup latches, chains 0 to 4       2                     2                     release build
+Lockup latches, chains 0, 1, 3, 4   2                     2                     release build
+Lockup latches, chain 2             1                     2                     release build
 Lockup latches, chains 5 to 15      1                     1                     release build
-==================================  ====================  ====================  ==============
+==================================  ====================  ====================  =================
 
 A load at 200 MHz takes as many cycles as the longest chain, 6,504
-cycles or 32.5 us in the release build. An inverted chain delivers at
+cycles or 32.5 us. The top segment of chain 2 holds no PCLK flip-flop in
+the release build, so it needs one lockup latch fewer than chains 0, 1, 3
+and 4. An inverted chain delivers at
 ``scan_out[j]`` the complement of what was shifted into ``scan_in[j]``.
 The shift of all 16 chains was simulated on the routed netlists.
 
@@ -523,9 +551,11 @@ Scan capture                1            0            the tester clock on every 
 
 ``test_mode`` = 1 selects ``cclk`` in place of the divided PCLK and holds
 every reset synchronizer output inactive, so that the tester controls
-every flip-flop through the chains. ``scan_en`` = 1 opens every clock gate
-and makes every scan flip-flop load its scan input. In functional
-operation both controls must be held at 0.
+every flip-flop through the chains. ``scan_en`` = 1 opens every clock gate,
+the SRAM macros' gates among them, so that every macro is clocked at each
+tester edge in shift, and makes every scan flip-flop load its scan input.
+In capture, with ``scan_en`` at 0, a macro is clocked only when its own
+enable is high. Both controls must be held at 0 in functional operation.
 
 The tester sets ``test_mode`` before the first pattern and moves
 ``scan_en`` only between shift and capture. A change must reach the pin
@@ -603,45 +633,48 @@ one register and a buffer at each pin.
 ------------------------
 
 The worst slack left at each port group is given in the following tables,
-read by the layout tool on the release build's top with the partition's
-Liberty views and the hand-off SDC of each mode and corner
-(``make handoff-margins``). Setup is read at SS and
-hold at SS and FF. The layout tool reads a CCLK output about 30 ps worse
-for setup than sign-off (section 11).
+read by the layout tool on the release 1.1 build's top with the
+partition's Liberty views and the hand-off SDC of each mode and corner
+(``make handoff-margins``). Setup is read at SS and hold at SS and FF.
+The layout tool reads a CCLK output about 30 ps worse for setup than
+sign-off (section 11). On the release build, sign-off's worst output
+meets setup at SS by +43.7 ps (``u_mbb.mesh_wdat_mask[3]`` to
+``mesh_wdat_mask[3]``), and flat timing meets setup at SS by +3.1 ps on
+the ``mesh_wdat_*`` outputs.
 
 The functional mode is given in the following table.
 
-=================================================  ===========  ===========  ===========  ==============
+=================================================  ===========  ===========  ===========  =================
 Port group                                         Setup SS     Hold SS      Hold FF      Source
                                                    (ps)         (ps)         (ps)
-=================================================  ===========  ===========  ===========  ==============
-``mesh_req_rd_*``, ``mesh_req_wr_*`` outputs       +22.0        +64.3        +13.1        release build
-Mesh credit inputs (``*_crd``)                     +6.8         +97.6        +59.5        release build
-``mesh_wdat_*`` outputs                            +3.4         +60.4        +6.3         release build
-``mesh_rsp_*`` inputs                              +3.8         +66.2        +44.9        release build
-``mesh_rsp_rd_crd``, ``mesh_rsp_wr_crd``           +6.2         +73.8        +13.4        release build
-Link inputs, all four ports                        +136.7       +96.7        +20.6        release build
-Link outputs, all four ports                       +120.6       +309.4       +175.2       release build
-AXI inputs                                         +213.1       +67.0        +21.6        release build
-AXI outputs                                        +526.4       +100.8       +43.8        release build
-``pclk_phase``                                     +148.3       +75.2        +36.0        release build
-Reset pins (bound of 740.7 ps)                     +458.9       none         none         release build
-=================================================  ===========  ===========  ===========  ==============
+=================================================  ===========  ===========  ===========  =================
+``mesh_req_rd_*``, ``mesh_req_wr_*`` outputs       +22.0        +64.3        +13.1        release 1.1 build
+Mesh credit inputs (``*_crd``)                     +6.8         +97.6        +59.5        release 1.1 build
+``mesh_wdat_*`` outputs                            +3.4         +60.4        +6.3         release 1.1 build
+``mesh_rsp_*`` inputs                              +3.8         +66.2        +44.9        release 1.1 build
+``mesh_rsp_rd_crd``, ``mesh_rsp_wr_crd``           +6.2         +73.8        +13.4        release 1.1 build
+Link inputs, all four ports                        +136.7       +96.7        +20.6        release 1.1 build
+Link outputs, all four ports                       +120.6       +309.4       +175.2       release 1.1 build
+AXI inputs                                         +213.1       +67.0        +21.6        release 1.1 build
+AXI outputs                                        +526.4       +100.8       +43.8        release 1.1 build
+``pclk_phase``                                     +148.3       +75.2        +36.0        release 1.1 build
+Reset pins (bound of 740.7 ps)                     +458.9       none         none         release 1.1 build
+=================================================  ===========  ===========  ===========  =================
 
 The scan shift mode is given in the following table.
 
-=================================================  ===========  ===========  ===========  ==============
+=================================================  ===========  ===========  ===========  =================
 Port group                                         Setup SS     Hold SS      Hold FF      Source
                                                    (ps)         (ps)         (ps)
-=================================================  ===========  ===========  ===========  ==============
-Mesh outputs                                       +2,619       +67.3        +35.8        release build
-Mesh inputs                                        +2,616       +26.7        +4.5         release build
-Link inputs / outputs                              +2,451       +96.6        +20.5        release build
-AXI inputs                                         +2,356       +80.8        +20.8        release build
-AXI outputs, ``pclk_phase``                        +2,659       +59.1        +23.6        release build
-``scan_in``                                        +2,524       +74.0        +16.5        release build
-``scan_out``                                       +84.5        +2,420       +2,429       release build
-=================================================  ===========  ===========  ===========  ==============
+=================================================  ===========  ===========  ===========  =================
+Mesh outputs                                       +2,619       +67.3        +35.8        release 1.1 build
+Mesh inputs                                        +2,616       +26.7        +4.5         release 1.1 build
+Link inputs / outputs                              +2,451       +96.6        +20.5        release 1.1 build
+AXI inputs                                         +2,356       +80.8        +20.8        release 1.1 build
+AXI outputs, ``pclk_phase``                        +2,659       +59.1        +23.6        release 1.1 build
+``scan_in``                                        +2,524       +74.0        +16.5        release 1.1 build
+``scan_out``                                       +84.5        +2,420       +2,429       release 1.1 build
+=================================================  ===========  ===========  ===========  =================
 
 The hand-off SDC of each corner names the reference register nearest
 that corner's mean, as sign-off and flat timing take it. The flow's
@@ -650,19 +683,20 @@ means, which shares more of the clock path with the mesh registers
 (Quetzal-CAB Block Specification, section 9.3). The readings of the worst
 mesh output hold at FF are given in the following table.
 
-=========================================================  ==========================  ==============
+=========================================================  ==========================  =================
 Reading                                                    Worst mesh output hold, FF  Source
-=========================================================  ==========================  ==============
-Layout tool, hand-off ``func`` SDC of FF                   +6.3 ps                     release build
-Layout tool, flow constraints, SS and FF in one session    +2.2 ps                     release build
-Flat timing, reference chosen at FF                        +6.3 ps                     release build
-Sign-off, ``func`` / ``shift``                             +29.8 / over +53.2 ps       sign-off
-=========================================================  ==========================  ==============
+=========================================================  ==========================  =================
+Layout tool, hand-off ``func`` SDC of FF                   +6.3 ps                     release 1.1 build
+Layout tool, flow constraints, SS and FF in one session    +2.2 ps                     release 1.1 build
+Flat timing, reference chosen at FF                        +6.3 ps                     release 1.1 build
+Sign-off, ``func`` (``mesh_wdat_data[290]``)               +29.2 ps                    sign-off
+Sign-off, ``shift``                                        over +53.2 ps               release 1.1 build
+=========================================================  ==========================  =================
 
 The mesh outputs therefore hold for their 30 ps after the reference edge
-and little more at FF, and their setup at SS is +3.4 ps in the
-layout tool's one-corner reading and +54.5 ps in sign-off's. The chip must not
-take a budget from either side of the mesh ports. The link and AXI ports
+and little more at FF, and their setup at SS is +3.1 ps in flat timing's
+one-corner reading and +43.7 ps in sign-off's. The chip must not take a
+budget from either side of the mesh ports. The link and AXI ports
 and ``pclk_phase`` leave more than 100 ps of setup in ``func``, and
 ``scan_out`` leaves less than 100 ps of its 2.0 ns output budget in
 ``shift``.
@@ -821,9 +855,10 @@ level as its single top cell.
 11. Known weaknesses
 ====================
 
-Release 1.1 passes every check of release 1.0, and its top misses only the
-release 1.1 goals of area and power, which stand in the pending list.
-Several margins are thin and several figures rest on assumptions. They are listed in the following table.
+In release 1.2 the top meets its power goal, which release 1.1 missed,
+and misses its goal of standard-cell area and its repeater target, both
+in the pending list. Several margins are thin and several figures rest on
+assumptions. They are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -834,19 +869,20 @@ Several margins are thin and several figures rest on assumptions. They are liste
      - What the chip should do
      - Source
    * - Top setup and hold
-     - Sign-off met setup at SS by +8.5 ps (``mesh_rsp_rd_data[350]`` into
-       ``u_rob.rsp_data``) and hold in ``shift`` at FF by +2.8 ps
-       (``mesh_rsp_rd_data[27]`` into ``u_rob.rsp_data``). The flow's timer
-       met setup by +4.4 ps and hold at FF by +2.2 ps.
+     - Sign-off met setup at SS by +2.7 ps (``mesh_req_rd_crd`` into
+       ``u_req_arb.read_credit_in``), against +8.5 ps in release 1.1. It
+       met hold at FF by +5.8 ps in both modes, on the path from
+       ``u_mbb.g_port[1].line_data[146]`` to the SI pin of
+       ``u_rob.g_cpl[0].out_data[148]``, which has +10.0 ps at SS and
+       +7.8 ps at TT.
      - take no margin from the mesh budgets
-     - sign-off, release build
+     - sign-off
    * - Mesh outputs in one-corner timing
      - Timed one corner a session, as sign-off and flat timing time them,
-       the ``mesh_wdat_*`` outputs meet setup at SS by +3.4 ps and hold at
-       FF by +6.3 ps, after the top's output window ECO. The flow's
-       two-corner session takes a reference register that shares more of
-       their clock path, so the two readings differ by several
-       picoseconds.
+       the ``mesh_wdat_*`` outputs meet setup at SS by +3.1 ps in flat
+       timing, after the top's output window ECO. The flow's two-corner
+       session takes a reference register that shares more of their
+       clock path, so the two readings differ by several picoseconds.
      - time the mesh ports one corner a session
      - release build
    * - Two timers on CCLK outputs
@@ -865,16 +901,39 @@ Several margins are thin and several figures rest on assumptions. They are liste
      - none, inside the block
      - sign-off
    * - South strip and SRAM clock offsets
-     - The south-strip registers sit -45.6 to +36.6 ps from the partition
-       registers that they face, and ``u_port3``'s pairs centre at
-       -22.0 ps after its branch buffer was moved to SLVT in the window
-       stage; they reached -53.6 ps before. The branch aims come from one
-       round of routed arrivals of release 1.0, which does not converge. Against the plan's 30 ps the offsets are
-       open. Against the 50 ps derived in the block specification,
-       section 7, they pass, with the bus hold met. The SRAM clock pins
-       are 42.4 to 68.3 ps early, inside the 25 to 75 ps window.
+     - The south-strip registers sit -35.6 to +13.1 ps from the partition
+       registers that they face. The pairs of ``u_port0`` to ``u_port3``
+       centre at -21.0, -4.2, -2.6 and -10.6 ps and reach 35.6, 22.6,
+       16.5 and 24.7 ps at worst. The branch aims were written from a
+       routed top with the SRAM clock gates and from what its tree stage
+       reached, and the release build was built from them. The window
+       stage still moves ``u_port3``'s branch buffer to SLVT. Against the
+       plan's 30 ps the offsets are open. Against the 50 ps derived in the
+       block specification, section 7, they pass, with the bus hold met.
+       The SRAM clock pins, after their gates, are 49.3 to 69.3 ps early,
+       inside the 25 to 75 ps window.
      - none, inside the block
      - release build
+   * - SRAM gate clock-pin slew
+     - The worst slew of the block, 227.3 ps at SS against the limit of
+       320 ps, is at the clock pin of the SRAM clock gate
+       ``u_rob.u_rob_bank0_sram2.u_clock_gate.u_icg``, because each SRAM
+       branch buffer stands at its tap and drives the long wire to its
+       gates. No pin is over its limit, and the clock slew at register
+       pins is 29.1 ps at TT against 60 ps.
+     - none, inside the block
+     - sign-off
+   * - Top hold cells
+     - The top carries 12,928 hold-repair cells, 5.64% of the 16,959.4 um2
+       that the flow counts, against 9,431 (4.27%) in release 1.1. By
+       cause they are 2,383 on domain crossings, 28 on SRAM pins, 808 on
+       scan segments, 1,056 on ports and 8,653 on register pairs. The
+       route stage pads the partitions' write lines into the MBB's port
+       registers (``u_mbb.g_port[k].in_data``) with chains of three to
+       five delay cells, which sign-off's FF timing shows 80 to 118 ps
+       clear. Why the route stage pads them that much has not been traced.
+     - none, inside the block
+     - release build, sign-off
    * - Surviving mutants
      - The top's draws 19 and 98 survive and neither changes a pin of the
        top. Draw 19 makes port 0's count of write-data credits 31 too high
@@ -884,21 +943,22 @@ Several margins are thin and several figures rest on assumptions. They are liste
      - keep ``test_mode`` at 0 in functional operation
      - sign-off
    * - IR drop feed
-     - The top's drop (1.578% on VSS) is judged with every M9 pin fed as
-       an ideal source, not from bumps.
+     - The top's drop (0.901% / 1.034%) is judged with every M9 pin fed as an
+       ideal source, not from bumps.
      - compute the drop again on the chip's feed
      - sign-off
    * - ``scan_out`` setup
      - 84.5 ps of the tester's 2.0 ns output budget left at SS.
      - keep the tester's strobe at 2.0 ns or later before the edge
-     - release build
-
-   * - Top area and power
-     - 16,760 um2 of standard cells and 280.7 mW, against the release 1.1
-       goals of 15,900 um2 and 262 mW. The sixteen SRAMs' clock pins take
-       89.9 mW in every cycle, accessed or not.
-     - budget 281 mW for the block
-     - sign-off
+     - release 1.1 build
+   * - Top area and repeaters
+     - 16,982 um2 of standard cells against the goal of 15,900 um2, and
+       62,356 repeaters against the target of 50,000, both raised by the
+       route stage's hold cells. The power goal is met at about 242.8 mW
+       against 262 mW, because the SRAM clock gates took the macros from
+       89.9 to 52.9 mW.
+     - budget about 242.8 mW for the block
+     - sign-off, release build
 
 Only the last row stands in the sign-off list of pending items, with the
-top's repeater count.
+route stage's hold cells given there as a cause.

@@ -744,13 +744,13 @@ scan shift clocks every macro as an ungated clock would. A gated macro
 keeps its last read data, which no reader uses after the cycle that
 follows its read.
 
-==========  ==========================  =======================================  ================================
-Wrapper     Gate                        Enable                                   Source of the enable
-==========  ==========================  =======================================  ================================
-ROB         ``u_clock_gate`` (``clk``)  the bank's chip enable                   ``bank_enable`` register
-MBB         ``u_read_gate`` (``rclk``)  the read enable                          ``send_go``, from two registers
-MBB         ``u_write_gate`` (``wclk``) the write enable                         ``mbb_write_enable`` register
-==========  ==========================  =======================================  ================================
+==========  ============================  ========================  ================================
+Wrapper     Gate                          Enable                    Source of the enable
+==========  ============================  ========================  ================================
+ROB         ``u_clock_gate`` (``clk``)    the bank's chip enable    ``bank_enable`` register
+MBB         ``u_read_gate`` (``rclk``)    the read enable           ``send_go``, from two registers
+MBB         ``u_write_gate`` (``wclk``)   the write enable          ``mbb_write_enable`` register
+==========  ============================  ========================  ================================
 
 Each enable reaches its gate from registers through a few gates at most,
 and the gate's own setup and hold checks time it at every corner in both

@@ -54,7 +54,7 @@ The twelve runs take under 40 s together.
 
 The runs of the testbench are listed in the following table. Every run
 marked "run" passes in both simulators used for the testbench, on the RTL
-of revision eb24bcd, and the figures given are from those runs.
+of revision 5cf9f7e, and the figures given are from those runs.
 
 .. list-table::
    :header-rows: 1
@@ -249,10 +249,12 @@ Equivalence, RTL to last netlist            ``qcab_port`` and ``qcab_top``      
 Coverage and mutants are run by sign-off on the testbench of section 2, and
 every mutant that survives is answered by a better test or shown to change
 no output. The results below are from sign-off's coverage, bench and mutants
-checks on the RTL of revision eb24bcd with the testbench as it stands
-(``make signoff`` run ``signoff_run_1``, which repeated the results of the
-runs ``tb_mut_top_after`` and ``tb_mut_port_after``), and are given in the
-following table.
+checks with the testbench as it stands, and are given in the following
+table. The top's come from ``make signoff`` run ``signoff_run_4`` on the
+RTL of revision 5cf9f7e, which adds the SRAM clock gates. The partition's
+RTL is unchanged since revision eb24bcd, and its results are those of run
+``signoff_run_1``, which repeated the results of the runs
+``tb_mut_top_after`` and ``tb_mut_port_after``.
 
 ======================================  ============================  ===================  ========
 Item                                    Result                        Bar                  Status
@@ -278,6 +280,8 @@ error status, across the return of a header credit, and draw 25 fails that
 run with a wrong status in a response word.
 
 The top's draws 19 and 98 survive, and neither changes a pin of the top.
+Run ``signoff_run_4`` leaves the same two survivors, and no mutant
+survives in the logic that the SRAM clock gates changed.
 Draw 19 sets bit 4 of ``stage_out`` in the count synchronizer of
 ``u_port0.u_credit_wd`` to 1 in reset. ``dst_credits`` and
 ``dst_count_seen`` are cleared together, and every cycle adds ``dst_count``
@@ -369,14 +373,18 @@ are listed in the following table.
        stretches (``make sram-gates``). Copies with one gate's enable tied
        to 1, one gate's test enable tied to 0 and one wrapper's test enable
        tied to 0 at the top must fail on it (``make sram-gates-fault``).
+       Runs in CI and in ``make signoff``.
      - top
      - run
    * - Flat timing
      - Setup and hold across the hierarchy with the partitions' netlists and
        parasitics in place, in ``func`` and ``shift``, including the link
        ports, the 512-bit buses and the shift paths between trees, at SS,
-       TT and FF (``make flat-timing``). Met in both modes, func setup at
-       SS by +3.4 ps and hold at FF by +6.3 ps (run ``signoff_run_3``).
+       TT and FF (``make flat-timing``). Met in both modes in run
+       ``signoff_run_4``, setup at SS by +3.1 ps in ``func`` (the
+       ``mesh_wdat`` outputs) and +93.8 ps in ``shift``, and hold at SS, TT
+       and FF by +15.0, +11.4 and +5.9 ps in ``func`` and by +15.0, +11.4
+       and +7.5 ps in ``shift``.
        A copy of the partition with its link-input hold cells made buffers
        must fail hold at FF and TT.
      - top, flat
@@ -385,8 +393,10 @@ are listed in the following table.
      - CCLK skew of at most 120 ps across the hierarchy and 60 ps within a
        partition's domain, insertion delays of at most 650 ps (CCLK, LCLK)
        and 450 ps (PCLK), each partition's south-strip register pairs within
-       50 ps, and every SRAM clock pin 25 to 75 ps early
-       (``make clock-skew``). A copy with one SRAM pair's branch buffer made
+       50 ps, and every SRAM clock pin, after its clock gate, 25 to 75 ps
+       early (``make clock-skew``). Met in run ``signoff_run_4``, with
+       52.6 ps of CCLK skew across the hierarchy and the SRAM clock pins
+       49.3 to 69.3 ps early. A copy with one SRAM pair's branch buffer made
        a delay cell must fail the SRAM window.
      - each level, flat
      - run
@@ -394,24 +404,27 @@ are listed in the following table.
      - Hold-repair cells under 7% of standard-cell area, reported by cause:
        domain crossing, SRAM pin, scan segment, port and register pairs,
        with each cause's worst hold slack at SS, TT and FF in both modes
-       (``make hold-share``): 2.47% and 4.27% (run ``signoff_run_3``).
+       (``make hold-share``): 2.47% and 5.64% (run ``signoff_run_4``).
+       The top's 12,928 cells divide into 2,383 on domain crossings, 28 on
+       SRAM pins, 808 on scan segments, 1,056 on ports and 8,653 on
+       register pairs.
      - each level
      - run
    * - SLVT share
      - SLVT cells at most 35% of the cells (``make slvt-share``): 5.9% in
-       the partition and 16.9% at the top (run ``signoff_run_3``).
+       the partition and 14.9% at the top (run ``signoff_run_4``).
      - each level
      - run
    * - Buffer census
      - Buffers, inverters and delay cells of the final top at most 50,000,
        by class and by the stage that added them (``make buffer-census``):
-       59,462, listed as open (run ``signoff_run_3``). The layout of
-       release 1.0 fails it with 66,908.
+       62,356, listed as open (run ``signoff_run_4``). The layouts of
+       releases 1.0 and 1.1 fail it with 66,908 and 59,462.
      - top
      - run, listed
    * - TT hold
      - Hold met at the typical corner in both modes, from the flat run:
-       +8.1 ps (run ``signoff_run_3``).
+       +11.4 ps in each mode (run ``signoff_run_4``).
      - each level
      - run
    * - Shift-path proof
@@ -431,7 +444,67 @@ are listed in the following table.
      - each level
      - run
 
-7. Sign-off and open items
+7. SRAM clock gating
+====================
+
+Release 1.2 drives every SRAM macro clock pin through a clock gate of its
+own (``qcab_sram_clk_gate``), enabled by that pin's own enable and held
+open by ``scan_en``. The change was made to the RTL after the freeze, at
+revision 5cf9f7e, and reviewed as rows G1 to G4 of the Quetzal-CAB Design
+Review, which found no fault in function, resets or scan. The checks that
+cover each row are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 46 10
+
+   * - Row
+     - Finding and fix
+     - Check
+     - Status
+   * - G1
+     - The wrappers' ``ICGx1`` clock gate could not drive a macro clock
+       pin within the slew limits. Each gate is now ``ICGx8DC`` in a
+       wrapper of its own.
+     - Sign-off's electrical and clocks checks of the release 1.2 build
+       (run ``signoff_run_4``). No pin is over its limit, the worst slew is
+       227.3 ps at SS against 320 ps, at the clock pin of the gate
+       ``u_rob.u_rob_bank0_sram2.u_clock_gate.u_icg``, and the clock slew
+       at register pins is 29.1 ps at TT against 60 ps.
+     - run
+   * - G2
+     - The gate delays each SRAM branch, which must be fed higher in the
+       tree. Each SRAM branch buffer now stands at its tap and drives the
+       wire to its gates, the PCLK divider is fed from the tree's root
+       through a tap buffer and a relay, and the branch aims were written
+       again from a routed layout with the gates.
+     - The clock stage trials of run ``qcab_top_gating_1``, and
+       ``make clock-skew`` on the release 1.2 build (run
+       ``signoff_run_4``), with the SRAM clock pins 49.3 to 69.3 ps early after their gates
+       and the PCLK registers -7.4 to +29.8 ps from the CCLK registers
+       that they meet.
+     - run
+   * - G3
+     - Every run of the testbench passes with the gates' enables tied to 1
+       or their test enables tied to 0, so the bench cannot see a wrong
+       connection. The clock stage now stops unless each gate's enable is
+       its macro pin's own enable and its test enable is ``scan_en``.
+     - The clock stage's gate-connection check, seen to stop on two
+       faults planted in the routed-placement database of a trial of run
+       ``qcab_top_gating_1``: the test enable of
+       ``u_rob.u_rob_bank0_sram0``'s gate moved to its enable net, and its
+       enable moved to bank 1's. ``make sram-gates`` with its twin
+       ``make sram-gates-fault`` (section 6).
+     - run
+   * - G4
+     - The specification gave no budget for the enables and no load or
+       drive for the gates. It now gives both.
+     - The Quetzal-CAB Block Specification, sections 5.1 and 9.1, and
+       sign-off's timing of every gate's enable at every corner in both
+       modes (run ``signoff_run_4``).
+     - run
+
+8. Sign-off and open items
 ==========================
 
 CI runs the lock, design, bench, coverage and mutant checks of sign-off on
@@ -447,5 +520,13 @@ its figure and cause, and no test is replaced by one that passes. Run
 both levels. Run ``signoff_run_3`` (release 1.1) passed 12 of its 14
 lines: the partition ended SIGNOFF PASS, the top SIGNOFF OPEN on its two
 release 1.1 goals (standard-cell area and power) alone, and the buffer
-census OPEN on its target of 50,000 repeaters. These three items are the
+census OPEN on its target of 50,000 repeaters.
+
+In run ``signoff_run_4`` (release 1.2, commit 2c72444) the flat timing,
+skew, hold repair, SLVT share, scan shift, four-state, SRAM gate and
+shift-path checks passed, with both equivalence jobs and the hand-off,
+and the buffer census ended OPEN at 62,356 repeaters. The top met its
+power goal at about 242.8 mW against 262 mW and missed its goal of
+standard-cell area with 16,982 um2 against 15,900 um2, so its sign-off
+cannot end SIGNOFF PASS. The area goal and the census are the
 list of open items, each with its figure and cause.

@@ -12,8 +12,8 @@ the AXI4-Lite register port.
 
 ![Routed top level](runs/qcab_top_final.png)
 
-The picture shows the routed top level of release 1.1 (run
-`signoff_run_3`, commit e250a8f): the four hardened partitions along the
+The picture shows the routed top level of release 1.2 (run
+`signoff_run_4`, commit 2c72444): the four hardened partitions along the
 south edge with the link buffers in the rows beneath them, the ROB banks
 at the west and east ends of the north band, and the MBB regfiles under
 the write-data pins.
@@ -22,77 +22,80 @@ the write-data pins.
 
 | Release | Commit | `make signoff` run | Result |
 |---|---|---|---|
+| 1.2 | be392e1 | `signoff_run_4` | make signoff at 2c72444: 12 of 15 lines, the partition failing to build its bench (its design file lacked the new gate wrapper) and the top failing on that and a stale pending row; the sign-off command again on the same build gave SIGNOFF PASS at the partition (781e73e) and SIGNOFF OPEN at the top (be392e1) on its listed area goal alone, 28 checks passed, power goal met; every own script passed, the census OPEN on its listed target; release bars not yet run (`runs/release_1_2.rst`) |
 | 1.1 | e250a8f | `signoff_run_3` | 12 of 14 lines passed: SIGNOFF PASS at the partition, SIGNOFF OPEN at the top on its two listed release 1.1 goals, the census OPEN on its listed target, every other own script passed; release bars at 3c8b704 passed at the partition and failed at the top on the two goals alone (`runs/release_1_1.rst`) |
 | 1.0 | f0d88ef | `signoff_run_2` | 13 of 13 lines passed, SIGNOFF PASS at both levels; release bars passed at 31ccbd5 (`runs/release_1_0.rst`) |
 
-Release 1.1 keeps the outline, clocks, budgets and RTL of release 1.0 and
-changes the top's placement and ECO stages to remove repeaters: the
-signal wire estimate comes from M4 and M5, the ROB centre register stands
-midway between the banks, timing-driven placement no longer buffers by
-itself, electrical repair keeps a fifth of each limit in hand, the ECO
-stage repairs the nets whose extracted wires break a limit, and the
-window stage moves `u_port3`'s branch buffer to SLVT
-(`runs/qcab_top_area_1.rst`, `runs/qcab_top_branches_2.rst`). The
-partition's layout is byte-identical to release 1.0. Release 1.0 stays
-buildable from its commit. No tag stands in the repository; each release
-is named by its commit.
+Release 1.2 gates every SRAM macro clock pin by its own enable, an RTL
+change after freeze that the review rows G1 to G4 cover, and feeds the
+gates from clock branches whose buffers stand at their taps on the tree
+(`runs/qcab_top_gating_1.rst`). That takes the top's power under its
+goal. The north band was studied for an arrangement that shortens the
+ROB's lines (`runs/qcab_top_band_1.rst`), and the chosen one, the banks
+interleaved by quarter in one row, was laid out three ways; none routed
+as well as the banks at the ends (`runs/qcab_top_band_2.rst`), so the
+floorplan of release 1.1 stays. The outline, clocks, budgets and pins are
+those of release 1.0, and the partition's layout is byte-identical to
+it. Releases 1.0 and 1.1 stay buildable from their commits. No tag stands
+in the repository; each release is named by its commit.
 
-## Targets of release 1.1
+## Targets of release 1.2
 
-The three targets of release 1.1 are given against release 1.0 in the
-following table. Each was missed after the attempts recorded in
-`runs/qcab_top_area_1.rst`, and each stands in `signoff/pending` with its
-figure and cause.
+The targets of release 1.2, those of release 1.1 carried over, are given
+against releases 1.0 and 1.1 in the following table. The misses stand in
+`signoff/pending` with their figures and causes.
 
-| Figure (top) | Release 1.0 | Release 1.1 target | Release 1.1 | Status |
-|---|---|---|---|---|
-| Repeaters (`make buffer-census`) | 66,908 | at most 50,000 | 59,462 | missed, listed |
-| Standard-cell area (`cell_area_um2`, sign-off) | 16,986 um2 | at most 15,900 um2 | 16,760 um2 | missed, listed |
-| Power (`power_mw`, sign-off) | 279.7 mW | at most 262 mW | 280.7 mW | missed, listed |
+| Figure (top) | Release 1.0 | Release 1.1 | Release 1.2 target | Release 1.2 | Status |
+|---|---|---|---|---|---|
+| Repeaters (`make buffer-census`) | 66,908 | 59,462 | at most 50,000 | 62,356 | missed, listed |
+| Standard-cell area (`cell_area_um2`, sign-off) | 16,986 um2 | 16,760 um2 | at most 15,900 um2 | 16,982 um2 | missed, listed |
+| Power (`power_mw`, sign-off) | 279.7 mW | 280.7 mW | at most 262 mW | 242.8 mW | met |
 
-The repeaters left are mostly ROB lines over about 200 um, hold cells and
-the inverters behind registers' QN, which stay while registers keep their
-names and polarity. The top's power is dominated by the sixteen SRAMs'
-clock pins (89.9 mW, every cycle) and the four partitions (83.6 mW), which
-no layout change reaches; gating the SRAM clocks by their enables would
-save about 38 mW by the power workload's duty, an RTL and clock-plan
-change that this release does not make.
+The SRAM clock gates cut the macros' power from 89.9 to 52.9 mW. The
+repeaters and area stay missed after the three layouts of the
+interleaved ROB row, each of which saved about 6,000 repeaters at
+placement and failed global routing or setup. They also rose against
+release 1.1: the route stage now pads the partitions' write lines into
+the MBB's port registers with chains of three to five delay cells, which
+sign-off's fast-corner timing shows 80 to 118 ps clear, so hold cells
+went from 9,431 to 12,928 (`runs/release_1_2.rst`).
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of release 1.1, all from `signoff_run_3`. Sign-off figures are on
+figure of release 1.2, all from `signoff_run_4`. Sign-off figures are on
 its own extraction, and the flat figures come from the project's own
 checks on the final layouts of both levels.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (lock among them), the rest not applicable | `signoff_run_3` | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed (lock, levels, DRC, LVS, clocks, gatesim and mutants among them); open: goals, on the two listed release 1.1 goals alone | `signoff_run_3` | open, listed |
-| Outline, partition / top | at most 15,252 / 136,860 um2 | 113.886 x 133.92 um / 505.872 x 270.54 um | `signoff_run_3` | met |
-| Setup at SS, both modes, partition | met | sign-off +19.2 ps func, +322 ps shift; the flow's timer +5.8 ps | `signoff_run_3` | met |
-| Setup at SS, both modes, top | met | sign-off +8.5 ps func (output setup +54.5 ps), +252 ps shift; the flow's timer +4.4 ps; flat timing +3.4 ps func, +85.6 ps shift | `signoff_run_3` | met |
-| Hold at SS, TT, FF, both modes | met | partition sign-off +20.0 / +14.1 / +7.6 ps func; top sign-off +13.9 / +8.1 / +6.6 ps func, +2.8 ps shift FF, output hold +29.8 ps func FF; flat +14.8 / +8.1 / +6.3 ps func, +14.8 / +8.1 / +4.5 ps shift | `signoff_run_3` | met |
-| Skew within a partition domain | 60 ps | CCLK 26.5 ps, LCLK 6.6 ps flat | `signoff_run_3` | met |
-| CCLK skew across the hierarchy | 120 ps | 73.9 ps flat | `signoff_run_3` | met |
-| Insertion CCLK / LCLK / PCLK | 650 / 650 / 450 ps | 448.9 / 255.0 / 414.3 ps flat at SS | `signoff_run_3` | met |
-| South strip against partition registers | within 50 ps, centred (about 30 ps in the first plan) | -45.6 to +36.6 ps, partition means +14.9, -1.3, -18.7 and -22.0 ps | `signoff_run_3` | met, judged |
-| SRAM clock pins | 25 to 75 ps early, aimed at 50 | 42.4 to 68.3 ps early | `signoff_run_3` | met, judged |
-| PCLK against its CCLK registers | within about 50 ps | -27.1 to +5.2 ps | `signoff_run_3` | met |
-| Hold-repair cells, each level | under 7% of cell area, by cause | partition 2.47%, top 4.27% | `signoff_run_3` | met |
-| SLVT share, partition / top | at most 35% | 5.9% / 16.9% | `signoff_run_3` | met |
-| Slot rate (`bench_slot_rate_pct`) | at least 100 | 100 | `signoff_run_3` | met |
-| Write latency (`bench_write_latency_cycles`) | at most 15 core cycles | 15 | `signoff_run_3` | met, no margin |
-| Static IR drop, partition / top | 1.0% / 2.0% | 0.246% / 1.578%, the top fed over all its M9 pins | `signoff_run_3` | met |
-| Power, partition / top | estimate; release 1.1 goal at most 262 mW at the top | 20.89 / 280.7 mW | `signoff_run_3` | top goal missed, listed |
-| Standard-cell area, top | release 1.1 goal at most 15,900 um2 | 16,760 um2 | `signoff_run_3` | missed, listed |
-| Repeaters, top (`make buffer-census`) | release 1.1 target at most 50,000 | 59,462 | `signoff_run_3` | missed, listed |
-| Cells, partition / top | planned 70,000 / 38,000 own | 38,127 synthesized, 45,544 placed / 104,697 placed (44,731 without buffers) | `signoff_run_3` | estimates replaced |
-| Coverage, lines and branches | 90% | 100% at both levels | `signoff_run_3` | met |
-| Mutants | survivors answered | partition 30 of 30 caught; top 29 of 30 and 19 of 20 in control logic, survivors 19 and 98 argued in the verification plan | `signoff_run_3` | met |
-| Scan chains | 16, through the top and four partitions | 16 chains, shift simulated on the routed netlists | `signoff_run_3` | met |
-| Equivalence of the last netlists | proved | both levels equivalent to the RTL | `signoff_run_3` | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and read back (`make handoff`) | `signoff_run_3` | met |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (lock among them), the rest not applicable; in a second run on the same build at 781e73e, after the first failed to build the bench (below) | `signoff_run_4` | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed (lock, levels, DRC, LVS, clocks, power, gatesim and mutants among them); open: goals, on the listed area goal alone; run at be392e1 on the build of 2c72444 | `signoff_run_4` | open, listed |
+| Outline, partition / top | at most 15,252 / 136,860 um2 | 113.886 x 133.92 um / 505.872 x 270.54 um | `signoff_run_4` | met |
+| Setup at SS, both modes, partition | met | sign-off +19.2 ps func, +322 ps shift | `signoff_run_4` | met |
+| Setup at SS, both modes, top | met | sign-off +2.7 ps func (output setup +43.7 ps), +259 ps shift; the flow's timer +3.0 ps; flat timing +3.1 ps func, +93.8 ps shift | `signoff_run_4` | met |
+| Hold at SS, TT, FF, both modes | met | partition sign-off +20.0 / +14.1 / +7.6 ps func; top sign-off +10.0 / +7.8 / +5.8 ps func, +5.8 ps shift FF, output hold +29.2 ps func FF; flat +15.0 / +11.4 / +5.9 ps func, +15.0 / +11.4 / +7.5 ps shift | `signoff_run_4` | met |
+| Skew within a partition domain | 60 ps | CCLK 26.5 ps, LCLK 6.6 ps flat | `signoff_run_4` | met |
+| CCLK skew across the hierarchy | 120 ps | 52.6 ps flat | `signoff_run_4` | met |
+| Insertion CCLK / LCLK / PCLK | 650 / 650 / 450 ps | 427.3 / 255.0 / 409.5 ps flat at SS | `signoff_run_4` | met |
+| South strip against partition registers | within 50 ps, centred (about 30 ps in the first plan) | -35.6 to +13.1 ps, partition means -21.0, -4.2, -2.6 and -10.6 ps | `signoff_run_4` | met, judged |
+| SRAM clock pins, through their gates | 25 to 75 ps early, aimed at 50 | 49.3 to 69.3 ps early | `signoff_run_4` | met, judged |
+| PCLK against its CCLK registers | within about 50 ps | -7.4 to +29.8 ps | `signoff_run_4` | met |
+| Hold-repair cells, each level | under 7% of cell area, by cause | partition 2.47%, top 5.64% | `signoff_run_4` | met |
+| SLVT share, partition / top | at most 35% | 5.9% / 14.9% | `signoff_run_4` | met |
+| Slot rate (`bench_slot_rate_pct`) | at least 100 | 100 | `signoff_run_4` | met |
+| Write latency (`bench_write_latency_cycles`) | at most 15 core cycles | 15 | `signoff_run_4` | met, no margin |
+| Static IR drop, partition / top | 1.0% / 2.0% | 0.246% / 1.034% (worst rail), the top fed over all its M9 pins | `signoff_run_4` | met |
+| Power, partition / top | estimate; goal at most 262 mW at the top | 20.89 / 242.8 mW | `signoff_run_4` | met |
+| Standard-cell area, top | goal at most 15,900 um2 | 16,982 um2 | `signoff_run_4` | missed, listed |
+| Repeaters, top (`make buffer-census`) | target at most 50,000 | 62,356 | `signoff_run_4` | missed, listed |
+| Cells, partition / top | planned 70,000 / 38,000 own | 38,127 synthesized, 45,544 placed / 106,977 placed (44,641 without buffers) | `signoff_run_4` | estimates replaced |
+| Coverage, lines and branches | 90% | 100% at both levels | `signoff_run_4` | met |
+| Mutants | survivors answered | partition 30 of 30 caught; top 29 of 30 and 19 of 20 in control logic, survivors 19 and 98 argued in the verification plan, none in the changed logic | `signoff_run_4` | met |
+| SRAM clock gates against their enables and `scan_en` | every macro clock edge | `make sram-gates` passed | `signoff_run_4` | met |
+| Scan chains | 16, through the top and four partitions | 16 chains, shift simulated on the routed netlists | `signoff_run_4` | met |
+| Equivalence of the last netlists | proved | both levels equivalent to the RTL | `signoff_run_4` | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and read back (`make handoff`) | `signoff_run_4` | met |
 
 The partition comes to about half the planned size at the largest merge
 context count that the specification accepts (18), because the contexts'
@@ -101,49 +104,63 @@ padded; the specification's size table gives the study.
 
 ## RTL freeze
 
-The RTL is frozen at commit eb24bcd, the last change under `rtl/`. The
-partition's outline, derived in the specification (section 6.1) from that
-RTL at 64% utilization, is 113.886 x 133.92 um, and the die that follows
-(section 6.2) is 505.872 x 270.54 um. A later RTL change needs a reason
-from a report, a review finding or a failing test.
+The RTL was frozen at commit eb24bcd and frozen again at 5cf9f7e, which
+adds the SRAM clock gates (review rows G1 to G4). The partition's RTL is
+unchanged since the first freeze. The partition's outline, derived in the
+specification (section 6.1) from that RTL at 64% utilization, is
+113.886 x 133.92 um, and the die that follows (section 6.2) is
+505.872 x 270.54 um. A later RTL change needs a reason from a report, a
+review finding or a failing test.
 
 ## Status
 
-Closed in release 1.1:
+Closed in release 1.2:
 
-- The locked bench and reference model stand in the lock beside the
-  limits; the project's copies equal them (`signoff lock` passes) and
-  `signoff/pending` is the only pending list.
-- The top's repeaters fell from 66,908 to 59,462 and its standard-cell
-  area from 16,986 to 16,760 um2 with every other bar of release 1.0 kept
-  (`runs/qcab_top_area_1.rst`).
-- The census is judged: `make buffer-census` ends in a PASS or FAIL line
-  against 50,000 repeaters, which `make signoff` reads; on release 1.0's
-  layout it fails (66,908).
-- The goals of `cell_area_um2` and `power_mw` stand in
-  `signoff/qcab_top.toml`.
-- `make handoff-margins` reads the worst slack of each port group of the
-  top with the hand-off SDCs, for the integration notes.
-- CI (`make ci`) on a fresh checkout with an empty HOME: 25 passed at
-  e250a8f (`ci_trial_10` in `runs/runs.csv`).
+- The top's power: the SRAM clock gates take it to 242.8 mW against the
+  goal of 262 mW (`runs/qcab_top_gating_1.rst`), with every bar of
+  release 1.0 kept.
+- The gates' review (rows G1 to G4 of the review table): the kit's largest
+  gate drives each macro clock pin, each SRAM branch buffer stands at its
+  tap, the PCLK divider is fed from the root through a relay, the branch
+  aims were written again from a routed layout with the gates, the clock
+  stage stops unless each gate takes its own enable and `scan_en`, and
+  `make sram-gates` checks every macro clock edge in simulation.
+- The study of the north band's arrangement and three layouts of the one
+  it chose (`runs/qcab_top_band_1.rst`, `runs/qcab_top_band_2.rst`).
+- `make signoff` prints the sign-off command's own verdict for each level
+  (OPEN for SIGNOFF OPEN, still not counted as passed), stops at once
+  when less than 40 GB are free under the build folder, and the pending
+  rows name the run and commit of their figures.
+- The top's hold cells of releases 1.0 and 1.1 by cause and unit
+  (`runs/hold_report_2.rst`).
 
-Closed in release 1.0: the specification, interface and integration notes,
-the review table, the protocol models, the full-size RTL, the bench with
-its reference model, both levels built and signed off by `make signoff`,
-the clock branch aims, the hold report by cause and the hand-off views
-(`runs/release_1_0.rst`).
+Closed in release 1.1: the bench and reference model in the lock, the
+census judged against 50,000 repeaters, the goals in
+`signoff/qcab_top.toml` and `make handoff-margins`
+(`runs/release_1_1.rst`). Closed in release 1.0: the specification,
+interface and integration notes, the review table, the protocol models,
+the full-size RTL, the bench with its reference model, both levels built
+and signed off by `make signoff`, the clock branch aims, the hold report
+by cause and the hand-off views (`runs/release_1_0.rst`).
 
 Open:
 
-- The three targets of release 1.1 (repeaters, area, power), listed in
-  `signoff/pending` with their figures and causes. With the two goals
-  open, the top's sign-off ends SIGNOFF OPEN, not PASS, and its release
-  bars cannot pass (at 3c8b704 the partition's release run passed and the top's failed on the two goals alone, 29 checks passed, `runs/release_1_1.rst`).
+- The repeaters (62,356 against 50,000) and the top's standard-cell area
+  (16,982 um2 against 15,900 um2), listed in `signoff/pending` after the
+  attempts of releases 1.1 and 1.2. With the area goal open the top's
+  sign-off ends SIGNOFF OPEN, not PASS, and its release bars cannot pass.
+- The route stage's hold repair pads the partitions' write lines into
+  the MBB's port registers far beyond what sign-off needs, which took the
+  top's hold cells from 9,431 to 12,928; its timing of those paths is not
+  yet traced (`runs/release_1_2.rst`).
+- The release bars of release 1.2 were not run. With the area goal open
+  the top's cannot pass; the partition's stay to be run.
 - The top's IR drop is judged with its supplies fed over every M9 pin, not
   from bumps.
-- Thin margins: the top's sign-off hold in shift at FF is +2.8 ps, the mesh response inputs meet setup at SS by +8.5 ps and hold in shift at FF by +4.5 ps (the layout tool's reading), the mesh outputs meet setup at SS by +3.4 ps in the layout tool's one-corner reading, and the write latency equals its limit.
-- `u_port3`'s south-strip pairs reach -45.6 ps against the 50 ps window,
-  after a threshold-voltage swap of its branch buffer.
+- Thin margins: sign-off meets setup at SS by +2.7 ps on `mesh_req_rd_crd`
+  into `u_req_arb` (+8.5 ps in release 1.1 on a mesh response input), the
+  mesh outputs meet setup at SS by +3.1 ps in flat timing, and the write
+  latency equals its limit.
 
 The figures above come from the runs named in the table; `runs/runs.csv`
 lists every run with its stage, slack, hold, overflow, DRC count, area and
@@ -170,6 +187,7 @@ each step. `make model` needs the Debian package `rumur`.
 | `make model` | the two protocol models (outside CI) |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
 | `make four-state` | control outputs in four states after every reset |
+| `make sram-gates` | every SRAM macro clock edge against its enable and `scan_en`, with a twin on planted faults |
 | `make scan-shift` | a shift through every chain of both routed levels |
 | `make shift-paths` | the proof that scan shift samples no functional D path |
 | `make flat-timing`, `make clock-skew`, `make hold-share`, `make slvt-share` | the own checks of the final layouts, each with a `-fault` twin |
