@@ -15,6 +15,14 @@ proc repair_hold_routed {margin rules drc_report} {
         -route_args [list -output_drc $drc_report]
 }
 
+# Estimates that foretell extraction: without the rules, estimates on
+# global routes price the clock trunks by the layers that the global
+# router chose for them, which put the top's gated branches about 55 ps
+# later at FF than extraction of the routed layout does.
+proc estimate_as_extracted {rules} {
+    set_extraction_rules_file $rules
+}
+
 # Setup repair that may spend area on paths it can close
 proc set_repair_reach {} {
     set_opt_config -area_per_period 20 -close_reachable 1
