@@ -74,3 +74,6 @@ qcab_top_gating_7,qcab_top,6_cts,,,,,,,,"as 5 with the PCLK tap wire within 400 
 qcab_top_gating_8,qcab_top,final,,,,,,,,"as 5 with PCLK through a tap buffer at the root and a relay: PCLK insertion 411.9 ps flat, SRAM pins -58.8 to -35.7 ps, CCLK skew 81.0 ps; clock-skew failed on u_port2's south strip (25.4 to 58.3 ps against 50); aims written from it; runs/qcab_top_gating_1.rst"
 qcab_top_band_e3,qcab_top,5_grt,-151.1,-45273.7,-7.7,21470,,,,"E with the ROB row flush with the core's north edge and the centre boxes 10 um short of it: 2.0% of the die over fill, 353 CCLK endpoints failing in the ordering table; 43,205 repeaters after placement; not carried on; runs/qcab_top_band_2.rst"
 signoff_run_4,both,signoff,2.7,,5.8,,0,16982,106977,"make signoff SIGNOFF_RECORD=1 from a clean clone of 2c72444 beside the lock: 12 of 15 lines in 5535 s; partition FAIL (bench could not build: its design file lacked qcab_sram_clk_gate.v), top FAIL on levels and a stale power pending row; sign-off again on the same build: partition SIGNOFF PASS at 781e73e (27 passed), top SIGNOFF OPEN at be392e1 on the listed area goal alone (28 passed), power 242.84 mW, IR 0.901/1.034%; census OPEN (62356)"
+qcab_top_estimates_a,qcab_top,final,4.4,,1.2,,,16374.8,102317,"route stage estimates on global routes from the extraction rules, every end padded to the full margin: route-stage hold cells 7084 to 2426, 57696 repeaters; sign-off --only hold +25.2/+16.2/+1.2 ps func SS/TT/FF; runs/qcab_top_estimates_1.rst"
+qcab_top_estimates_b,qcab_top,final,7.2,,-5.4,,,16286.0,100615,"as A with only the ends that miss the margin padded: 724 route-stage hold cells, 55994 repeaters; sign-off misses hold at FF by 5.4 ps at u_rob.u_rob_bank0_sram2 wd_in[72], the SRAM clock gate's arc read 8.4 ps later there than in the flow; runs/qcab_top_estimates_1.rst"
+qcab_top_estimates_c,qcab_top,final,11.3,,5.6,,,16291.1,100677,"as B with 10 ps more hold uncertainty on the 24 SRAM clock pins during the route stage's repair: 786 route-stage hold cells, 6630 in the top, 56056 repeaters; sign-off --only slack,electrical,power: hold +11.5/+8.6/+5.6 ps func, +5.6 shift FF, own power 157.39 mW; carried into the release; runs/qcab_top_estimates_1.rst"

@@ -25,10 +25,38 @@ global_route -congestion_report_file $report_dir/${stage}_congestion.rpt -allow_
 # Repair on global routes
 # ------------------------------------------------------------------
 
+# Estimates on the global routes follow the extraction rules. With the
+# layer values alone they read the gated clock branches of the north band
+# about 55 ps later than extraction of the routed layout, and hold repair
+# padded the partitions' write lines into the MBB by about 100 ps more than
+# the final layout needs (runs/qcab_top_estimates_1.rst).
+estimate_as_extracted $::env(PLATFORM_DIR)/rcx_patterns.rules
 global_route -start_incremental
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# The SRAMs' clock gates drive the 25 fF macro clock pins, and sign-off
+# reads that arc up to 8.4 ps later at FF than the flow's timer does, so
+# an SRAM input that the flow pads to the margin can still miss there
+# (runs/qcab_top_estimates_1.rst). While timing is repaired here, the
+# macros' clock pins carry 10 ps of hold uncertainty on top of the
+# clock's 8 ps.
+set sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni {fakeram_256x128 fakeregfile_128x64}} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
+            lappend sram_clock_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+}
+if {[llength $sram_clock_pins] != 24} {
+    error "route: expected 24 SRAM clock pins, found [llength $sram_clock_pins]"
+}
+set_clock_uncertainty -hold 18 $sram_clock_pins
 
 # Setup repair pads hold as well, so the count of hold cells starts
 # ahead of it.
@@ -76,12 +104,14 @@ if {$limits_broken > 0} {
 }
 repair_timing -setup
 
-# Every end is padded to the full margin here, ends that meet it too.
-# With only the missed ends padded, as in the clock stage, mesh outputs
-# missed hold at FF by 3.5 ps after detailed routing.
+# Only the ends that miss the margin are padded, as in the clock stage.
+# On estimates from the layer values alone, every end was padded to the
+# full margin, because mesh outputs then missed hold at FF by 3.5 ps
+# after detailed routing.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold_missed $::env(HOLD_MARGIN)
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_clock_uncertainty -hold $sram_clock_pins
 report_hold_causes $before $report_dir/${stage}_hold_causes.rpt
 
 detailed_placement
