@@ -23,6 +23,13 @@ proc estimate_as_extracted {rules} {
     set_extraction_rules_file $rules
 }
 
+# Setup repair in steps that change a few cells at a time, each timed.
+# Without it the repair before detailed routing sizes all cells together,
+# most of them on paths that meet.
+proc repair_setup_few_cells {} {
+    repair_timing -setup -few_cells
+}
+
 # Setup repair that may spend area on paths it can close
 proc set_repair_reach {} {
     set_opt_config -area_per_period 20 -close_reachable 1
