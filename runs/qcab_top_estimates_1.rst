@@ -138,3 +138,40 @@ padding of every end was not what held the SRAM inputs; B without the
 SRAM allowance misses. The 10 ps come from one arc measured on one
 layout: where a later layout reads the gate's arc further apart, the
 allowance is to be measured again, since sign-off alone shows it.
+
+
+5. Sizing at the clock and route stages
+=======================================
+
+On C's layout the route stage's setup repair resized 10,258 instances
+(5,473 up, 941 down, 3,844 in threshold voltage) for about 190 um2,
+because before detailed routing the repair sizes all cells together,
+most of them on paths that meet. Five trials followed from C's
+clock-stage database (G from its placement), each through the final
+step:
+
+- **D**: the route stage's setup repair allowed to give slack for area
+  (``set_opt_config -spend_slack 1``): 12,056 instances resized, 8,260 of
+  them up, 16,479.7 um2 and +1.7 ps of flow setup. Worse on both; not
+  taken.
+- **E**: the route stage's setup repair in steps of a few cells
+  (``repair_setup_few_cells`` in ``tools/hooks.tcl``): 364 instances
+  resized, 16,066.5 um2, flow setup +4.3 ps and hold at FF +4.4 ps.
+- **F**: as E, and the clock stage's setup repair likewise: the clock
+  stage resized 2 instances where it had resized 31,577, 16,031.1 um2
+  after it (16,034.2 in C) and 16,049.4 um2 after the route stage,
+  100,165 cells with 55,538 repeaters in the flow's count. Sign-off
+  (``--only slack,electrical,power``): setup +6.3 ps at SS, hold
+  +14.6 / +11.1 / +4.5 ps func SS / TT / FF, +4.5 ps shift FF, own power
+  155.03 mW.
+- **G**: as F, and placement's setup repair likewise: placement ended
+  509 ps short of setup and the clock stage 561 ps short (14,016 um2).
+  Stopped after the ECO stage; not taken.
+- **H**: as E, with ``repair_timing -recover_power 100`` after the setup
+  repair: it rebuilt 62 cones and gave 16,064.2 um2, no gain on E.
+  Not taken.
+
+F is carried into the release, since its sign-off reading was made. It
+narrows hold at FF against C from +5.6 to +4.5 ps in both modes, and
+against release 1.2 from +5.8 ps. The area target stays missed, by
+about 150 um2.

@@ -562,7 +562,10 @@ report_clock_trees $report_dir/${stage}_clocks.rpt
 # ahead of it.
 set before [instance_names]
 repair_design
-repair_timing -setup
+# A few cells at a time, as at the route stage: sizing all cells together
+# here resized 31,577 instances to no gain in area or slack that the
+# route stage kept (runs/qcab_top_estimates_1.rst).
+repair_setup_few_cells
 
 # Hold at both corners, with a margin for the routed wires
 # The delay cells serve hold alone. They are otherwise barred with the

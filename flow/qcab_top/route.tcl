@@ -102,7 +102,10 @@ if {$limits_broken > 0} {
     repair_design
     unset_dont_touch $held_nets
 }
-repair_timing -setup
+# Setup repair changes a few cells at a time. By default it sizes all
+# cells together before detailed routing, most of them on paths that meet:
+# 10,258 instances for about 225 um2 (runs/qcab_top_estimates_1.rst).
+repair_setup_few_cells
 
 # Only the ends that miss the margin are padded, as in the clock stage.
 # On estimates from the layer values alone, every end was padded to the
