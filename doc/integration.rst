@@ -42,12 +42,12 @@ table whose source column names the build that gave it, as follows.
 Source                  Build
 ======================  ===========================================================================
 release build           the layouts that ``make signoff`` built from a clean checkout of commit
-                        2c72444 (run ``signoff_run_4``, release 1.2): flow reports, own checks
+                        b75d023 (run ``signoff_run_5``, release 1.2): flow reports, own checks
                         and hand-off views of both levels. The partition's layout is that of
                         release 1.0, byte for byte, and the floorplan, pins and outline of the
                         top are those of release 1.1.
 sign-off                the whole sign-off command on both levels in the same run
-                        (``signoff_run_4``)
+                        (``signoff_run_5``)
 release 1.1 build       the layouts and sign-off of run ``signoff_run_3`` at commit e250a8f
                         (release 1.1), which has the same floorplan, pins and partition as the
                         release build but no SRAM clock gates. Its figures are given where the
@@ -217,8 +217,8 @@ hierarchy, over the clock pins of the edge-triggered registers.
      - none
 
 The insertion and latency figures of the table come from the release 1.1
-build. The release build's largest insertions, 427.3 ps on CCLK and
-409.5 ps on PCLK, are given in section 4.3, and its hand-off SDCs name
+build. The release build's largest insertions, 426.4 ps on CCLK and
+412.7 ps on PCLK, are given in section 4.3, and its hand-off SDCs name
 their own reference registers. The port budgets of section 9 count from
 the named reference, so the chip's tree must clock the mesh stop's
 registers later than the block's ``cclk`` pin by the reference latency,
@@ -278,15 +278,15 @@ are given in the following table, at SS without derates.
 =====================================================  ====================  ==================  ==============
 Item                                                   Measured              Target              Source
 =====================================================  ====================  ==================  ==============
-CCLK skew across the hierarchy                         52.6 ps               at most 120 ps      release build
+CCLK skew across the hierarchy                         51.4 ps               at most 120 ps      release build
 CCLK skew within each partition                        26.5 ps               at most 60 ps       release build
 LCLK skew within each partition                        6.6 ps                at most 60 ps       release build
-CCLK / LCLK / PCLK insertion                           427.3 / 255.0 /       650 / 650 /         release build
-                                                       409.5 ps              450 ps
-South-strip registers less partition registers         -35.6 to +13.1 ps     within 50 ps        release build
-SRAM clock pins against the mean CCLK register         49.3 to 69.3 ps       25 to 75 ps early   release build
+CCLK / LCLK / PCLK insertion                           426.4 / 255.0 /       650 / 650 /         release build
+                                                       412.7 ps              450 ps
+South-strip registers less partition registers         -35.1 to +12.4 ps     within 50 ps        release build
+SRAM clock pins against the mean CCLK register         52.9 to 69.3 ps       25 to 75 ps early   release build
                                                        early
-PCLK registers less the CCLK registers they meet       -7.4 to +29.8 ps      within about 50 ps  release build
+PCLK registers less the CCLK registers they meet       -2.7 to +34.3 ps      within about 50 ps  release build
 =====================================================  ====================  ==================  ==============
 
 5. Resets
@@ -453,9 +453,9 @@ Item                               Count  Power         IR drop VDD / VSS   Budg
 =================================  =====  ============  ==================  =================  ==============
 ``qcab_port``, from its M6 pins    4      20.89 mW      0.238% / 0.246%     1.0%               sign-off
                                           each
-``qcab_top``, from its M9 pins     1      242.8 mW in   0.901% / 1.034%              2.0%               sign-off
+``qcab_top``, from its M9 pins     1      238.6 mW in   0.898% / 1.030%              2.0%               sign-off
                                           all
-``qcab_top`` less the partitions   1      159.27 mW                                            sign-off
+``qcab_top`` less the partitions   1      155.03 mW                                            sign-off
 Block, worst partition cell        1                    the two levels'     3.0%               sign-off
                                                         drops added
 ``fakeram_256x128``                8      18.57 mW in   not reported        in the top's 2.0%  sign-off
@@ -467,7 +467,7 @@ Block, worst partition cell        1                    the two levels'     3.0%
 Block supply current at 0.70 V     1      about 0.35 A                                         sign-off
 =================================  =====  ============  ==================  =================  ==============
 
-The top's 242.8 mW include its own 159.27 mW, macros and clock gates
+The top's 238.6 mW include its own 155.03 mW, macros and clock gates
 among them, and the four partitions at their own 20.89 mW, which meets
 the block's goal of at most 262 mW. The macros' power is sign-off's on
 their Liberty views, with each clock pin running only in the cycles that
@@ -638,8 +638,8 @@ partition's Liberty views and the hand-off SDC of each mode and corner
 (``make handoff-margins``). Setup is read at SS and hold at SS and FF.
 The layout tool reads a CCLK output about 30 ps worse for setup than
 sign-off (section 11). On the release build, sign-off's worst output
-meets setup at SS by +43.7 ps (``u_mbb.mesh_wdat_mask[3]`` to
-``mesh_wdat_mask[3]``), and flat timing meets setup at SS by +3.1 ps on
+meets setup at SS by +48.5 ps (``u_mbb.mesh_wdat_mask[13]`` to
+``mesh_wdat_mask[13]``), and flat timing meets setup at SS by +3.1 ps on
 the ``mesh_wdat_*`` outputs.
 
 The functional mode is given in the following table.
@@ -689,13 +689,13 @@ Reading                                                    Worst mesh output hol
 Layout tool, hand-off ``func`` SDC of FF                   +6.3 ps                     release 1.1 build
 Layout tool, flow constraints, SS and FF in one session    +2.2 ps                     release 1.1 build
 Flat timing, reference chosen at FF                        +6.3 ps                     release 1.1 build
-Sign-off, ``func`` (``mesh_wdat_data[290]``)               +29.2 ps                    sign-off
+Sign-off, ``func`` (``mesh_wdat_mask[3]``)                 +24.4 ps                    sign-off
 Sign-off, ``shift``                                        over +53.2 ps               release 1.1 build
 =========================================================  ==========================  =================
 
 The mesh outputs therefore hold for their 30 ps after the reference edge
 and little more at FF, and their setup at SS is +3.1 ps in flat timing's
-one-corner reading and +43.7 ps in sign-off's. The chip must not take a
+one-corner reading and +48.5 ps in sign-off's. The chip must not take a
 budget from either side of the mesh ports. The link and AXI ports
 and ``pclk_phase`` leave more than 100 ps of setup in ``func``, and
 ``scan_out`` leaves less than 100 ps of its 2.0 ns output budget in
@@ -869,12 +869,13 @@ assumptions. They are listed in the following table.
      - What the chip should do
      - Source
    * - Top setup and hold
-     - Sign-off met setup at SS by +2.7 ps (``mesh_req_rd_crd`` into
-       ``u_req_arb.read_credit_in``), against +8.5 ps in release 1.1. It
-       met hold at FF by +5.8 ps in both modes, on the path from
-       ``u_mbb.g_port[1].line_data[146]`` to the SI pin of
-       ``u_rob.g_cpl[0].out_data[148]``, which has +10.0 ps at SS and
-       +7.8 ps at TT.
+     - Sign-off met setup at SS by +6.3 ps (``mesh_rsp_rd_data[6]`` into
+       ``u_rob.rsp_data[6]``), against +2.7 ps in the first run of release
+       1.2 and +8.5 ps in release 1.1. It met hold at FF by +4.5 ps in both
+       modes, on the path from ``u_mbb.g_port[0].in_data[195]`` to
+       ``u_mbb.g_port[0].line_data[195]``, and at SS and TT by +14.6 and
+       +11.1 ps on the path from ``u_mbb.g_port[1].line_data[146]`` to the
+       SI pin of ``u_rob.g_cpl[0].out_data[148]``.
      - take no margin from the mesh budgets
      - sign-off
    * - Mesh outputs in one-corner timing
@@ -901,37 +902,41 @@ assumptions. They are listed in the following table.
      - none, inside the block
      - sign-off
    * - South strip and SRAM clock offsets
-     - The south-strip registers sit -35.6 to +13.1 ps from the partition
+     - The south-strip registers sit -35.1 to +12.4 ps from the partition
        registers that they face. The pairs of ``u_port0`` to ``u_port3``
-       centre at -21.0, -4.2, -2.6 and -10.6 ps and reach 35.6, 22.6,
-       16.5 and 24.7 ps at worst. The branch aims were written from a
+       centre at -20.9, -4.4, -3.2 and -9.9 ps and reach 35.1, 21.8,
+       17.1 and 23.5 ps at worst. The branch aims were written from a
        routed top with the SRAM clock gates and from what its tree stage
        reached, and the release build was built from them. The window
        stage still moves ``u_port3``'s branch buffer to SLVT. Against the
        plan's 30 ps the offsets are open. Against the 50 ps derived in the
        block specification, section 7, they pass, with the bus hold met.
-       The SRAM clock pins, after their gates, are 49.3 to 69.3 ps early,
+       The SRAM clock pins, after their gates, are 52.9 to 69.3 ps early,
        inside the 25 to 75 ps window.
      - none, inside the block
      - release build
    * - SRAM gate clock-pin slew
-     - The worst slew of the block, 227.3 ps at SS against the limit of
-       320 ps, is at the clock pin of the SRAM clock gate
-       ``u_rob.u_rob_bank0_sram2.u_clock_gate.u_icg``, because each SRAM
-       branch buffer stands at its tap and drives the long wire to its
-       gates. No pin is over its limit, and the clock slew at register
-       pins is 29.1 ps at TT against 60 ps.
+     - The worst slew of the block at TT and FF, 206.1 and 209.1 ps
+       against the limit of 320 ps, is at the clock pin of the SRAM clock
+       gate ``u_rob.u_rob_bank0_sram2.u_clock_gate.u_icg``, because each
+       SRAM branch buffer stands at its tap and drives the long wire to its
+       gates; at SS the worst is 260.6 ps, at the scan input of
+       ``u_req_arb.g_port[2].in_addr[4]``. No pin is over its limit, and
+       the clock slew at register pins is 28.9 ps at TT against 60 ps.
      - none, inside the block
      - sign-off
    * - Top hold cells
-     - The top carries 12,928 hold-repair cells, 5.64% of the 16,959.4 um2
-       that the flow counts, against 9,431 (4.27%) in release 1.1. By
-       cause they are 2,383 on domain crossings, 28 on SRAM pins, 808 on
-       scan segments, 1,056 on ports and 8,653 on register pairs. The
-       route stage pads the partitions' write lines into the MBB's port
-       registers (``u_mbb.g_port[k].in_data``) with chains of three to
-       five delay cells, which sign-off's FF timing shows 80 to 118 ps
-       clear. Why the route stage pads them that much has not been traced.
+     - The top carries 6,072 hold-repair cells, 2.94% of the 16,054.9 um2
+       that the flow counts, against 9,431 (4.27%) in release 1.1 and
+       12,928 in the first run of release 1.2. By cause they are 1 on a
+       domain crossing, 24 on SRAM pins, 386 on scan segments, 460 on
+       ports and 5,201 on register pairs. The route stage pads only the
+       ends that miss, on estimates that follow the extraction rules, and
+       gives the SRAM clock pins 10 ps more hold uncertainty while it
+       repairs, because sign-off reads the SRAM clock gates' arc up to
+       8.4 ps later than the flow on one layout
+       (``runs/qcab_top_estimates_1.rst``). Hold at FF is the thinnest
+       margin: +4.5 ps at sign-off, +3.0 ps in flat timing.
      - none, inside the block
      - release build, sign-off
    * - Surviving mutants
@@ -943,7 +948,7 @@ assumptions. They are listed in the following table.
      - keep ``test_mode`` at 0 in functional operation
      - sign-off
    * - IR drop feed
-     - The top's drop (0.901% / 1.034%) is judged with every M9 pin fed as an
+     - The top's drop (0.898% / 1.030%) is judged with every M9 pin fed as an
        ideal source, not from bumps.
      - compute the drop again on the chip's feed
      - sign-off
@@ -952,13 +957,12 @@ assumptions. They are listed in the following table.
      - keep the tester's strobe at 2.0 ns or later before the edge
      - release 1.1 build
    * - Top area and repeaters
-     - 16,982 um2 of standard cells against the goal of 15,900 um2, and
-       62,356 repeaters against the target of 50,000, both raised by the
-       route stage's hold cells. The power goal is met at about 242.8 mW
-       against 262 mW, because the SRAM clock gates took the macros from
-       89.9 to 52.9 mW.
-     - budget about 242.8 mW for the block
+     - 16,078 um2 of standard cells against the goal of 15,900 um2, and
+       55,548 repeaters against the target of 50,000, most of them delay
+       buffers on the north band's long ROB and MBB buses. The power goal
+       is met at about 238.6 mW against 262 mW, because the SRAM clock gates
+       took the macros from 89.9 to 52.9 mW.
+     - budget about 238.6 mW for the block
      - sign-off, release build
 
-Only the last row stands in the sign-off list of pending items, with the
-route stage's hold cells given there as a cause.
+Only the last row stands in the sign-off list of pending items.

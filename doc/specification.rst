@@ -1197,6 +1197,10 @@ The hold cases that decide the design are the following:
 * The 512-bit buses between partition and south strip are held by the
   south-strip offset target (section 7).
 * The SRAM inputs are held by the early SRAM clock branch (section 7).
+  Sign-off reads each SRAM clock gate's arc into its 25 fF macro pin up to
+  8.4 ps later at FF than the layout tool does, so the top's route stage
+  repairs hold with 10 ps more uncertainty, 18 ps in all, at the 24 macro
+  clock pins.
 * In ``shift``, the chains cross trees only through lockup latches, and the
   scan segments within one tree are held by hold repair, reported in the
   scan-segment row.

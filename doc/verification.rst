@@ -250,7 +250,7 @@ Coverage and mutants are run by sign-off on the testbench of section 2, and
 every mutant that survives is answered by a better test or shown to change
 no output. The results below are from sign-off's coverage, bench and mutants
 checks with the testbench as it stands, and are given in the following
-table. The top's come from ``make signoff`` run ``signoff_run_4`` on the
+table. The top's come from ``make signoff`` run ``signoff_run_5`` on the
 RTL of revision 5cf9f7e, which adds the SRAM clock gates. The partition's
 RTL is unchanged since revision eb24bcd, and its results are those of run
 ``signoff_run_1``, which repeated the results of the runs
@@ -280,7 +280,7 @@ error status, across the return of a header credit, and draw 25 fails that
 run with a wrong status in a response word.
 
 The top's draws 19 and 98 survive, and neither changes a pin of the top.
-Run ``signoff_run_4`` leaves the same two survivors, and no mutant
+Runs ``signoff_run_4`` and ``signoff_run_5`` leave the same two survivors, and no mutant
 survives in the logic that the SRAM clock gates changed.
 Draw 19 sets bit 4 of ``stage_out`` in the count synchronizer of
 ``u_port0.u_credit_wd`` to 1 in reset. ``dst_credits`` and
@@ -381,10 +381,10 @@ are listed in the following table.
        parasitics in place, in ``func`` and ``shift``, including the link
        ports, the 512-bit buses and the shift paths between trees, at SS,
        TT and FF (``make flat-timing``). Met in both modes in run
-       ``signoff_run_4``, setup at SS by +3.1 ps in ``func`` (the
-       ``mesh_wdat`` outputs) and +93.8 ps in ``shift``, and hold at SS, TT
-       and FF by +15.0, +11.4 and +5.9 ps in ``func`` and by +15.0, +11.4
-       and +7.5 ps in ``shift``.
+       ``signoff_run_5``, setup at SS by +3.1 ps in ``func`` (the
+       ``mesh_wdat`` outputs) and +83.9 ps in ``shift``, and hold at SS, TT
+       and FF by +15.5, +11.5 and +3.0 ps in ``func`` and by +15.5, +11.5
+       and +5.5 ps in ``shift``.
        A copy of the partition with its link-input hold cells made buffers
        must fail hold at FF and TT.
      - top, flat
@@ -394,9 +394,9 @@ are listed in the following table.
        partition's domain, insertion delays of at most 650 ps (CCLK, LCLK)
        and 450 ps (PCLK), each partition's south-strip register pairs within
        50 ps, and every SRAM clock pin, after its clock gate, 25 to 75 ps
-       early (``make clock-skew``). Met in run ``signoff_run_4``, with
-       52.6 ps of CCLK skew across the hierarchy and the SRAM clock pins
-       49.3 to 69.3 ps early. A copy with one SRAM pair's branch buffer made
+       early (``make clock-skew``). Met in run ``signoff_run_5``, with
+       51.4 ps of CCLK skew across the hierarchy and the SRAM clock pins
+       52.9 to 69.3 ps early. A copy with one SRAM pair's branch buffer made
        a delay cell must fail the SRAM window.
      - each level, flat
      - run
@@ -404,27 +404,29 @@ are listed in the following table.
      - Hold-repair cells under 7% of standard-cell area, reported by cause:
        domain crossing, SRAM pin, scan segment, port and register pairs,
        with each cause's worst hold slack at SS, TT and FF in both modes
-       (``make hold-share``): 2.47% and 5.64% (run ``signoff_run_4``).
-       The top's 12,928 cells divide into 2,383 on domain crossings, 28 on
-       SRAM pins, 808 on scan segments, 1,056 on ports and 8,653 on
-       register pairs.
+       (``make hold-share``): 2.47% and 2.94% (run ``signoff_run_5``).
+       The top's 6,072 cells divide into 1 on a domain crossing, 24 on
+       SRAM pins, 386 on scan segments, 460 on ports and 5,201 on
+       register pairs (12,928 in run ``signoff_run_4``, before the route
+       stage's estimates followed the extraction rules).
      - each level
      - run
    * - SLVT share
      - SLVT cells at most 35% of the cells (``make slvt-share``): 5.9% in
-       the partition and 14.9% at the top (run ``signoff_run_4``).
+       the partition and 10.9% at the top (run ``signoff_run_5``).
      - each level
      - run
    * - Buffer census
      - Buffers, inverters and delay cells of the final top at most 50,000,
        by class and by the stage that added them (``make buffer-census``):
-       62,356, listed as open (run ``signoff_run_4``). The layouts of
-       releases 1.0 and 1.1 fail it with 66,908 and 59,462.
+       55,548, listed as open (run ``signoff_run_5``). The layouts of
+       releases 1.0 and 1.1 fail it with 66,908 and 59,462, and the first
+       layout of release 1.2 with 62,356.
      - top
      - run, listed
    * - TT hold
      - Hold met at the typical corner in both modes, from the flat run:
-       +11.4 ps in each mode (run ``signoff_run_4``).
+       +11.5 ps in each mode (run ``signoff_run_5``).
      - each level
      - run
    * - Shift-path proof
@@ -467,10 +469,10 @@ cover each row are listed in the following table.
        pin within the slew limits. Each gate is now ``ICGx8DC`` in a
        wrapper of its own.
      - Sign-off's electrical and clocks checks of the release 1.2 build
-       (run ``signoff_run_4``). No pin is over its limit, the worst slew is
-       227.3 ps at SS against 320 ps, at the clock pin of the gate
+       (run ``signoff_run_5``). No pin is over its limit, the worst slew is
+       260.6 ps at SS against 320 ps, at the clock pin of the gate
        ``u_rob.u_rob_bank0_sram2.u_clock_gate.u_icg``, and the clock slew
-       at register pins is 29.1 ps at TT against 60 ps.
+       at register pins is 28.9 ps at TT against 60 ps.
      - run
    * - G2
      - The gate delays each SRAM branch, which must be fed higher in the
@@ -480,8 +482,8 @@ cover each row are listed in the following table.
        again from a routed layout with the gates.
      - The clock stage trials of run ``qcab_top_gating_1``, and
        ``make clock-skew`` on the release 1.2 build (run
-       ``signoff_run_4``), with the SRAM clock pins 49.3 to 69.3 ps early after their gates
-       and the PCLK registers -7.4 to +29.8 ps from the CCLK registers
+       ``signoff_run_5``), with the SRAM clock pins 52.9 to 69.3 ps early after their gates
+       and the PCLK registers -2.7 to +34.3 ps from the CCLK registers
        that they meet.
      - run
    * - G3
@@ -501,7 +503,7 @@ cover each row are listed in the following table.
        drive for the gates. It now gives both.
      - The Quetzal-CAB Block Specification, sections 5.1 and 9.1, and
        sign-off's timing of every gate's enable at every corner in both
-       modes (run ``signoff_run_4``).
+       modes (run ``signoff_run_5``).
      - run
 
 8. Sign-off and open items
@@ -522,11 +524,19 @@ lines: the partition ended SIGNOFF PASS, the top SIGNOFF OPEN on its two
 release 1.1 goals (standard-cell area and power) alone, and the buffer
 census OPEN on its target of 50,000 repeaters.
 
-In run ``signoff_run_4`` (release 1.2, commit 2c72444) the flat timing,
-skew, hold repair, SLVT share, scan shift, four-state, SRAM gate and
-shift-path checks passed, with both equivalence jobs and the hand-off,
-and the buffer census ended OPEN at 62,356 repeaters. The top met its
-power goal at about 242.8 mW against 262 mW and missed its goal of
-standard-cell area with 16,982 um2 against 15,900 um2, so its sign-off
-cannot end SIGNOFF PASS. The area goal and the census are the
-list of open items, each with its figure and cause.
+In run ``signoff_run_4`` (the first run of release 1.2, commit 2c72444)
+the top met its power goal and missed its area goal with 16,982 um2
+(``runs/release_1_2.rst``, section 6). In run ``signoff_run_5`` (release
+1.2, commit b75d023) the build, the partition's sign-off (SIGNOFF PASS)
+and the flat timing, skew, hold repair, SLVT share, scan shift,
+four-state, SRAM gate and shift-path checks passed, with both equivalence
+jobs and the hand-off, and the buffer census ended OPEN at 55,548
+repeaters. The top's sign-off in that run was killed by the kernel's
+out-of-memory killer while a release-bar run of the top ran beside it,
+and was run again on the same build (``make signoff-qcab_top``): SIGNOFF
+OPEN with 28 checks passed, the power goal met at 238.6 mW against
+262 mW and the goal of standard-cell area missed with 16,078 um2 against
+15,900 um2, so the top's sign-off cannot end SIGNOFF PASS. The area goal
+and the census are the list of open items, each with its figure and
+cause. The partition's release bars passed on the same build, and the
+top's failed on the area goal alone (29 checks passed).

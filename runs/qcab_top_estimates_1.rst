@@ -150,8 +150,8 @@ most of them on paths that meet. Five trials followed from C's
 clock-stage database (G from its placement), each through the final
 step:
 
-- **D**: the route stage's setup repair allowed to give slack for area
-  (``set_opt_config -spend_slack 1``): 12,056 instances resized, 8,260 of
+- **D**: the route stage's setup repair set to give slack beyond its
+  target for area and power (a setting of the layout tool's repair): 12,056 instances resized, 8,260 of
   them up, 16,479.7 um2 and +1.7 ps of flow setup. Worse on both; not
   taken.
 - **E**: the route stage's setup repair in steps of a few cells
@@ -173,5 +173,5 @@ step:
 
 F is carried into the release, since its sign-off reading was made. It
 narrows hold at FF against C from +5.6 to +4.5 ps in both modes, and
-against release 1.2 from +5.8 ps. The area target stays missed, by
-about 150 um2.
+against release 1.2 from +5.8 ps. The area target stays missed: the release run's sign-off reads
+16,078 um2 against 15,900 (``signoff_run_5``).

@@ -77,8 +77,9 @@ signoff_run_4,both,signoff,2.7,,5.8,,0,16982,106977,"make signoff SIGNOFF_RECORD
 qcab_top_estimates_a,qcab_top,final,4.4,,1.2,,,16374.8,102317,"route stage estimates on global routes from the extraction rules, every end padded to the full margin: route-stage hold cells 7084 to 2426, 57696 repeaters; sign-off --only hold +25.2/+16.2/+1.2 ps func SS/TT/FF; runs/qcab_top_estimates_1.rst"
 qcab_top_estimates_b,qcab_top,final,7.2,,-5.4,,,16286.0,100615,"as A with only the ends that miss the margin padded: 724 route-stage hold cells, 55994 repeaters; sign-off misses hold at FF by 5.4 ps at u_rob.u_rob_bank0_sram2 wd_in[72], the SRAM clock gate's arc read 8.4 ps later there than in the flow; runs/qcab_top_estimates_1.rst"
 qcab_top_estimates_c,qcab_top,final,11.3,,5.6,,,16291.1,100677,"as B with 10 ps more hold uncertainty on the 24 SRAM clock pins during the route stage's repair: 786 route-stage hold cells, 6630 in the top, 56056 repeaters; sign-off --only slack,electrical,power: hold +11.5/+8.6/+5.6 ps func, +5.6 shift FF, own power 157.39 mW; carried into the release; runs/qcab_top_estimates_1.rst"
-qcab_top_estimates_d,qcab_top,final,,,,,,16479.7,,"as C with set_opt_config -spend_slack 1 for the route stage's setup repair: 12056 instances resized, flow setup +1.7 ps; not taken; runs/qcab_top_estimates_1.rst"
+qcab_top_estimates_d,qcab_top,final,,,,,,16479.7,,"as C with the route stage's setup repair set to give slack beyond its target for area: 12056 instances resized, flow setup +1.7 ps; not taken; runs/qcab_top_estimates_1.rst"
 qcab_top_estimates_e,qcab_top,final,,,,,,16066.5,100364,"as C with the route stage's setup repair in steps of a few cells: 364 instances resized, flow setup +4.3 ps, hold FF +4.4 ps; runs/qcab_top_estimates_1.rst"
 qcab_top_estimates_f,qcab_top,final,6.3,,4.5,,,16049.4,100165,"as E with the clock stage's setup repair likewise: sign-off --only slack,electrical,power setup +6.3 ps, hold +14.6/+11.1/+4.5 ps func, +4.5 shift FF, own power 155.03 mW; carried into the release; runs/qcab_top_estimates_1.rst"
 qcab_top_estimates_g,qcab_top,6_cts,-561.2,,0.9,,,14016.0,87099,"as F with placement's setup repair likewise: placement -509.2 ps, clock stage -561.2 ps; not taken; runs/qcab_top_estimates_1.rst"
 qcab_top_estimates_h,qcab_top,final,,,,,,16064.2,,"as E with repair_timing -recover_power 100 after the setup repair: no gain; not taken; runs/qcab_top_estimates_1.rst"
+signoff_run_5,both,signoff,6.3,,4.5,,0,16078,100165,"make signoff SIGNOFF_RECORD=1 from a clean clone of b75d023 beside the lock: build, partition SIGNOFF PASS (27 passed) and every own script passed, census OPEN (55548); the top's sign-off was killed by the out-of-memory killer beside a release-bar run and run again on the same build: SIGNOFF OPEN, 28 passed, open: goals (area 16078 um2), power 238.6 mW, IR 0.898/1.030%, hold +14.6/+11.1/+4.5 ps func, +4.5 shift FF; release bars: partition SIGNOFF PASS (28 passed), top SIGNOFF FAIL on the area goal alone (29 passed); runs/release_1_2.rst"

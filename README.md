@@ -13,7 +13,7 @@ the AXI4-Lite register port.
 ![Routed top level](runs/qcab_top_final.png)
 
 The picture shows the routed top level of release 1.2 (run
-`signoff_run_4`, commit 2c72444): the four hardened partitions along the
+`signoff_run_5`, commit b75d023): the four hardened partitions along the
 south edge with the link buffers in the rows beneath them, the ROB banks
 at the west and east ends of the north band, and the MBB regfiles under
 the write-data pins.
@@ -22,7 +22,8 @@ the write-data pins.
 
 | Release | Commit | `make signoff` run | Result |
 |---|---|---|---|
-| 1.2 | be392e1 | `signoff_run_4` | make signoff at 2c72444: 12 of 15 lines, the partition failing to build its bench (its design file lacked the new gate wrapper) and the top failing on that and a stale pending row; the sign-off command again on the same build gave SIGNOFF PASS at the partition (781e73e) and SIGNOFF OPEN at the top (be392e1) on its listed area goal alone, 28 checks passed, power goal met; every own script passed, the census OPEN on its listed target; release bars not yet run (`runs/release_1_2.rst`) |
+| 1.2 | b75d023 | `signoff_run_5` | make signoff at b75d023: build, partition SIGNOFF PASS and every own script passed, census OPEN on its listed target; the top's sign-off was killed by the out-of-memory killer beside a release-bar run and, run again alone on the same build, ended SIGNOFF OPEN on its listed area goal alone (28 checks passed, power goal met); release bars on the same build: partition SIGNOFF PASS, top SIGNOFF FAIL on the area goal alone (`runs/release_1_2.rst`) |
+| 1.2, first run | be392e1 | `signoff_run_4` | make signoff at 2c72444: 12 of 15 lines, the partition failing to build its bench (its design file lacked the new gate wrapper) and the top failing on that and a stale pending row; the sign-off command again on the same build gave SIGNOFF PASS at the partition (781e73e) and SIGNOFF OPEN at the top (be392e1) on its listed area goal alone, 28 checks passed, power goal met; every own script passed, the census OPEN on its listed target; release bars not yet run (`runs/release_1_2.rst`) |
 | 1.1 | e250a8f | `signoff_run_3` | 12 of 14 lines passed: SIGNOFF PASS at the partition, SIGNOFF OPEN at the top on its two listed release 1.1 goals, the census OPEN on its listed target, every other own script passed; release bars at 3c8b704 passed at the partition and failed at the top on the two goals alone (`runs/release_1_1.rst`) |
 | 1.0 | f0d88ef | `signoff_run_2` | 13 of 13 lines passed, SIGNOFF PASS at both levels; release bars passed at 31ccbd5 (`runs/release_1_0.rst`) |
 
@@ -36,8 +37,12 @@ interleaved by quarter in one row, was laid out three ways; none routed
 as well as the banks at the ends (`runs/qcab_top_band_2.rst`), so the
 floorplan of release 1.1 stays. The outline, clocks, budgets and pins are
 those of release 1.0, and the partition's layout is byte-identical to
-it. Releases 1.0 and 1.1 stay buildable from their commits. No tag stands
-in the repository; each release is named by its commit.
+it. The top's route stage now estimates its global routes as extraction
+would, pads only the ends that miss, and sizes in steps of a few cells
+(`runs/qcab_top_estimates_1.rst`), which took 6,856 hold cells and 904 um2 out of the top against the first run of release 1.2
+(`signoff_run_4`, commit 2c72444). Releases 1.0 and 1.1 stay buildable
+from their commits. No tag stands in the repository; each release is
+named by its commit.
 
 ## Targets of release 1.2
 
@@ -45,57 +50,61 @@ The targets of release 1.2, those of release 1.1 carried over, are given
 against releases 1.0 and 1.1 in the following table. The misses stand in
 `signoff/pending` with their figures and causes.
 
-| Figure (top) | Release 1.0 | Release 1.1 | Release 1.2 target | Release 1.2 | Status |
-|---|---|---|---|---|---|
-| Repeaters (`make buffer-census`) | 66,908 | 59,462 | at most 50,000 | 62,356 | missed, listed |
-| Standard-cell area (`cell_area_um2`, sign-off) | 16,986 um2 | 16,760 um2 | at most 15,900 um2 | 16,982 um2 | missed, listed |
-| Power (`power_mw`, sign-off) | 279.7 mW | 280.7 mW | at most 262 mW | 242.8 mW | met |
+| Figure (top) | Release 1.0 | Release 1.1 | Release 1.2 target | Release 1.2, first run | Release 1.2 | Status |
+|---|---|---|---|---|---|---|
+| Repeaters (`make buffer-census`) | 66,908 | 59,462 | at most 50,000 | 62,356 | 55,548 | missed, listed |
+| Standard-cell area (`cell_area_um2`, sign-off) | 16,986 um2 | 16,760 um2 | at most 15,900 um2 | 16,982 um2 | 16,078 um2 | missed, listed |
+| Power (`power_mw`, sign-off) | 279.7 mW | 280.7 mW | at most 262 mW | 242.8 mW | 238.6 mW | met |
 
 The SRAM clock gates cut the macros' power from 89.9 to 52.9 mW. The
 repeaters and area stay missed after the three layouts of the
 interleaved ROB row, each of which saved about 6,000 repeaters at
-placement and failed global routing or setup. They also rose against
-release 1.1: the route stage now pads the partitions' write lines into
-the MBB's port registers with chains of three to five delay cells, which
-sign-off's fast-corner timing shows 80 to 118 ps clear, so hold cells
-went from 9,431 to 12,928 (`runs/release_1_2.rst`).
+placement and failed global routing or setup. In the first run of
+release 1.2 they rose against release 1.1, because the route stage
+padded the partitions' write lines into the MBB's port registers with
+chains of three to five delay cells that sign-off's fast-corner timing
+showed 80 to 118 ps clear. The cause was its estimates on global routes,
+made from the layer values alone, which read the gated clock branches of
+the north band about 55 ps late; with the extraction rules read, missed
+ends alone padded and setup repair in steps of a few cells, hold cells
+went from 12,928 to 6,072 (`runs/qcab_top_estimates_1.rst`).
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of release 1.2, all from `signoff_run_4`. Sign-off figures are on
+figure of release 1.2, all from `signoff_run_5`. Sign-off figures are on
 its own extraction, and the flat figures come from the project's own
 checks on the final layouts of both levels.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (lock among them), the rest not applicable; in a second run on the same build at 781e73e, after the first failed to build the bench (below) | `signoff_run_4` | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed (lock, levels, DRC, LVS, clocks, power, gatesim and mutants among them); open: goals, on the listed area goal alone; run at be392e1 on the build of 2c72444 | `signoff_run_4` | open, listed |
-| Outline, partition / top | at most 15,252 / 136,860 um2 | 113.886 x 133.92 um / 505.872 x 270.54 um | `signoff_run_4` | met |
-| Setup at SS, both modes, partition | met | sign-off +19.2 ps func, +322 ps shift | `signoff_run_4` | met |
-| Setup at SS, both modes, top | met | sign-off +2.7 ps func (output setup +43.7 ps), +259 ps shift; the flow's timer +3.0 ps; flat timing +3.1 ps func, +93.8 ps shift | `signoff_run_4` | met |
-| Hold at SS, TT, FF, both modes | met | partition sign-off +20.0 / +14.1 / +7.6 ps func; top sign-off +10.0 / +7.8 / +5.8 ps func, +5.8 ps shift FF, output hold +29.2 ps func FF; flat +15.0 / +11.4 / +5.9 ps func, +15.0 / +11.4 / +7.5 ps shift | `signoff_run_4` | met |
-| Skew within a partition domain | 60 ps | CCLK 26.5 ps, LCLK 6.6 ps flat | `signoff_run_4` | met |
-| CCLK skew across the hierarchy | 120 ps | 52.6 ps flat | `signoff_run_4` | met |
-| Insertion CCLK / LCLK / PCLK | 650 / 650 / 450 ps | 427.3 / 255.0 / 409.5 ps flat at SS | `signoff_run_4` | met |
-| South strip against partition registers | within 50 ps, centred (about 30 ps in the first plan) | -35.6 to +13.1 ps, partition means -21.0, -4.2, -2.6 and -10.6 ps | `signoff_run_4` | met, judged |
-| SRAM clock pins, through their gates | 25 to 75 ps early, aimed at 50 | 49.3 to 69.3 ps early | `signoff_run_4` | met, judged |
-| PCLK against its CCLK registers | within about 50 ps | -7.4 to +29.8 ps | `signoff_run_4` | met |
-| Hold-repair cells, each level | under 7% of cell area, by cause | partition 2.47%, top 5.64% | `signoff_run_4` | met |
-| SLVT share, partition / top | at most 35% | 5.9% / 14.9% | `signoff_run_4` | met |
-| Slot rate (`bench_slot_rate_pct`) | at least 100 | 100 | `signoff_run_4` | met |
-| Write latency (`bench_write_latency_cycles`) | at most 15 core cycles | 15 | `signoff_run_4` | met, no margin |
-| Static IR drop, partition / top | 1.0% / 2.0% | 0.246% / 1.034% (worst rail), the top fed over all its M9 pins | `signoff_run_4` | met |
-| Power, partition / top | estimate; goal at most 262 mW at the top | 20.89 / 242.8 mW | `signoff_run_4` | met |
-| Standard-cell area, top | goal at most 15,900 um2 | 16,982 um2 | `signoff_run_4` | missed, listed |
-| Repeaters, top (`make buffer-census`) | target at most 50,000 | 62,356 | `signoff_run_4` | missed, listed |
-| Cells, partition / top | planned 70,000 / 38,000 own | 38,127 synthesized, 45,544 placed / 106,977 placed (44,641 without buffers) | `signoff_run_4` | estimates replaced |
-| Coverage, lines and branches | 90% | 100% at both levels | `signoff_run_4` | met |
-| Mutants | survivors answered | partition 30 of 30 caught; top 29 of 30 and 19 of 20 in control logic, survivors 19 and 98 argued in the verification plan, none in the changed logic | `signoff_run_4` | met |
-| SRAM clock gates against their enables and `scan_en` | every macro clock edge | `make sram-gates` passed | `signoff_run_4` | met |
-| Scan chains | 16, through the top and four partitions | 16 chains, shift simulated on the routed netlists | `signoff_run_4` | met |
-| Equivalence of the last netlists | proved | both levels equivalent to the RTL | `signoff_run_4` | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and read back (`make handoff`) | `signoff_run_4` | met |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (lock among them), the rest not applicable | `signoff_run_5` | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed (lock, levels, DRC, LVS, clocks, power, gatesim and mutants among them); open: goals, on the listed area goal alone; in a second sign-off of the top on the same build, after the first was killed by the out-of-memory killer | `signoff_run_5` | open, listed |
+| Outline, partition / top | at most 15,252 / 136,860 um2 | 113.886 x 133.92 um / 505.872 x 270.54 um | `signoff_run_5` | met |
+| Setup at SS, both modes, partition | met | sign-off +19.2 ps func, +322 ps shift | `signoff_run_5` | met |
+| Setup at SS, both modes, top | met | sign-off +6.3 ps func (output setup +48.5 ps), +129.4 ps shift; the flow's timer +3.7 ps; flat timing +3.1 ps func, +83.9 ps shift | `signoff_run_5` | met |
+| Hold at SS, TT, FF, both modes | met | partition sign-off +20.0 / +14.1 / +7.6 ps func; top sign-off +14.6 / +11.1 / +4.5 ps func, +4.5 ps shift FF, output hold +24.4 ps func FF; flat +15.5 / +11.5 / +3.0 ps func, +15.5 / +11.5 / +5.5 ps shift | `signoff_run_5` | met |
+| Skew within a partition domain | 60 ps | CCLK 26.5 ps, LCLK 6.6 ps flat | `signoff_run_5` | met |
+| CCLK skew across the hierarchy | 120 ps | 51.4 ps flat | `signoff_run_5` | met |
+| Insertion CCLK / LCLK / PCLK | 650 / 650 / 450 ps | 426.4 / 255.0 / 412.7 ps flat at SS | `signoff_run_5` | met |
+| South strip against partition registers | within 50 ps, centred (about 30 ps in the first plan) | -35.1 to +12.4 ps, partition means -20.9, -4.4, -3.2 and -9.9 ps | `signoff_run_5` | met, judged |
+| SRAM clock pins, through their gates | 25 to 75 ps early, aimed at 50 | 52.9 to 69.3 ps early | `signoff_run_5` | met, judged |
+| PCLK against its CCLK registers | within about 50 ps | -2.7 to +34.3 ps | `signoff_run_5` | met |
+| Hold-repair cells, each level | under 7% of cell area, by cause | partition 2.47%, top 2.94% | `signoff_run_5` | met |
+| SLVT share, partition / top | at most 35% | 5.9% / 10.9% | `signoff_run_5` | met |
+| Slot rate (`bench_slot_rate_pct`) | at least 100 | 100 | `signoff_run_5` | met |
+| Write latency (`bench_write_latency_cycles`) | at most 15 core cycles | 15 | `signoff_run_5` | met, no margin |
+| Static IR drop, partition / top | 1.0% / 2.0% | 0.246% / 1.030% (worst rail), the top fed over all its M9 pins | `signoff_run_5` | met |
+| Power, partition / top | estimate; goal at most 262 mW at the top | 20.89 / 238.6 mW | `signoff_run_5` | met |
+| Standard-cell area, top | goal at most 15,900 um2 | 16,078 um2 | `signoff_run_5` | missed, listed |
+| Repeaters, top (`make buffer-census`) | target at most 50,000 | 55,548 | `signoff_run_5` | missed, listed |
+| Cells, partition / top | planned 70,000 / 38,000 own | 38,127 synthesized, 45,544 placed / 100,165 placed (44,627 without buffers) | `signoff_run_5` | estimates replaced |
+| Coverage, lines and branches | 90% | 100% at both levels | `signoff_run_5` | met |
+| Mutants | survivors answered | partition 30 of 30 caught; top 29 of 30 and 19 of 20 in control logic, survivors 19 and 98 argued in the verification plan, none in the changed logic | `signoff_run_5` | met |
+| SRAM clock gates against their enables and `scan_en` | every macro clock edge | `make sram-gates` passed | `signoff_run_5` | met |
+| Scan chains | 16, through the top and four partitions | 16 chains, shift simulated on the routed netlists | `signoff_run_5` | met |
+| Equivalence of the last netlists | proved | both levels equivalent to the RTL | `signoff_run_5` | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and read back (`make handoff`) | `signoff_run_5` | met |
 
 The partition comes to about half the planned size at the largest merge
 context count that the specification accepts (18), because the contexts'
@@ -116,7 +125,7 @@ review finding or a failing test.
 
 Closed in release 1.2:
 
-- The top's power: the SRAM clock gates take it to 242.8 mW against the
+- The top's power: the SRAM clock gates take it to 238.6 mW against the
   goal of 262 mW (`runs/qcab_top_gating_1.rst`), with every bar of
   release 1.0 kept.
 - The gates' review (rows G1 to G4 of the review table): the kit's largest
@@ -131,8 +140,19 @@ Closed in release 1.2:
   (OPEN for SIGNOFF OPEN, still not counted as passed), stops at once
   when less than 40 GB are free under the build folder, and the pending
   rows name the run and commit of their figures.
+- The release run: `make signoff SIGNOFF_RECORD=1` from a clean clone of
+  b75d023 and the release bars on the same build (`runs/release_1_2.rst`),
+  with the top's sign-off run a second time on that build after the
+  out-of-memory killer ended the first.
 - The top's hold cells of releases 1.0 and 1.1 by cause and unit
   (`runs/hold_report_2.rst`).
+- The route stage's excess hold padding, traced to its estimates on
+  global routes: with the extraction rules read, only missed ends padded,
+  10 ps of hold allowance on the SRAM clock pins while it repairs (sign-off
+  reads the SRAM clock gates' arc up to 8.4 ps later than the flow), and
+  setup repair in steps of a few cells at the clock and route stages, the
+  top's hold cells fell from 12,928 to 6,072, its repeaters from 62,356 to
+  55,548 and its area by 904 um2 (`runs/qcab_top_estimates_1.rst`).
 
 Closed in release 1.1: the bench and reference model in the lock, the
 census judged against 50,000 repeaters, the goals in
@@ -145,22 +165,20 @@ by cause and the hand-off views (`runs/release_1_0.rst`).
 
 Open:
 
-- The repeaters (62,356 against 50,000) and the top's standard-cell area
-  (16,982 um2 against 15,900 um2), listed in `signoff/pending` after the
+- The repeaters (55,548 against 50,000) and the top's standard-cell area
+  (16,078 um2 against 15,900 um2), listed in `signoff/pending` after the
   attempts of releases 1.1 and 1.2. With the area goal open the top's
-  sign-off ends SIGNOFF OPEN, not PASS, and its release bars cannot pass.
-- The route stage's hold repair pads the partitions' write lines into
-  the MBB's port registers far beyond what sign-off needs, which took the
-  top's hold cells from 9,431 to 12,928; its timing of those paths is not
-  yet traced (`runs/release_1_2.rst`).
-- The release bars of release 1.2 were not run. With the area goal open
-  the top's cannot pass; the partition's stay to be run.
+  sign-off ends SIGNOFF OPEN, not PASS, and its release bars fail
+  (partition SIGNOFF PASS, top SIGNOFF FAIL on the area goal alone, 29 checks passed).
 - The top's IR drop is judged with its supplies fed over every M9 pin, not
   from bumps.
-- Thin margins: sign-off meets setup at SS by +2.7 ps on `mesh_req_rd_crd`
-  into `u_req_arb` (+8.5 ps in release 1.1 on a mesh response input), the
-  mesh outputs meet setup at SS by +3.1 ps in flat timing, and the write
-  latency equals its limit.
+- Thin margins: sign-off meets hold at FF by +4.5 ps in both modes
+  (+5.8 ps in the first run of release 1.2), flat timing meets hold at FF
+  by +3.0 ps in `func` (+5.9 ps) and setup at SS by +3.1 ps on the mesh
+  outputs, and the write latency equals its limit. The SRAM allowance of
+  the route stage is 10 ps for an arc measured 8.4 ps apart on one layout.
+- No CI trial ran from a clean clone before the landing; the landing's
+  own CI run is the first of these commits.
 
 The figures above come from the runs named in the table; `runs/runs.csv`
 lists every run with its stage, slack, hold, overflow, DRC count, area and
