@@ -142,7 +142,7 @@ reason = "FIFO rows, written before the write pointer that lets the reader at th
 scheme = "reset"
 from   = ["cclk_rst_n", "lclk_rst_n"]
 modes  = ["func"]
-reason = "asynchronous resets, each synchronized inside the partition"
+reason = "asynchronous resets, each synchronized inside the partition; the link side is held in reset before the core side leaves it, because cclk_rst_n stays low for at least 4 PCLK cycles and at least 4 cycles of every running lclkN (interface specification, section 6)"
 
 [[crossing]]
 scheme = "reset"

@@ -58,7 +58,7 @@ lib  = { slow = "build/qcab_port/views/qcab_port_ss.lib", typical = "$port_typic
 scheme = "other"
 from   = ["cclk_rst_n", "lclk0_rst_n", "lclk1_rst_n", "lclk2_rst_n", "lclk3_rst_n"]
 to     = ["u_port*.cclk_rst_n", "u_port*.lclk_rst_n"]
-reason = "raw resets into the partitions, which synchronize them inside; the partition's own crossings check passes its reset chains"
+reason = "raw resets into the partitions, which synchronize them inside; the partition's own crossings check passes its reset chains, and its link side is held in reset before its core side leaves it, because cclk_rst_n stays low for at least 4 PCLK cycles and at least 4 cycles of every running lclkN (interface specification, section 6)"
 
 [[crossing]]
 scheme = "static"
