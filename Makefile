@@ -517,16 +517,24 @@ BENCH_SOURCES := model/qcab_ref_pkg.sv $(sort $(wildcard tb/*_pkg.sv)) \
 BENCH_TESTS := workload latency reset_cclk reset_lclk reset_pclk order even_tags \
                contexts unexpected csr random1 random2
 
+# Runs of the tag-reuse bench, qcab_tb_reuse
+REUSE_TESTS := reuse_one_port reuse_all_ports1 reuse_all_ports6
+
 bench:
 	@mkdir -p $(BUILD)/bench
 	@printf '%s\n' $(BENCH_SOURCES) > $(BUILD)/bench/files.f
 	@failed=0; \
-	for test in $(BENCH_TESTS); do \
+	for test in $(BENCH_TESTS) $(REUSE_TESTS); do \
 	    case $$test in \
-	        random*) arguments="+test=random +seed=$${test#random}" ;; \
-	        *)       arguments="+test=$$test" ;; \
+	        random*)          arguments="+test=random +seed=$${test#random}" ;; \
+	        reuse_all_ports*) arguments="+test=reuse_all_ports +seed=$${test#reuse_all_ports}" ;; \
+	        *)                arguments="+test=$$test" ;; \
 	    esac; \
-	    if $(call sim_run,$(BUILD)/bench/files.f,qcab_tb,1) $$arguments \
+	    case $$test in \
+	        reuse*) top=qcab_tb_reuse ;; \
+	        *)      top=qcab_tb ;; \
+	    esac; \
+	    if $(call sim_run,$(BUILD)/bench/files.f,$$top,1) $$arguments \
 	           > $(BUILD)/bench/$$test.log 2>&1 \
 	       && grep -qx 'BENCH PASS' $(BUILD)/bench/$$test.log \
 	       && ! grep -q 'BENCH FAIL' $(BUILD)/bench/$$test.log; then \

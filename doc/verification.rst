@@ -152,6 +152,56 @@ reads and a one-line read are answered back to back, with the gap before
 the second read's first line swept over 12 values, once with the port's
 completion path empty and once with it busy.
 
+A second bench, ``qcab_tb_reuse``, checks a link tag reused in the cycle
+after its response word (Quetzal-CAB Interface Specification, sections 3.8
+and 7). It uses the link, mesh and AXI models and the reference model of
+``qcab_tb``. The link layer holds every tag of a port but three, so that it
+sends each freed tag again in the next cycle and keeps at most three
+requests open. It returns each data-slot credit 2 to 30 link cycles after
+its slot, in slot order, so that the completion buffer stays full and the
+second line of a two-line read can still wait at the top when the tag comes
+back. The mesh answers 1 to 10 cycles after a request, and one response in
+five carries an error status. Every run checks both lines of every read
+against the line the mesh read for that request, the tag and status of every
+response word, and the registers at the end. A port that owes the link a
+slot and sends none for 800 link cycles ends the run with ``OUTSTANDING_k``
+read out. The runs are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62 10 8
+
+   * - Run
+     - Stimulus and checks
+     - Figure
+     - Status
+   * - ``test=reuse_one_port``
+     - Port 0 alone, with 16 header-slot and 2 data-slot credits. READs on
+       tags 18, 5 and 33, four in five of two lines.
+     -
+     - run, fails
+   * - ``test=reuse_all_ports,seed=1``
+     - All four ports, with 16 header-slot and 16 data-slot credits. Nine in
+       ten requests of two lines, READs for 3000 link cycles, then one WRITE
+       in four.
+     -
+     - run, fails
+   * - ``test=reuse_all_ports,seed=6``
+     - As above with a second seed.
+     -
+     - run, fails
+
+All three runs end in ``BENCH FAIL`` on the RTL of revision 0efd10a. Half 1
+of a two-line read carries the line of the request that reused its tag, and
+the port then stops answering with ``OUTSTANDING_k`` held at 3. They pass on
+the RTL with the tag hold of the Quetzal-CAB Block Specification, section
+5.2. At 16 data-slot credits the defect shows only in some draws. Of the
+seeds 1 to 24, 9 fail ``test=reuse_all_ports``, seeds 1 and 6 among them,
+and all 24 fail ``test=reuse_one_port``. ``make bench`` runs the three runs.
+The sign-off configuration lists them as an extra bench, which its coverage
+and mutant checks use, and its bench check runs only the runs of
+``qcab_tb``.
+
 2.2 Reference model
 -------------------
 

@@ -104,6 +104,18 @@ names  = ["*lockup*"]
 reason = "lockup latches (DLLx1) follow every change of clock tree in a chain"
 
 # ------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------
+# Link tags reused in the cycle after their response word, with the
+# data-slot credits returned late, so that the second line of a
+# two-line read still waits at the top
+[[extra_bench]]
+top      = "qcab_tb_reuse"
+files    = ["model/qcab_ref_pkg.sv", "tb/qcab_tb_pkg.sv", "tb/qcab_tb_axi.sv", "tb/qcab_tb_link.sv",
+            "tb/qcab_tb_mesh.sv", "tb/qcab_tb_reuse.sv"]
+plusargs = ["+test=reuse_one_port", "+test=reuse_all_ports +seed=1", "+test=reuse_all_ports +seed=6"]
+
+# ------------------------------------------------------------------
 # Area and power of release 1.1
 # ------------------------------------------------------------------
 # Release 1.0 gave 16,986 um2 of standard cells and 279.7 mW.
