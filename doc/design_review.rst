@@ -20,8 +20,10 @@ faults that a failing case showed. Findings R1 to R16 come from
 that review. Cases C1 to C4 concern the ordering and reset rules of the
 interface specification and were settled there. Finding M1 comes from the
 pipeline protocol model. Findings G1 to G4 come from the review of the
-SRAM clock gating of release 1.2. A finding is serious when its case breaks
-function, throughput or a target, and minor when it costs area or margin.
+SRAM clock gating of release 1.2, and findings T1 and T2 from the review of
+the tag hold that followed it (Quetzal-CAB Block Specification, section 5.2).
+A finding is serious when its case breaks function, throughput or a target,
+and minor when it costs area or margin.
 
 Each row gives the failing case, the fix now in the design and the tests or
 runs that cover it. A cover marked "run" has been run on the design as it
@@ -347,6 +349,52 @@ shift-path checks passed on both final layouts. Runs named in a row are those th
        clock-pin slew it must meet, and section 9.1 gains a row for register
        to SRAM clock gate enable with the chosen gate's delay and setup.
      - specification, sections 5.1 and 9.1 (done)
+   * - T1
+     - The three completion line entries of a port hold lines of earlier
+       reads and half 0 of a two-line READ of tag 18, whose response word
+       has left, and the link layer returns its data-slot credits late. Half
+       1 of tag 18 waits in the ROB for a completion line credit, and the
+       link layer sends a new READ of tag 18 in the next link cycle, which
+       reaches the arbiter's head while half 1 still waits. It issues, the
+       ordering table allocates entry {port, 18} again and clears its ready
+       flags, and the tag stands twice in the stream queue. Half 1 of the
+       earlier READ then leaves with the new READ's line, and the port
+       stalls. A WRITE of the reused tag takes the entry in the same way, on
+       any port.
+     - serious
+     - The ordering table gives for each port whether its stream head is a
+       two-line READ with half 0 scheduled and half 1 not (``head_open``),
+       and the head's tag (``head_open_tag``). The request arbiter copies
+       both into registers one cycle late and offers a port's head request
+       to neither lane while the copy is set and its tag equals the head's.
+       The held request issues two cycles after half 1 is scheduled, one
+       cycle after the entry is cleared. No register stage is added.
+     - ``test=reuse_one_port`` and ``test=reuse_all_ports`` (seeds 1 and 6)
+       of the tag-reuse testbench, failing without the hold and passing
+       with it (run), the twelve runs of ``qcab_tb`` (run)
+   * - T2
+     - A first draft of the tag-reuse runs passed on the RTL without the
+       hold as well, and no head request was held in them. Its link layers
+       returned data-slot credits after independent random delays of at
+       most 30 link cycles, and ``test=reuse_all_ports`` gave each port 16
+       of them, so the completion buffer seldom stayed full. It counted a
+       reuse as early while half 1 had not left on the link, which includes
+       every half 1 already scheduled at the top. With credits returned up
+       to 60 or 90 link cycles late, two data-slot credits and four open
+       tags on every port, with and without WRITEs, set from outside the
+       bench, 32 runs over eight seeds all failed without the hold and all
+       passed with it, with 220 held heads on the four ports, 43 of them
+       WRITEs.
+     - minor
+     - The runs return each data-slot credit in slot order, 2 to 30 link
+       cycles after its slot, which keeps the completion buffer full after a
+       response word. All three runs fail without the hold and pass with
+       it. At 16 data-slot credits the case is reached only in some draws
+       (9 of seeds 1 to 24 fail without the hold, seeds 1 and 6 among them),
+       and the WRITEs that reuse a held tag are not counted. The stronger
+       settings above are not in the bench.
+     - ``make bench`` on the RTL before and after the hold (run), the
+       tag-reuse runs in the second simulator (run)
 
 Rows G1 to G4 come from the review of the SRAM clock gating, an RTL change
 made after freeze for release 1.2, by a reviewer who had no part in it. The
@@ -355,3 +403,48 @@ a reset of each domain, power-up, scan shift and capture, the enable and
 clock timing against the kit's Liberty, and the clock stage of a top laid
 out with the change. No fault was found in function, resets or scan. The
 fixes in the rows are those made after the review.
+
+Rows T1 and T2 come from the review of the tag hold, an RTL change made
+after freeze for release 1.2, by a reviewer who had no part in it. The
+hold was worked through cycle by cycle against both specifications: reuse
+by a READ and by a WRITE on each port, a request behind a held head, the
+copy's lag in both directions, a CCLK reset, an LCLK reset with its flush,
+scan shift and capture, OUTSTANDING_k, PORT_STATUS, RSP_DROPS and the
+credits. With half 1 scheduled in cycle P, the entry is cleared at the end
+of cycle P + 1 and the held request issues in cycle P + 2 at the earliest,
+so an allocation and a clear of one entry never meet. For one-line reads and
+writes the reused request was counted through the RTL from the cycle P in
+which the last completion is scheduled: five register stages to the
+completion register (P + 6), the partition's completion input register and
+word queue, the packer's choice of the header slot (P + 8) and its slot
+register (P + 9), then two LCLK synchronizer stages of the transmit FIFO,
+the link transmit register, the link layer's cycle and its reuse in the
+next one, and the receive register that writes the receive FIFO (five LCLK
+cycles), then two CCLK synchronizer stages, the unpacker's read and push
+registers, the request queue, the ``preq`` register, the arbiter's input
+register and its queue head (eight CCLK edges). The request issues in
+cycle P + 24 at the earliest with LCLK at 1 GHz, and in P + 23 with LCLK as
+fast as CCLK, while the ROB line is read in P + 1 and the entry is free from
+P + 2. A flush
+returns the completion line credits, so half 1 is scheduled and the hold
+ends. The hold changes no status or count and delays only the held port's
+``preq`` credits. It adds 28 flip-flops to the top's scan chains, of which
+the four copies of the flag are reset. The request gains a 6-bit compare of
+two registers and an AND ahead of each lane arbiter, and the copy registers
+take a full cycle from registers of the ordering table, which stands in the
+same region. In a layout build of the change, that compare began the request
+arbiter's worst path at global routing, at +15.0 ps, and at the final stage
+CCLK setup was met at +3.3 ps against +3.7 ps in a build without the change.
+Sign-off was not run.
+
+On a copy of the changed RTL the twelve runs of the testbench passed in one
+simulator (``slot_rate_pct`` 100.0, ``write_latency_cycles`` 15), and so did
+the four-state simulation. The runs of T2 used a probe that flags an
+allocation over a live ordering-table entry. It flagged none with the hold
+and flagged every failing run without it. The shortest gap seen from the
+scheduling of a last completion to the issue of a request of its tag was 24
+core cycles after a one-line read or a write and 2 after a two-line read.
+An LCLK reset 40 cycles into a hold ended the hold six cycles later, and the
+port came back with every response correct. No fault was found in the
+change itself, in function, resets, scan, status or credits. The tag-reuse
+runs were then changed as T2 gives, after the review.

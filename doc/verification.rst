@@ -179,19 +179,19 @@ read out. The runs are listed in the following table.
      - Port 0 alone, with 16 header-slot and 2 data-slot credits. READs on
        tags 18, 5 and 33, four in five of two lines.
      -
-     - run, fails
+     - run
    * - ``test=reuse_all_ports,seed=1``
      - All four ports, with 16 header-slot and 16 data-slot credits. Nine in
        ten requests of two lines, READs for 3000 link cycles, then one WRITE
        in four.
      -
-     - run, fails
+     - run
    * - ``test=reuse_all_ports,seed=6``
      - As above with a second seed.
      -
-     - run, fails
+     - run
 
-All three runs end in ``BENCH FAIL`` on the RTL of revision 0efd10a. Half 1
+All three runs end in ``BENCH FAIL`` on the RTL of revision 87faafd, before the tag hold. Half 1
 of a two-line read carries the line of the request that reused its tag, and
 the port then stops answering with ``OUTSTANDING_k`` held at 3. They pass on
 the RTL with the tag hold of the Quetzal-CAB Block Specification, section

@@ -231,6 +231,8 @@ module qcab_top (
     wire [7:0]       head_status;
     wire [3:0]       head_pop;
     wire [3:0]       head_advance;
+    wire [3:0]       head_open;
+    wire [23:0]      head_open_tag;
     wire [15:0]      rsp_drops;
 
     // ==================================================================
@@ -501,6 +503,8 @@ module qcab_top (
         .mesh_req_wr_crd   (mesh_req_wr_crd),
         .line_count        (line_count),
         .wdat_space        (wdat_space),
+        .head_open         (head_open),
+        .head_open_tag     (head_open_tag),
         .read_issue        (read_issue),
         .read_issue_port   (read_issue_port),
         .read_issue_tag    (read_issue_tag),
@@ -583,7 +587,9 @@ module qcab_top (
         .head_len         (head_len),
         .head_status      (head_status),
         .head_pop         (head_pop),
-        .head_advance     (head_advance)
+        .head_advance     (head_advance),
+        .head_open        (head_open),
+        .head_open_tag    (head_open_tag)
     );
 
     // ==================================================================

@@ -52,7 +52,11 @@ module top_order (
     output wire [3:0]  head_len,
     output wire [7:0]  head_status,
     input  wire [3:0]  head_pop,
-    input  wire [3:0]  head_advance
+    input  wire [3:0]  head_advance,
+
+    // Stream heads with a line still to schedule
+    output wire [3:0]  head_open,
+    output wire [23:0] head_open_tag
 );
 
     // ==================================================================
@@ -405,6 +409,11 @@ module top_order (
             assign head_last[port]          = ready_last;
             assign head_len[port]           = ready_len;
             assign head_status[port*2 +: 2] = ready_status;
+
+            // A two-line read whose first line is scheduled has had its
+            // response word sent, so the link may already reuse its tag
+            assign head_open[port]              = next_half;
+            assign head_open_tag[port*6 +: 6]   = head_register;
         end
     endgenerate
 

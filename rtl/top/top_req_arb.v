@@ -35,6 +35,10 @@ module top_req_arb (
     input  wire [15:0]  line_count,
     input  wire         wdat_space,
 
+    // Stream heads with a line still to schedule
+    input  wire [3:0]   head_open,
+    input  wire [23:0]  head_open_tag,
+
     // Issued requests
     output wire         read_issue,
     output wire [1:0]   read_issue_port,
@@ -60,6 +64,7 @@ module top_req_arb (
     wire [23:0] head_tag;
     wire [159:0] head_addr;
     wire [3:0]  lines_ready;
+    wire [3:0]  tag_busy;
     wire [3:0]  read_request;
     wire [3:0]  write_request;
     wire [3:0]  read_grant;
@@ -92,6 +97,8 @@ module top_req_arb (
             wire [47:0] after_head;
             wire        pop;
             wire [3:0]  lines;
+            reg         open;
+            reg  [5:0]  open_tag;
 
             // South-strip request register
             always @(posedge cclk) begin
@@ -156,6 +163,22 @@ module top_req_arb (
             assign lines = line_count[port*4 +: 4];
             assign lines_ready[port] = head[46] ? (lines >= 4'd2) : (lines != 4'd0);
 
+            // A request waits while an earlier one of its tag still has a
+            // line to schedule, which would lose the ordering entry and ROB
+            // line to it. Only the stream head can be in that state, and its
+            // response word left with the first line, so the copy taken a
+            // cycle late is in place long before the tag can come back.
+            always @(posedge cclk) begin
+                if (reset) begin
+                    open <= 1'b0;
+                end else begin
+                    open <= head_open[port];
+                end
+                open_tag <= head_open_tag[port*6 +: 6];
+            end
+
+            assign tag_busy[port] = open & (open_tag == head[45:40]);
+
             // Request credit back to the partition
             top_credit_return #(
                 .INITIAL (4),
@@ -171,8 +194,8 @@ module top_req_arb (
     endgenerate
 
     // Lane arbitration, one request of a port per cycle
-    assign read_request  = head_valid & ~head_write & {4{read_credits != 6'd0}};
-    assign write_request = head_valid & head_write & lines_ready & {4{(write_credits != 6'd0) & wdat_space}};
+    assign read_request  = head_valid & ~head_write & ~tag_busy & {4{read_credits != 6'd0}};
+    assign write_request = head_valid & head_write & ~tag_busy & lines_ready & {4{(write_credits != 6'd0) & wdat_space}};
 
     top_rr_arbiter #(
         .WIDTH (4)
