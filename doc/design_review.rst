@@ -29,8 +29,9 @@ Each row gives the failing case, the fix now in the design and the tests or
 runs that cover it. A cover marked "run" has been run on the design as it
 stands, and one marked "pending" is planned. Every testbench run marked
 "run" passes in both simulators used for the testbench, on the RTL of
-revision 5cf9f7e, at which the RTL is frozen again after the SRAM clock
-gates (revision eb24bcd before them). ``make model`` passes for
+revision 7016c49, at which the RTL is frozen again after the tag hold of
+rows T1 and T2 (revision 5cf9f7e after the SRAM clock gates, eb24bcd before
+them). ``make model`` passes for
 both protocol models, the pipeline model at two and at three tags. Both
 levels passed the whole sign-off command in ``make signoff`` from a clean
 checkout (run ``signoff_run_2``, release 1.0). In run ``signoff_run_3``

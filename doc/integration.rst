@@ -301,16 +301,21 @@ by two plain stages. Every register except those first two stages resets
 synchronously. A reset pulse must be given while the clocks of the
 synchronizers that it feeds are running, because the plain stages need
 clock edges to pass the assertion. The following table gives each reset's
-source and shortest pulse.
+source and its shortest pulse, the limit of the Quetzal-CAB Interface
+Specification, section 6.
 
 ==================================  ==================================  ===========================================
 Pin                                 Source                              Shortest pulse
 ==================================  ==================================  ===========================================
-``cclk_rst_n``                      the mesh stop's reset, one net      4 PCLK cycles (8 CCLK cycles, 5.9 ns),
-                                                                        which also covers 4 LCLK cycles
+``cclk_rst_n``                      the mesh stop's reset, one net      4 PCLK cycles (8 CCLK cycles, 5.9 ns)
+                                                                        and 4 cycles of every running ``lclkN``
 ``pclk_rst_n``                      configuration network reset         4 PCLK cycles (5.9 ns)
 ``lclk0_rst_n`` to ``lclk3_rst_n``  link layer of port N                4 LCLK cycles (4 ns at 1.0 GHz)
 ==================================  ==================================  ===========================================
+
+A CCLK reset also resets the AXI4-Lite interface, and an access in flight
+is lost. The AXI master's ARESETn must be asserted while ``cclk_rst_n`` or
+``pclk_rst_n`` is low.
 
 5.2 Order
 ---------
@@ -326,11 +331,11 @@ chip must keep the following order:
    with the block.
 
 Each synchronizer releases on the fourth rising edge of its clock after
-its reset pin rises. The AXI port then takes accesses from 6 CCLK cycles
-after the CCLK release. The top starts its credits towards the partitions
-8 CCLK cycles after its release, and the mesh stop must return its first
-credit no earlier than the fifth ``cclk`` rising edge after ``cclk_rst_n``
-rises, because the block loses credits returned earlier. ``linkN_ready``
+its reset pin rises. The edge at which the AXI port takes its first access
+after a CCLK reset is given in the Quetzal-CAB Interface Specification,
+section 6.1. The block's first mesh response credit, and the earliest edge
+at which the mesh stop may return its own credits, are given in section 4.4
+of that specification, and credits returned earlier are lost. ``linkN_ready``
 rises once both the CCLK and the LCLKN synchronizers of port N have
 released and port N has no request outstanding, and port N then
 advertises its initial credits.

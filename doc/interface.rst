@@ -90,7 +90,8 @@ CCLK reset and is aligned once when that reset ends, which stretches one
 low phase of PCLK. ``pclk_phase`` carries no meaning while the CCLK reset is
 asserted. From the first CCLK cycle after the CCLK reset is released, it is
 1 in exactly the CCLK cycles that end on a PCLK rising edge. The AXI port
-accepts nothing during a CCLK reset and for 6 further CCLK cycles.
+accepts nothing during a CCLK reset and until its ready outputs rise after
+it (section 6.1).
 
 3. Link ports
 =============
@@ -298,8 +299,8 @@ direction.
 
 ``linkN_ready`` is an LCLK register. It is 1 only when the port's link reset
 is released, its core side is out of reset and not flushing, and the port has
-no request outstanding from before a flush. It is 0 at the latest at the
-fifth LCLK rising edge after ``cclk_rst_n`` or ``lclkN_rst_n`` falls. While
+no request outstanding from before a flush. It is 0 from the third LCLK
+rising edge after ``cclk_rst_n`` or ``lclkN_rst_n`` falls (section 6). While
 it is 0 the port ignores the receive channel, sends nothing and returns no
 credit. Slots sent on the receive channel between the fall of a reset input
 and the fall of ``linkN_ready`` may be ignored, and the requests they carry
@@ -320,7 +321,8 @@ in each of the following cases:
   when the link layer breaks the credit rule
 
 The drop counter saturates at 0xFFFF. A dropped slot changes nothing else.
-Slots ignored while ``linkN_ready`` is 0 are not counted.
+Slots ignored while ``linkN_ready`` is 0, and slots that a reset clears from
+the receive FIFO, are not counted.
 
 4. Mesh ports
 =============
@@ -407,10 +409,12 @@ Credit port            Returned by              Unit                    Initial 
 ``mesh_rsp_wr_crd``    block                    one acknowledgement     8
 =====================  =======================  ======================  ==============================
 
-The block starts its initial response credits 8 CCLK cycles after its
-CCLK reset synchronizer releases, one credit a cycle on each lane. The mesh
-stop must return its first credit no earlier than the fifth CCLK rising
-edge after ``cclk_rst_n`` rises, because credits returned earlier are lost.
+The block returns its initial response credits one a cycle on each lane.
+The first is driven from the 13th ``cclk`` rising edge after ``cclk_rst_n``
+rises, and one more in each following cycle until the lane's initial count
+has been returned. The mesh stop must return its first credit no earlier
+than the fifth CCLK rising edge after ``cclk_rst_n`` rises, because credits
+returned earlier are lost.
 
 The block returns an acknowledgement credit when it has taken the beat from
 its response registers, and a read-data credit once the line is in the ROB.
@@ -541,18 +545,32 @@ or a flush, and interprets them as section 3.7 gives. At the reset value
 REQ is 16 and WD is 0x1F, which a port takes as ``MERGE_CONTEXTS``, 18
 write-data credits. The read-only registers follow counters and state in the
 CCLK domain, so a reset of PCLK alone leaves them as they are. DROPS_k keeps
-its count through an LCLKk reset and its flush.
+its count through an LCLKk reset and its flush. PORT_STATUS bit k is 1 while
+port k's core side is in reset or flushing. A flush lasts until the port's
+reset is released and no request that the port issued is outstanding.
 
 6. Resets at the ports
 ======================
 
 Each reset input is asynchronous and active low, and is synchronized inside
-the block. A reset pulse is at least 4 PCLK cycles long on ``cclk_rst_n``
-and ``pclk_rst_n`` and at least 4 LCLK cycles long on ``lclkN_rst_n``, and
-the clocks run during the pulse. The effect of each reset on the ports is
-given below. The outputs in the following table take the value shown within
-4 cycles of their own clock after a reset input falls, and hold it for as
-long as the condition in the last column lasts.
+the block. The clocks run during a reset pulse, and the reset inputs are
+held low as follows:
+
+* ``pclk_rst_n`` is low for at least 4 PCLK cycles.
+* ``lclkN_rst_n`` is low for at least 4 cycles of ``lclkN``.
+* ``cclk_rst_n`` is low for at least 4 PCLK cycles and at least 4 cycles of
+  every running ``lclkN``.
+
+``cclk_rst_n`` also resets the link side of every port, which must be in
+reset before the port's core side leaves it. A link clock slower than
+675 MHz therefore sets the shortest ``cclk_rst_n`` pulse.
+
+The effect of each reset on the ports is given below. Each output in the
+following table holds the value shown from the third rising edge of its own
+clock after a reset input that resets its domain falls. The AXI outputs are
+PCLK registers, and after a fall of ``cclk_rst_n`` they hold it from the
+fourth ``cclk`` rising edge. Each output keeps the value for as long as the
+condition in the last column lasts.
 
 .. list-table::
    :header-rows: 1
@@ -576,18 +594,25 @@ long as the condition in the last column lasts.
    * - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
        ``axi_rvalid``
      - 0
-     - PCLK reset, or CCLK reset and 6 CCLK cycles after it
+     - PCLK reset, or CCLK reset and until the readies rise after it
+       (section 6.1)
 
 6.1 CCLK reset
 --------------
 
 A CCLK reset resets the top, the core side of every port and both halves of
-every port's FIFOs and credit converters, and holds the AXI port in reset.
-Every ``linkN_ready`` falls and stays low until the CCLK and LCLKN resets
-have both been released. The mesh stop is reset with the block, so no mesh
-response from before the reset arrives afterwards, and both sides restart
-their mesh credits from zero. After the reset the block returns 4 read-data
-and 8 acknowledgement credits on ``mesh_rsp_*_crd``, as section 4.4 gives.
+every port's FIFOs and credit converters. Every ``linkN_ready`` falls and
+stays low until the CCLK and LCLKN resets have both been released. The mesh
+stop is reset with the block, so no mesh response from before the reset
+arrives afterwards, and both sides restart their mesh credits from zero.
+After the reset the block returns 4 read-data and 8 acknowledgement credits
+on ``mesh_rsp_*_crd``, as section 4.4 gives.
+
+A CCLK reset also resets the AXI4-Lite interface, and an access in flight
+is lost. The AXI master's ARESETn must be asserted while ``cclk_rst_n`` or
+``pclk_rst_n`` is low. With ``pclk_rst_n`` high, the AXI ready outputs rise
+at the 11th ``cclk`` rising edge after ``cclk_rst_n`` rises, which is a
+PCLK rising edge, and the first access is taken at the 13th.
 
 Requests that the block accepted before a CCLK reset may or may not have
 been applied by the mesh. Each line of a write is applied whole or not at
@@ -772,7 +797,8 @@ Port                     Dir    Width  Description
 ``csr_req_credits``      in     5      CREDIT_CFG.REQ
 ``csr_wd_credits``       in     5      CREDIT_CFG.WD
 ``csr_drop_count``       out    16     dropped data slots, saturating
-``csr_flushing``         out    1      core side flushing or in reset
+``csr_flushing``         out    1      core side in reset or flushing, read in PORT_STATUS
+                                       (section 5.3)
 ``csr_outstanding``      out    7      requests issued and not yet completed
 =======================  =====  =====  ===========================================================
 
@@ -826,8 +852,8 @@ The testbench measures the two figures in the following table.
 Figure                         Definition                                                  Limit
 =============================  ==========================================================  ===========
 ``slot_rate_pct``              slots moved per link cycle in the steady window of the      at least
-                               sustained workload, in percent, the lowest over the eight   100
-                               port directions
+                               sustained workload, in whole percent, rounded to the        100
+                               nearest, the lowest over the eight port directions
 ``write_latency_cycles``       CCLK rising edges from the LCLK edge that takes the last    at most 15
                                data slot of a one-line write to the CCLK edge that takes
                                its line from ``mesh_wdat``, the largest over the writes

@@ -96,12 +96,14 @@ stream order.
 The partition's completion buffer holds three lines and eight
 acknowledgements. The packer puts the response words that are complete into
 a header slot, up to four a slot, and read lines into data slots, four a
-line. The response word of a two-line read leaves with its first line, and
-the first data slot of a line waits until the line is in the completion
-buffer. The packer keeps chunks 1 to 3 of the line being sent in a copy
-register, so the line's entry and its credit are returned three slots before
-its last chunk leaves. The slots cross back to LCLK through an 8-slot
-Gray-pointer FIFO and leave against the link layer's header-slot and
+line. The response word of a two-line read leaves the partition with its
+first line, while the second line may still wait in the ROB. A request that
+reuses its tag waits at the top until that second line is scheduled
+(section 5.2). The first data slot of a line waits until the line is in the
+completion buffer. The packer keeps chunks 1 to 3 of the line being sent in
+a copy register, so the line's entry and its credit are returned three
+slots before its last chunk leaves. The slots cross back to LCLK through an
+8-slot Gray-pointer FIFO and leave against the link layer's header-slot and
 data-slot credits.
 
 1.3 Order
@@ -270,7 +272,7 @@ top level outside the units.
    * - ``top_req_arb``
      - CCLK
      - request queues of four per port, read and write lanes of ``mesh_req``,
-       mesh request credits
+       mesh request credits, tag hold of a port's head request (section 5.2)
      - 4,000
      - 3,557
      - 1,338
@@ -285,7 +287,7 @@ top level outside the units.
    * - ``top_order``
      - CCLK
      - ordering table of four banks of 64 tags with a bank bit and two ready
-       flags each, stream queue per port
+       flags each, stream queue per port, head state for the tag hold
      - 8,000
      - 21,716
      - 4,532
@@ -429,16 +431,17 @@ and the top keep the following rules:
 #. ``wline_data`` and ``wline_mask`` are qualified by ``wline_valid``, and
    the bytes of ``wline_data`` whose mask bit is 0 are driven as 0.
    ``wline_half`` travels with the line to ``mesh_wdat_half``.
-#. ``csr_outstanding`` counts a request from the cycle after it issues and
-   counts it down on its acknowledgement, on the beat of a one-line read or
-   on the half 1 beat of a two-line read.
+#. ``csr_outstanding`` counts a request from the cycle after it issues. It
+   counts the request down on its last completion beat (the acknowledgement,
+   the beat of a one-line read or the half 1 beat of a two-line read), and
+   no longer counts it from the second cycle after that beat.
 
 2.6 Latencies
 -------------
 
 The latencies through the top are given in the following table in CCLK
-cycles, without credit stalls. A port can take a completion every core
-cycle.
+cycles, without credit stalls or the tag hold of section 5.2. A port can
+take a completion every core cycle.
 
 =====================================================  ===============
 Path                                                   Cycles
@@ -789,9 +792,33 @@ A port is starving when all its completion line credits are home, that is
 when its completion buffer holds no line and none of its line credits is in
 flight. Acknowledgement entries are not counted. The read line passes the
 centre register and the side register of its port pair on its way to the
-port's completion registers. A tag's entry in
-the ordering table is freed when its last completion is scheduled, which is
-always before the link layer can reuse the tag at its response word.
+port's completion registers.
+
+The ordering-table entry and the ROB line of a request are both indexed by
+{port, link tag}. The entry is freed one cycle after the request's last
+completion is scheduled, and a line is read from its bank in the cycle after
+it is scheduled. The response word of a one-line read or a write leaves with
+the request's last completion. The top schedules that completion before the
+partition can send the word, and before a request that reuses the tag can
+come back through the partition's clock-crossing synchronizers, so the entry
+is free by the time the reused tag arrives.
+
+A two-line read is the exception. Its response word leaves the partition
+with the first line, and the completion buffer holds three lines, so the top
+may have scheduled the first line and still hold the second in the ROB,
+waiting for a completion line credit, when the link layer reuses the tag in
+the next cycle. The ordering table therefore gives, for each port, whether
+its stream head is a two-line read whose first line is scheduled and whose
+second is not, and the tag of that head. Only a stream head can be in that
+state. The request arbiter keeps a copy of both in a register, one cycle
+late, and offers a port's head request to neither lane while the copy is set
+and its tag equals the head request's tag. The held request issues once the
+second line is scheduled, so a reused tag, by a READ or a WRITE on any port,
+never takes the entry or the ROB line of an earlier request that still has a
+completion to schedule. The port's later requests wait behind the held head
+in stream order, and a port is held in no other case. The hold adds no
+register stage to any path, and a request that is not held issues with the
+latencies of section 2.6.
 
 5.3 Mesh-bound buffer
 ---------------------
@@ -1351,13 +1378,20 @@ The models settled the points below, which the design follows:
    port is starving, that is when all its completion line credits are home.
    Acknowledgement entries are not counted.
 #. The link layer frees a tag at its response word and may reuse it in the
-   next cycle. The ordering table entry is freed earlier.
+   next cycle. In the models every response word leaves after its request's
+   last completion has been scheduled, so the ordering table entry is free
+   by then.
 #. In the models a two-line read's response word leaves only when both of
    its lines are in the completion buffer, and with one line entry the
    system deadlocks. The design sends the word with the first line instead,
    because the top delivers a two-line read only when both lines are in the
-   ROB and the first beat already carries both statuses. The completion
-   buffer keeps at least two line entries in either case.
+   ROB and the first beat already carries both statuses. The link layer can
+   then reuse the tag while the second line still waits in the ROB, so the
+   design holds the reused tag's request at the top until that line is
+   scheduled (section 5.2). The models do not contain this hold, and the
+   runs in the table above do not check it. It is checked by the
+   testbench's tag-reuse runs (Quetzal-CAB Verification Plan, section 2.1).
+   The completion buffer keeps at least two line entries in either case.
 
 The pipeline model found that the plan's ROB bank rule, which writes a
 one-line response into the bank not being read and writes a queued half

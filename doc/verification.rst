@@ -54,7 +54,7 @@ The twelve runs take under 40 s together.
 
 The runs of the testbench are listed in the following table. Every run
 marked "run" passes in both simulators used for the testbench, on the RTL
-of revision 5cf9f7e, and the figures given are from those runs.
+of revision 7016c49, and the figures given are from those runs.
 
 .. list-table::
    :header-rows: 1
