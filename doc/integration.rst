@@ -42,20 +42,20 @@ table whose source column names the build that gave it, as follows.
 Source                  Build
 ======================  ===========================================================================
 release build           the layouts that ``make signoff`` built from a clean checkout of commit
-                        b75d023 (run ``signoff_run_5``, release 1.2): flow reports, own checks
+                        342b54a (run ``signoff_run_6``, release 1.3): flow reports, own checks
                         and hand-off views of both levels. The partition's layout is that of
                         release 1.0, byte for byte, and the floorplan, pins and outline of the
                         top are those of release 1.1.
 sign-off                the whole sign-off command on both levels in the same run
-                        (``signoff_run_5``)
+                        (``signoff_run_6``)
 release 1.1 build       the layouts and sign-off of run ``signoff_run_3`` at commit e250a8f
                         (release 1.1), which has the same floorplan, pins and partition as the
-                        release build but no SRAM clock gates. Its figures are given where the
-                        release build has none of its own.
+                        release build but neither the SRAM clock gates nor the tag hold. Its
+                        figures are given where the release build has none of its own.
 specification           a target or budget of the block specification, not a measurement
 ======================  ===========================================================================
 
-These are the figures of release 1.2.
+These are the figures of release 1.3.
 
 2. Outline and placement
 ========================
@@ -217,13 +217,12 @@ hierarchy, over the clock pins of the edge-triggered registers.
      - none
 
 The insertion and latency figures of the table come from the release 1.1
-build. The release build's largest insertions, 426.4 ps on CCLK and
-412.7 ps on PCLK, are given in section 4.3, and its hand-off SDCs name
-their own reference registers. The port budgets of section 9 count from
-the named reference, so the chip's tree must clock the mesh stop's
-registers later than the block's ``cclk`` pin by the reference latency,
-and must clock the link layer's registers at the same time as the
-block's ``lclkN`` pin.
+build. The release build's largest insertions are given in section 4.3,
+and its hand-off SDCs name their own reference registers. The port
+budgets of section 9 count from the named reference, so the chip's tree
+must clock the mesh stop's registers later than the block's ``cclk`` pin
+by the reference latency, and must clock the link layer's registers at
+the same time as the block's ``lclkN`` pin.
 
 The Liberty views give the clock pins the clock-tree paths in the
 following table, for the smallest input slew.
@@ -278,15 +277,15 @@ are given in the following table, at SS without derates.
 =====================================================  ====================  ==================  ==============
 Item                                                   Measured              Target              Source
 =====================================================  ====================  ==================  ==============
-CCLK skew across the hierarchy                         51.4 ps               at most 120 ps      release build
+CCLK skew across the hierarchy                         46.8 ps               at most 120 ps      release build
 CCLK skew within each partition                        26.5 ps               at most 60 ps       release build
 LCLK skew within each partition                        6.6 ps                at most 60 ps       release build
-CCLK / LCLK / PCLK insertion                           426.4 / 255.0 /       650 / 650 /         release build
-                                                       412.7 ps              450 ps
-South-strip registers less partition registers         -35.1 to +12.4 ps     within 50 ps        release build
-SRAM clock pins against the mean CCLK register         52.9 to 69.3 ps       25 to 75 ps early   release build
+CCLK / LCLK / PCLK insertion                           439.1 / 255.0 /       650 / 650 /         release build
+                                                       415.6 ps              450 ps
+South-strip registers less partition registers         -37.9 to +6.2 ps      within 50 ps        release build
+SRAM clock pins against the mean CCLK register         47.5 to 72.1 ps       25 to 75 ps early   release build
                                                        early
-PCLK registers less the CCLK registers they meet       -2.7 to +34.3 ps      within about 50 ps  release build
+PCLK registers less the CCLK registers they meet       -4.8 to +17.1 ps      within about 50 ps  release build
 =====================================================  ====================  ==================  ==============
 
 5. Resets
@@ -458,21 +457,21 @@ Item                               Count  Power         IR drop VDD / VSS   Budg
 =================================  =====  ============  ==================  =================  ==============
 ``qcab_port``, from its M6 pins    4      20.89 mW      0.238% / 0.246%     1.0%               sign-off
                                           each
-``qcab_top``, from its M9 pins     1      238.6 mW in   0.898% / 1.030%              2.0%               sign-off
+``qcab_top``, from its M9 pins     1      239.7 mW in   0.899% / 1.031%     2.0%               sign-off
                                           all
-``qcab_top`` less the partitions   1      155.03 mW                                            sign-off
+``qcab_top`` less the partitions   1      156.15 mW                                            sign-off
 Block, worst partition cell        1                    the two levels'     3.0%               sign-off
                                                         drops added
 ``fakeram_256x128``                8      18.57 mW in   not reported        in the top's 2.0%  sign-off
                                           all
-``fakeregfile_128x64``             8      34.35 mW in   not reported        in the top's 2.0%  sign-off
+``fakeregfile_128x64``             8      34.36 mW in   not reported        in the top's 2.0%  sign-off
                                           all
-``qcab_sram_clk_gate``             24     0.35 mW in                        in the top's 2.0%  sign-off
+``qcab_sram_clk_gate``             24     0.34 mW in                        in the top's 2.0%  sign-off
                                           all
-Block supply current at 0.70 V     1      about 0.35 A                                         sign-off
+Block supply current at 0.70 V     1      about 0.34 A                                         sign-off
 =================================  =====  ============  ==================  =================  ==============
 
-The top's 238.6 mW include its own 155.03 mW, macros and clock gates
+The top's 239.7 mW include its own 156.15 mW, macros and clock gates
 among them, and the four partitions at their own 20.89 mW, which meets
 the block's goal of at most 262 mW. The macros' power is sign-off's on
 their Liberty views, with each clock pin running only in the cycles that
@@ -511,11 +510,9 @@ the chains. The chains are given in the following table.
 ==========  ==========  ==============  ===========  ===================  =============
 Chains      Flip-flops  Lockup latches  Polarity     Last stage           Source
 ==========  ==========  ==============  ===========  ===================  =============
-0, 1, 3, 4  6,504       10              true         latch on ``lclk3``   release build
-2           6,504       9               true         latch on ``lclk3``   release build
-5           6,504       5               true         latch on ``cclk``    release build
-6 to 9      6,500       5               true         latch on ``cclk``    release build
-10 to 15    6,499       5               inverted     latch on ``cclk``    release build
+0 to 4      6,506       10              true         latch on ``lclk3``   release build
+5           6,506       5               true         latch on ``cclk``    release build
+6 to 15     6,501       5               inverted     latch on ``cclk``    release build
 ==========  ==========  ==============  ===========  ===================  =============
 
 The segments that make up each chain are given in the following table.
@@ -523,17 +520,14 @@ The segments that make up each chain are given in the following table.
 ==================================  ====================  ====================  =================
 Item                                Top segment           Partition segment     Source
 ==================================  ====================  ====================  =================
-Flip-flops                          1,443 or 1,444        1,264 or 1,265        release build
-Lockup latches, chains 0, 1, 3, 4   2                     2                     release build
-Lockup latches, chain 2             1                     2                     release build
+Flip-flops                          1,445 or 1,446        1,264 or 1,265        release build
+Lockup latches, chains 0 to 4       2                     2                     release build
 Lockup latches, chains 5 to 15      1                     1                     release build
 ==================================  ====================  ====================  =================
 
-A load at 200 MHz takes as many cycles as the longest chain, 6,504
-cycles or 32.5 us. The top segment of chain 2 holds no PCLK flip-flop in
-the release build, so it needs one lockup latch fewer than chains 0, 1, 3
-and 4. An inverted chain delivers at
-``scan_out[j]`` the complement of what was shifted into ``scan_in[j]``.
+A load at 200 MHz takes as many cycles as the longest chain, 6,506
+cycles or 32.5 us. An inverted chain delivers at ``scan_out[j]`` the
+complement of what was shifted into ``scan_in[j]``.
 The shift of all 16 chains was simulated on the routed netlists.
 
 ``scan_out[j]`` is driven by a lockup latch in ``u_port3`` that opens on
@@ -638,48 +632,48 @@ one register and a buffer at each pin.
 ------------------------
 
 The worst slack left at each port group is given in the following tables,
-read by the layout tool on the release 1.1 build's top with the
-partition's Liberty views and the hand-off SDC of each mode and corner
-(``make handoff-margins``). Setup is read at SS and hold at SS and FF.
-The layout tool reads a CCLK output about 30 ps worse for setup than
-sign-off (section 11). On the release build, sign-off's worst output
-meets setup at SS by +48.5 ps (``u_mbb.mesh_wdat_mask[13]`` to
-``mesh_wdat_mask[13]``), and flat timing meets setup at SS by +3.1 ps on
-the ``mesh_wdat_*`` outputs.
+read by the layout tool on the top of release 1.3 (``signoff_run_6``,
+commit 342b54a) with the partition's Liberty views and the hand-off SDC
+of each mode and corner (``make handoff-margins``). Setup is read at SS
+and hold at SS and FF. The layout tool reads a CCLK output about 30 ps
+worse for setup than sign-off (section 11). On the same build, sign-off's
+worst output meets setup at SS by +43.4 ps (``u_mbb.mesh_wdat_mask[5]`` to
+``mesh_wdat_mask[5]``), and flat timing meets setup at SS by +3.3 ps on
+the ``mesh_rsp_rd_data`` inputs.
 
 The functional mode is given in the following table.
 
-=================================================  ===========  ===========  ===========  =================
-Port group                                         Setup SS     Hold SS      Hold FF      Source
+=================================================  ===========  ===========  ===========
+Port group                                         Setup SS     Hold SS      Hold FF
                                                    (ps)         (ps)         (ps)
-=================================================  ===========  ===========  ===========  =================
-``mesh_req_rd_*``, ``mesh_req_wr_*`` outputs       +22.0        +64.3        +13.1        release 1.1 build
-Mesh credit inputs (``*_crd``)                     +6.8         +97.6        +59.5        release 1.1 build
-``mesh_wdat_*`` outputs                            +3.4         +60.4        +6.3         release 1.1 build
-``mesh_rsp_*`` inputs                              +3.8         +66.2        +44.9        release 1.1 build
-``mesh_rsp_rd_crd``, ``mesh_rsp_wr_crd``           +6.2         +73.8        +13.4        release 1.1 build
-Link inputs, all four ports                        +136.7       +96.7        +20.6        release 1.1 build
-Link outputs, all four ports                       +120.6       +309.4       +175.2       release 1.1 build
-AXI inputs                                         +213.1       +67.0        +21.6        release 1.1 build
-AXI outputs                                        +526.4       +100.8       +43.8        release 1.1 build
-``pclk_phase``                                     +148.3       +75.2        +36.0        release 1.1 build
-Reset pins (bound of 740.7 ps)                     +458.9       none         none         release 1.1 build
-=================================================  ===========  ===========  ===========  =================
+=================================================  ===========  ===========  ===========
+``mesh_req_rd_*``, ``mesh_req_wr_*`` outputs       +6.6         +57.1        +8.1
+Mesh credit inputs (``*_crd``)                     +13.6        +95.1        +58.3
+``mesh_wdat_*`` outputs                            +5.2         +51.5        +5.1
+``mesh_rsp_*`` inputs                              +3.3         +89.3        +45.6
+``mesh_rsp_rd_crd``, ``mesh_rsp_wr_crd``           +32.7        +82.1        +18.0
+Link inputs, all four ports                        +139.3       +88.5        +18.6
+Link outputs, all four ports                       +113.4       +309.4       +175.2
+AXI inputs                                         +217.0       +48.9        +8.9
+AXI outputs                                        +475.3       +101.0       +45.2
+``pclk_phase``                                     +175.0       +74.6        +36.9
+Reset pins (bound of 740.7 ps)                     +529.6       none         none
+=================================================  ===========  ===========  ===========
 
 The scan shift mode is given in the following table.
 
-=================================================  ===========  ===========  ===========  =================
-Port group                                         Setup SS     Hold SS      Hold FF      Source
+=================================================  ===========  ===========  ===========
+Port group                                         Setup SS     Hold SS      Hold FF
                                                    (ps)         (ps)         (ps)
-=================================================  ===========  ===========  ===========  =================
-Mesh outputs                                       +2,619       +67.3        +35.8        release 1.1 build
-Mesh inputs                                        +2,616       +26.7        +4.5         release 1.1 build
-Link inputs / outputs                              +2,451       +96.6        +20.5        release 1.1 build
-AXI inputs                                         +2,356       +80.8        +20.8        release 1.1 build
-AXI outputs, ``pclk_phase``                        +2,659       +59.1        +23.6        release 1.1 build
-``scan_in``                                        +2,524       +74.0        +16.5        release 1.1 build
-``scan_out``                                       +84.5        +2,420       +2,429       release 1.1 build
-=================================================  ===========  ===========  ===========  =================
+=================================================  ===========  ===========  ===========
+Mesh outputs                                       +2,619       +83.5        +34.4
+Mesh inputs                                        +2,617       +51.3        +4.9
+Link inputs / outputs                              +2,443       +88.3        +18.5
+AXI inputs                                         +2,368       +64.7        +5.4
+AXI outputs, ``pclk_phase``                        +2,619       +73.9        +33.4
+``scan_in``                                        +2,520       +54.9        +14.3
+``scan_out``                                       +80.2        +2,428       +2,420
+=================================================  ===========  ===========  ===========
 
 The hand-off SDC of each corner names the reference register nearest
 that corner's mean, as sign-off and flat timing take it. The flow's
@@ -691,16 +685,16 @@ mesh output hold at FF are given in the following table.
 =========================================================  ==========================  =================
 Reading                                                    Worst mesh output hold, FF  Source
 =========================================================  ==========================  =================
-Layout tool, hand-off ``func`` SDC of FF                   +6.3 ps                     release 1.1 build
+Layout tool, hand-off ``func`` SDC of FF                   +5.1 ps                     release build
 Layout tool, flow constraints, SS and FF in one session    +2.2 ps                     release 1.1 build
 Flat timing, reference chosen at FF                        +6.3 ps                     release 1.1 build
-Sign-off, ``func`` (``mesh_wdat_mask[3]``)                 +24.4 ps                    sign-off
+Sign-off, ``func`` (``mesh_wdat_data[309]``)               +27.4 ps                    sign-off
 Sign-off, ``shift``                                        over +53.2 ps               release 1.1 build
 =========================================================  ==========================  =================
 
 The mesh outputs therefore hold for their 30 ps after the reference edge
-and little more at FF, and their setup at SS is +3.1 ps in flat timing's
-one-corner reading and +48.5 ps in sign-off's. The chip must not take a
+and little more at FF, and their setup at SS is +5.2 ps in flat timing's
+one-corner reading and +43.4 ps in sign-off's. The chip must not take a
 budget from either side of the mesh ports. The link and AXI ports
 and ``pclk_phase`` leave more than 100 ps of setup in ``func``, and
 ``scan_out`` leaves less than 100 ps of its 2.0 ns output budget in
@@ -860,10 +854,11 @@ level as its single top cell.
 11. Known weaknesses
 ====================
 
-In release 1.2 the top meets its power goal, which release 1.1 missed,
-and misses its goal of standard-cell area and its repeater target, both
-in the pending list. Several margins are thin and several figures rest on
-assumptions. They are listed in the following table.
+In release 1.3, as in release 1.2, the top meets its power goal, which
+release 1.1 missed, and misses its goal of standard-cell area and its
+repeater target, both in the pending list. Several margins are thin and
+several figures rest on assumptions. They are listed in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -874,21 +869,33 @@ assumptions. They are listed in the following table.
      - What the chip should do
      - Source
    * - Top setup and hold
-     - Sign-off met setup at SS by +6.3 ps (``mesh_rsp_rd_data[6]`` into
-       ``u_rob.rsp_data[6]``), against +2.7 ps in the first run of release
-       1.2 and +8.5 ps in release 1.1. It met hold at FF by +4.5 ps in both
-       modes, on the path from ``u_mbb.g_port[0].in_data[195]`` to
-       ``u_mbb.g_port[0].line_data[195]``, and at SS and TT by +14.6 and
-       +11.1 ps on the path from ``u_mbb.g_port[1].line_data[146]`` to the
-       SI pin of ``u_rob.g_cpl[0].out_data[148]``.
+     - Sign-off met setup at SS by +5.8 ps (``mesh_rsp_rd_data[112]`` into
+       ``u_rob.rsp_data[112]``), against +6.3 ps in release 1.2 and +8.5 ps
+       in release 1.1. In ``func`` it met hold at FF by +5.5 ps, on the path
+       from ``u_mbb.g_port[2].in_data[352]`` to
+       ``u_mbb.g_port[2].line_data[352]``, against +4.5 ps in release 1.2,
+       at TT by +10.6 ps from ``u_mbb.g_port[0].in_data[141]`` to
+       ``u_mbb.g_port[0].line_data[141]``, and at SS by +17.9 ps from
+       ``u_order.entry_valid[33]`` to the SI pin of
+       ``u_order.entry_valid[38]``. Flat timing meets hold at FF in
+       ``func`` by +5.1 ps.
      - take no margin from the mesh budgets
-     - sign-off
+     - sign-off, release build
+   * - Scan shift hold at FF
+     - Sign-off met hold in ``shift`` at FF by +0.8 ps, the thinnest margin
+       of the top, on the path from the input ``axi_awvalid`` to
+       ``u_csr.address_held``. In release 1.2 the worst was +4.5 ps, on a
+       register pair of the MBB. Flat timing, which reads register pairs,
+       meets hold in ``shift`` at FF by +4.9 ps.
+     - take no hold margin from the AXI inputs in ``shift``
+     - sign-off, release build
    * - Mesh outputs in one-corner timing
      - Timed one corner a session, as sign-off and flat timing time them,
-       the ``mesh_wdat_*`` outputs meet setup at SS by +3.1 ps in flat
-       timing, after the top's output window ECO. The flow's two-corner
-       session takes a reference register that shares more of their
-       clock path, so the two readings differ by several picoseconds.
+       the ``mesh_wdat_*`` outputs meet setup at SS by a few picoseconds
+       in flat timing (section 9.2), after the top's output window ECO.
+       The flow's two-corner session takes a reference register that
+       shares more of their clock path, so the two readings differ by
+       several picoseconds.
      - time the mesh ports one corner a session
      - release build
    * - Two timers on CCLK outputs
@@ -907,41 +914,42 @@ assumptions. They are listed in the following table.
      - none, inside the block
      - sign-off
    * - South strip and SRAM clock offsets
-     - The south-strip registers sit -35.1 to +12.4 ps from the partition
+     - The south-strip registers sit -37.9 to +6.2 ps from the partition
        registers that they face. The pairs of ``u_port0`` to ``u_port3``
-       centre at -20.9, -4.4, -3.2 and -9.9 ps and reach 35.1, 21.8,
-       17.1 and 23.5 ps at worst. The branch aims were written from a
+       centre at -8.0, -18.3, -16.6 and -21.1 ps and reach 22.3, 32.7,
+       30.2 and 37.9 ps at worst. The branch aims were written from a
        routed top with the SRAM clock gates and from what its tree stage
        reached, and the release build was built from them. The window
        stage still moves ``u_port3``'s branch buffer to SLVT. Against the
        plan's 30 ps the offsets are open. Against the 50 ps derived in the
        block specification, section 7, they pass, with the bus hold met.
-       The SRAM clock pins, after their gates, are 52.9 to 69.3 ps early,
+       The SRAM clock pins, after their gates, are 47.5 to 72.1 ps early,
        inside the 25 to 75 ps window.
      - none, inside the block
      - release build
    * - SRAM gate clock-pin slew
-     - The worst slew of the block at TT and FF, 206.1 and 209.1 ps
+     - The worst slew of the block at TT and FF, 236.1 and 243.2 ps
        against the limit of 320 ps, is at the clock pin of the SRAM clock
-       gate ``u_rob.u_rob_bank0_sram2.u_clock_gate.u_icg``, because each
-       SRAM branch buffer stands at its tap and drives the long wire to its
-       gates; at SS the worst is 260.6 ps, at the scan input of
-       ``u_req_arb.g_port[2].in_addr[4]``. No pin is over its limit, and
-       the clock slew at register pins is 28.9 ps at TT against 60 ps.
+       gate ``u_mbb.u_mbb_sram0.u_read_gate.u_icg``, because each SRAM
+       branch buffer stands at its tap and drives the long wire to its
+       gates. At SS the worst is 278.8 ps, at the enable pin of the MBB
+       mask clock gate ``u_mbb.g_mask[0].u_mask_gate.u_icg``. No pin is
+       over its limit, and the clock slew at register pins is 32.4 ps at
+       TT against 60 ps.
      - none, inside the block
      - sign-off
    * - Top hold cells
-     - The top carries 6,072 hold-repair cells, 2.94% of the 16,054.9 um2
-       that the flow counts, against 9,431 (4.27%) in release 1.1 and
-       12,928 in the first run of release 1.2. By cause they are 1 on a
-       domain crossing, 24 on SRAM pins, 386 on scan segments, 460 on
-       ports and 5,201 on register pairs. The route stage pads only the
-       ends that miss, on estimates that follow the extraction rules, and
-       gives the SRAM clock pins 10 ps more hold uncertainty while it
-       repairs, because sign-off reads the SRAM clock gates' arc up to
-       8.4 ps later than the flow on one layout
-       (``runs/qcab_top_estimates_1.rst``). Hold at FF is the thinnest
-       margin: +4.5 ps at sign-off, +3.0 ps in flat timing.
+     - The top carries 6,059 hold-repair cells, 2.68% of the 16,246.5 um2
+       that the flow counts, against 6,072 (2.94%) in release 1.2 (12,928
+       in its first run) and 9,431 (4.27%) in release 1.1. By cause they
+       are 37 on SRAM pins, 446 on scan segments, 535 on ports and 5,041
+       on register pairs, and none on a domain crossing. The route stage
+       pads only the ends that miss, on estimates that follow the
+       extraction rules, and gives the SRAM clock pins 10 ps more hold
+       uncertainty while it repairs, because sign-off reads the SRAM clock
+       gates' arc up to 8.4 ps later than the flow on one layout
+       (``runs/qcab_top_estimates_1.rst``). Hold at FF is therefore the
+       thinnest margin (the first two rows).
      - none, inside the block
      - release build, sign-off
    * - Surviving mutants
@@ -953,21 +961,28 @@ assumptions. They are listed in the following table.
      - keep ``test_mode`` at 0 in functional operation
      - sign-off
    * - IR drop feed
-     - The top's drop (0.898% / 1.030%) is judged with every M9 pin fed as an
-       ideal source, not from bumps.
+     - The top's drop (0.899% / 1.031%) is judged with every M9 pin fed as
+       an ideal source, not from bumps.
      - compute the drop again on the chip's feed
      - sign-off
    * - ``scan_out`` setup
-     - 84.5 ps of the tester's 2.0 ns output budget left at SS.
+     - At SS sign-off leaves 121.9 ps of the tester's 2.0 ns output budget
+       (``scan_out[14]``), and the layout tool less than 100 ps
+       (section 9.2).
      - keep the tester's strobe at 2.0 ns or later before the edge
-     - release 1.1 build
+     - sign-off, release build
    * - Top area and repeaters
-     - 16,078 um2 of standard cells against the goal of 15,900 um2, and
-       55,548 repeaters against the target of 50,000, most of them delay
-       buffers on the north band's long ROB and MBB buses. The power goal
-       is met at about 238.6 mW against 262 mW, because the SRAM clock gates
-       took the macros from 89.9 to 52.9 mW.
-     - budget about 238.6 mW for the block
+     - 16,269 um2 of standard cells against the goal of 15,900 um2, and
+       57,069 repeaters against the target of 50,000, most of them delay
+       buffers on the north band's long ROB and MBB buses. Both rose with
+       the layout of the tag hold, from 16,078 um2 and 55,548 in release
+       1.2, although its netlist is 110 cells smaller. Global placement put
+       the cells of the changed netlist where placement's repair needed
+       about 1,900 more buffers on the partitions' nets
+       (``runs/qcab_top_taghold_1.rst``). The power goal is met at about
+       239.7 mW against 262 mW, because the SRAM clock gates took the
+       macros from 89.9 to 52.9 mW.
+     - budget about 239.7 mW for the block
      - sign-off, release build
 
 Only the last row stands in the sign-off list of pending items.

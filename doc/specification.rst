@@ -1126,8 +1126,8 @@ chain lengths are given in the following table.
 Item                                         Planned                      Stitched
 ===========================================  ===========================  ===========================
 Scan flip-flops per partition segment        17,800 / 16, about 1,110     20,230 / 16, 1,264 or 1,265
-Scan flip-flops per top segment              14,700 / 16, about 920       23,098 / 16, 1,443 or 1,444
-Chain length                                 about 5,370 flip-flops       6,499 to 6,504 flip-flops
+Scan flip-flops per top segment              14,700 / 16, about 920       23,126 / 16, 1,445 or 1,446
+Chain length                                 about 5,370 flip-flops       6,501 to 6,506 flip-flops
 Lockup latches per chain                     about 10                     5 or 10
 Shift time per load at 200 MHz               about 27 us                  about 32.5 us
 ===========================================  ===========================  ===========================

@@ -300,11 +300,14 @@ Coverage and mutants are run by sign-off on the testbench of section 2, and
 every mutant that survives is answered by a better test or shown to change
 no output. The results below are from sign-off's coverage, bench and mutants
 checks with the testbench as it stands, and are given in the following
-table. The top's come from ``make signoff`` run ``signoff_run_5`` on the
-RTL of revision 5cf9f7e, which adds the SRAM clock gates. The partition's
-RTL is unchanged since revision eb24bcd, and its results are those of run
-``signoff_run_1``, which repeated the results of the runs
-``tb_mut_top_after`` and ``tb_mut_port_after``.
+table. The top's come from ``make signoff`` run ``signoff_run_6`` on the
+RTL of revision 7016c49, which adds the tag hold. Its coverage and mutant
+checks also ran the three runs of ``qcab_tb_reuse``, listed as an extra
+bench, and sign-off notes that ``qcab_tb`` alone, the bench that binds at
+a release, gives the same figures. The partition's RTL is unchanged since
+revision eb24bcd, and its results are those of run ``signoff_run_1``,
+which repeated the results of the runs ``tb_mut_top_after`` and
+``tb_mut_port_after``.
 
 ======================================  ============================  ===================  ========
 Item                                    Result                        Bar                  Status
@@ -330,8 +333,9 @@ error status, across the return of a header credit, and draw 25 fails that
 run with a wrong status in a response word.
 
 The top's draws 19 and 98 survive, and neither changes a pin of the top.
-Runs ``signoff_run_4`` and ``signoff_run_5`` leave the same two survivors, and no mutant
-survives in the logic that the SRAM clock gates changed.
+Runs ``signoff_run_4``, ``signoff_run_5`` and ``signoff_run_6`` leave the
+same two survivors. No mutant survives in the logic that the SRAM clock
+gates changed, and none was drawn in the tag hold.
 Draw 19 sets bit 4 of ``stage_out`` in the count synchronizer of
 ``u_port0.u_credit_wd`` to 1 in reset. ``dst_credits`` and
 ``dst_count_seen`` are cleared together, and every cycle adds ``dst_count``
@@ -431,10 +435,10 @@ are listed in the following table.
        parasitics in place, in ``func`` and ``shift``, including the link
        ports, the 512-bit buses and the shift paths between trees, at SS,
        TT and FF (``make flat-timing``). Met in both modes in run
-       ``signoff_run_5``, setup at SS by +3.1 ps in ``func`` (the
-       ``mesh_wdat`` outputs) and +83.9 ps in ``shift``, and hold at SS, TT
-       and FF by +15.5, +11.5 and +3.0 ps in ``func`` and by +15.5, +11.5
-       and +5.5 ps in ``shift``.
+       ``signoff_run_6``, setup at SS by +3.3 ps in ``func`` (the
+       ``mesh_rsp_rd_data`` inputs) and +81.3 ps in ``shift``, and hold at
+       SS, TT and FF by +17.7, +11.3 and +5.1 ps in ``func`` and by +17.7,
+       +11.3 and +4.9 ps in ``shift``.
        A copy of the partition with its link-input hold cells made buffers
        must fail hold at FF and TT.
      - top, flat
@@ -444,9 +448,9 @@ are listed in the following table.
        partition's domain, insertion delays of at most 650 ps (CCLK, LCLK)
        and 450 ps (PCLK), each partition's south-strip register pairs within
        50 ps, and every SRAM clock pin, after its clock gate, 25 to 75 ps
-       early (``make clock-skew``). Met in run ``signoff_run_5``, with
-       51.4 ps of CCLK skew across the hierarchy and the SRAM clock pins
-       52.9 to 69.3 ps early. A copy with one SRAM pair's branch buffer made
+       early (``make clock-skew``). Met in run ``signoff_run_6``, with
+       46.8 ps of CCLK skew across the hierarchy and the SRAM clock pins
+       47.5 to 72.1 ps early. A copy with one SRAM pair's branch buffer made
        a delay cell must fail the SRAM window.
      - each level, flat
      - run
@@ -454,29 +458,30 @@ are listed in the following table.
      - Hold-repair cells under 7% of standard-cell area, reported by cause:
        domain crossing, SRAM pin, scan segment, port and register pairs,
        with each cause's worst hold slack at SS, TT and FF in both modes
-       (``make hold-share``): 2.47% and 2.94% (run ``signoff_run_5``).
-       The top's 6,072 cells divide into 1 on a domain crossing, 24 on
-       SRAM pins, 386 on scan segments, 460 on ports and 5,201 on
-       register pairs (12,928 in run ``signoff_run_4``, before the route
-       stage's estimates followed the extraction rules).
+       (``make hold-share``): 2.47% and 2.68% (run ``signoff_run_6``).
+       The top's 6,059 cells divide into 37 on SRAM pins, 446 on scan
+       segments, 535 on ports and 5,041 on register pairs, and none on a
+       domain crossing (6,072 in run ``signoff_run_5``, and 12,928 in run
+       ``signoff_run_4``, before the route stage's estimates followed the
+       extraction rules).
      - each level
      - run
    * - SLVT share
      - SLVT cells at most 35% of the cells (``make slvt-share``): 5.9% in
-       the partition and 10.9% at the top (run ``signoff_run_5``).
+       the partition and 11.0% at the top (run ``signoff_run_6``).
      - each level
      - run
    * - Buffer census
      - Buffers, inverters and delay cells of the final top at most 50,000,
        by class and by the stage that added them (``make buffer-census``):
-       55,548, listed as open (run ``signoff_run_5``). The layouts of
-       releases 1.0 and 1.1 fail it with 66,908 and 59,462, and the first
-       layout of release 1.2 with 62,356.
+       57,069, listed as open (run ``signoff_run_6``). The layouts of
+       releases 1.0 and 1.1 fail it with 66,908 and 59,462, and those of
+       release 1.2 with 62,356 (first run) and 55,548.
      - top
      - run, listed
    * - TT hold
-     - Hold met at the typical corner in both modes, from the flat run:
-       +11.5 ps in each mode (run ``signoff_run_5``).
+     - Hold met at the typical corner in both modes, read from the flat
+       run above (run ``signoff_run_6``).
      - each level
      - run
    * - Shift-path proof
@@ -586,7 +591,15 @@ out-of-memory killer while a release-bar run of the top ran beside it,
 and was run again on the same build (``make signoff-qcab_top``): SIGNOFF
 OPEN with 28 checks passed, the power goal met at 238.6 mW against
 262 mW and the goal of standard-cell area missed with 16,078 um2 against
-15,900 um2, so the top's sign-off cannot end SIGNOFF PASS. The area goal
-and the census are the list of open items, each with its figure and
-cause. The partition's release bars passed on the same build, and the
+15,900 um2, so the top's sign-off cannot end SIGNOFF PASS. The
+partition's release bars passed on the same build, and the top's failed
+on the area goal alone (29 checks passed).
+
+In run ``signoff_run_6`` (release 1.3, commit 342b54a) 13 of the 15
+lines passed. The partition's sign-off ended SIGNOFF PASS. The top's
+ended SIGNOFF OPEN with 28 checks passed, the power goal met at 239.7 mW
+against 262 mW and the goal of standard-cell area missed with 16,269 um2
+against 15,900 um2, and the buffer census ended OPEN. The area goal and
+the census stay in the list of open items, each with its figure and
+cause. On the same build the partition's release bars passed, and the
 top's failed on the area goal alone (29 checks passed).

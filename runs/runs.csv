@@ -83,3 +83,6 @@ qcab_top_estimates_f,qcab_top,final,6.3,,4.5,,,16049.4,100165,"as E with the clo
 qcab_top_estimates_g,qcab_top,6_cts,-561.2,,0.9,,,14016.0,87099,"as F with placement's setup repair likewise: placement -509.2 ps, clock stage -561.2 ps; not taken; runs/qcab_top_estimates_1.rst"
 qcab_top_estimates_h,qcab_top,final,,,,,,16064.2,,"as E with repair_timing -recover_power 100 after the setup repair: no gain; not taken; runs/qcab_top_estimates_1.rst"
 signoff_run_5,both,signoff,6.3,,4.5,,0,16078,100165,"make signoff SIGNOFF_RECORD=1 from a clean clone of b75d023 beside the lock: build, partition SIGNOFF PASS (27 passed) and every own script passed, census OPEN (55548); the top's sign-off was killed by the out-of-memory killer beside a release-bar run and run again on the same build: SIGNOFF OPEN, 28 passed, open: goals (area 16078 um2), power 238.6 mW, IR 0.898/1.030%, hold +14.6/+11.1/+4.5 ps func, +4.5 shift FF; release bars: partition SIGNOFF PASS (28 passed), top SIGNOFF FAIL on the area goal alone (29 passed); runs/release_1_2.rst"
+qcab_top_taghold_base,qcab_top,final,6.3,,4.5,,,16054.9,100165,"scripts of 0efd10a with the RTL of release 1.2, rebuilt from empty folders: sign-off --only slack,electrical,power identical to signoff_run_5 (setup +6.3 ps, hold FF +4.5 ps, own power 155.03 mW), repeaters 55,548; runs/qcab_top_taghold_1.rst"
+qcab_top_taghold_a,qcab_top,final,5.8,,0.8,,,16246.5,102353,"as the base with the tag hold (RTL of 7016c49): sign-off --only slack,electrical,power setup +5.8 ps, hold +17.9/+10.6/+5.5 ps func, +0.8 ps shift FF (axi_awvalid), own power 156.15 mW, repeaters 57,069, flat setup +3.3 ps; carried into release 1.3; runs/qcab_top_taghold_1.rst"
+signoff_run_6,both,signoff,5.8,,0.8,,0,16269,102353,"make signoff SIGNOFF_RECORD=1 from a clean clone of 342b54a beside the lock, 7,791 s: 13 of 15 lines, build PASS, partition SIGNOFF PASS (27 passed), top SIGNOFF OPEN (28 passed, open: goals, area 16269 um2), census OPEN (57069), every own script PASS; power 239.7 mW, IR 0.899/1.031%, hold +17.9/+10.6/+5.5 ps func, +0.8 ps shift FF; release bars: partition SIGNOFF PASS (28 passed), top SIGNOFF FAIL on the area goal alone (29 passed); runs/release_1_3.rst"

@@ -20,16 +20,16 @@ qcab_top,bench_cycles,4975
 qcab_top,bench_even_tags_slot_rate_pct,100
 qcab_top,bench_slot_rate_pct,100
 qcab_top,bench_write_latency_cycles,15
-qcab_top,cell_area_um2,16077.7
+qcab_top,cell_area_um2,16269.3
 qcab_top,core_area_um2,135186
 qcab_top,die_area_um2,136859
 qcab_top,excepted_endpoints,375
 qcab_top,exceptions,19
-qcab_top,hold_slack_ns,0.004466
+qcab_top,hold_slack_ns,0.000846
 qcab_top,max_delays_ns,0.7407
 qcab_top,period_ns,0.7407
-qcab_top,power_mw,238.602
-qcab_top,setup_slack_ns,0.006301
-qcab_top,synth_cells,63063
-qcab_top,timed_endpoints,104364
-qcab_top,wire_length_um,1.80469e+06
+qcab_top,power_mw,239.723
+qcab_top,setup_slack_ns,0.005822
+qcab_top,synth_cells,62953
+qcab_top,timed_endpoints,104478
+qcab_top,wire_length_um,1.88092e+06

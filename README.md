@@ -12,8 +12,8 @@ the AXI4-Lite register port.
 
 ![Routed top level](runs/qcab_top_final.png)
 
-The picture shows the routed top level of release 1.2 (run
-`signoff_run_5`, commit b75d023): the four hardened partitions along the
+The picture shows the routed top level of release 1.3 (run
+`signoff_run_6`, commit 342b54a): the four hardened partitions along the
 south edge with the link buffers in the rows beneath them, the ROB banks
 at the west and east ends of the north band, and the MBB regfiles under
 the write-data pins.
@@ -22,10 +22,27 @@ the write-data pins.
 
 | Release | Commit | `make signoff` run | Result |
 |---|---|---|---|
+| 1.3 | 342b54a | `signoff_run_6` | make signoff at 342b54a, in one run: 13 of 15 lines, build, partition SIGNOFF PASS and every own script passed, the top SIGNOFF OPEN on its listed area goal alone (28 checks passed, power goal met) and the census OPEN on its listed target; release bars on the same build: partition SIGNOFF PASS, top SIGNOFF FAIL on the area goal alone (29 checks passed, record among them) (`runs/release_1_3.rst`) |
 | 1.2 | b75d023 | `signoff_run_5` | make signoff at b75d023: build, partition SIGNOFF PASS and every own script passed, census OPEN on its listed target; the top's sign-off was killed by the out-of-memory killer beside a release-bar run and, run again alone on the same build, ended SIGNOFF OPEN on its listed area goal alone (28 checks passed, power goal met); release bars on the same build: partition SIGNOFF PASS, top SIGNOFF FAIL on the area goal alone (`runs/release_1_2.rst`) |
 | 1.2, first run | be392e1 | `signoff_run_4` | make signoff at 2c72444: 12 of 15 lines, the partition failing to build its bench (its design file lacked the new gate wrapper) and the top failing on that and a stale pending row; the sign-off command again on the same build gave SIGNOFF PASS at the partition (781e73e) and SIGNOFF OPEN at the top (be392e1) on its listed area goal alone, 28 checks passed, power goal met; every own script passed, the census OPEN on its listed target; release bars not yet run (`runs/release_1_2.rst`) |
 | 1.1 | e250a8f | `signoff_run_3` | 12 of 14 lines passed: SIGNOFF PASS at the partition, SIGNOFF OPEN at the top on its two listed release 1.1 goals, the census OPEN on its listed target, every other own script passed; release bars at 3c8b704 passed at the partition and failed at the top on the two goals alone (`runs/release_1_1.rst`) |
 | 1.0 | f0d88ef | `signoff_run_2` | 13 of 13 lines passed, SIGNOFF PASS at both levels; release bars passed at 31ccbd5 (`runs/release_1_0.rst`) |
+
+Release 1.3 mends a two-line READ whose link tag was reused in the cycle
+after its response word while its second line still waited in the ROB:
+the request arbiter now holds a port's head request while the port's
+stream head is a two-line read of the same tag with its second line
+still to schedule (block specification, section 5.2). It is an RTL change
+after freeze (commit 7016c49, review rows T1 and T2), and the tag-reuse
+bench `tb/qcab_tb_reuse.sv`, whose three runs fail before it, passes
+with it (`runs/qcab_top_taghold_1.rst`). The documents give the shortest
+`cclk_rst_n` pulse as 4 PCLK cycles and 4 cycles of every running link
+clock, and the reset and start-up edges of the outputs, the AXI port and
+the mesh credits; the reset-crossing waivers of both levels name the
+pulse rule. The floorplan, scripts and partition layout are release
+1.2's; the top's layout with the hold came out with 1,521 more repeaters
+and 191 um2 more area, both listed misses widened. No ECO script or metal
+patch belongs to an earlier layout: the ECO stage is part of the flow.
 
 Release 1.2 gates every SRAM macro clock pin by its own enable, an RTL
 change after freeze that the review rows G1 to G4 cover, and feeds the
@@ -44,21 +61,21 @@ would, pads only the ends that miss, and sizes in steps of a few cells
 from their commits. No tag stands in the repository; each release is
 named by its commit.
 
-## Targets of release 1.2
+## Targets of release 1.2 and 1.3
 
-The targets of release 1.2, those of release 1.1 carried over, are given
-against releases 1.0 and 1.1 in the following table. The misses stand in
-`signoff/pending` with their figures and causes.
+The targets of releases 1.2 and 1.3, those of release 1.1 carried over,
+are given against the earlier releases in the following table. The misses
+stand in `signoff/pending` with their figures and causes.
 
-| Figure (top) | Release 1.0 | Release 1.1 | Release 1.2 target | Release 1.2, first run | Release 1.2 | Status |
+| Figure (top) | Release 1.0 | Release 1.1 | Target | Release 1.2 | Release 1.3 | Status |
 |---|---|---|---|---|---|---|
-| Repeaters (`make buffer-census`) | 66,908 | 59,462 | at most 50,000 | 62,356 | 55,548 | missed, listed |
-| Standard-cell area (`cell_area_um2`, sign-off) | 16,986 um2 | 16,760 um2 | at most 15,900 um2 | 16,982 um2 | 16,078 um2 | missed, listed |
-| Power (`power_mw`, sign-off) | 279.7 mW | 280.7 mW | at most 262 mW | 242.8 mW | 238.6 mW | met |
+| Repeaters (`make buffer-census`) | 66,908 | 59,462 | at most 50,000 | 55,548 | 57,069 | missed, listed |
+| Standard-cell area (`cell_area_um2`, sign-off) | 16,986 um2 | 16,760 um2 | at most 15,900 um2 | 16,078 um2 | 16,269 um2 | missed, listed |
+| Power (`power_mw`, sign-off) | 279.7 mW | 280.7 mW | at most 262 mW | 238.6 mW | 239.7 mW | met |
 
-The SRAM clock gates cut the macros' power from 89.9 to 52.9 mW. The
-repeaters and area stay missed after the three layouts of the
-interleaved ROB row, each of which saved about 6,000 repeaters at
+The SRAM clock gates of release 1.2 cut the macros' power from 89.9 to
+52.9 mW. The repeaters and area stay missed after the three layouts of
+the interleaved ROB row, each of which saved about 6,000 repeaters at
 placement and failed global routing or setup. In the first run of
 release 1.2 they rose against release 1.1, because the route stage
 padded the partitions' write lines into the MBB's port registers with
@@ -67,44 +84,48 @@ showed 80 to 118 ps clear. The cause was its estimates on global routes,
 made from the layer values alone, which read the gated clock branches of
 the north band about 55 ps late; with the extraction rules read, missed
 ends alone padded and setup repair in steps of a few cells, hold cells
-went from 12,928 to 6,072 (`runs/qcab_top_estimates_1.rst`).
+went from 12,928 to 6,072 (`runs/qcab_top_estimates_1.rst`). In release
+1.3, global placement of the netlist with the tag hold left 477 more
+long wires for placement's repair, whose buffers on the partitions' nets
+rose by 1,900 (`runs/qcab_top_taghold_1.rst`).
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of release 1.2, all from `signoff_run_5`. Sign-off figures are on
+figure of release 1.3, all from `signoff_run_6`. Sign-off figures are on
 its own extraction, and the flat figures come from the project's own
 checks on the final layouts of both levels.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (lock among them), the rest not applicable | `signoff_run_5` | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed (lock, levels, DRC, LVS, clocks, power, gatesim and mutants among them); open: goals, on the listed area goal alone; in a second sign-off of the top on the same build, after the first was killed by the out-of-memory killer | `signoff_run_5` | open, listed |
-| Outline, partition / top | at most 15,252 / 136,860 um2 | 113.886 x 133.92 um / 505.872 x 270.54 um | `signoff_run_5` | met |
-| Setup at SS, both modes, partition | met | sign-off +19.2 ps func, +322 ps shift | `signoff_run_5` | met |
-| Setup at SS, both modes, top | met | sign-off +6.3 ps func (output setup +48.5 ps), +129.4 ps shift; the flow's timer +3.7 ps; flat timing +3.1 ps func, +83.9 ps shift | `signoff_run_5` | met |
-| Hold at SS, TT, FF, both modes | met | partition sign-off +20.0 / +14.1 / +7.6 ps func; top sign-off +14.6 / +11.1 / +4.5 ps func, +4.5 ps shift FF, output hold +24.4 ps func FF; flat +15.5 / +11.5 / +3.0 ps func, +15.5 / +11.5 / +5.5 ps shift | `signoff_run_5` | met |
-| Skew within a partition domain | 60 ps | CCLK 26.5 ps, LCLK 6.6 ps flat | `signoff_run_5` | met |
-| CCLK skew across the hierarchy | 120 ps | 51.4 ps flat | `signoff_run_5` | met |
-| Insertion CCLK / LCLK / PCLK | 650 / 650 / 450 ps | 426.4 / 255.0 / 412.7 ps flat at SS | `signoff_run_5` | met |
-| South strip against partition registers | within 50 ps, centred (about 30 ps in the first plan) | -35.1 to +12.4 ps, partition means -20.9, -4.4, -3.2 and -9.9 ps | `signoff_run_5` | met, judged |
-| SRAM clock pins, through their gates | 25 to 75 ps early, aimed at 50 | 52.9 to 69.3 ps early | `signoff_run_5` | met, judged |
-| PCLK against its CCLK registers | within about 50 ps | -2.7 to +34.3 ps | `signoff_run_5` | met |
-| Hold-repair cells, each level | under 7% of cell area, by cause | partition 2.47%, top 2.94% | `signoff_run_5` | met |
-| SLVT share, partition / top | at most 35% | 5.9% / 10.9% | `signoff_run_5` | met |
-| Slot rate (`bench_slot_rate_pct`) | at least 100 | 100 | `signoff_run_5` | met |
-| Write latency (`bench_write_latency_cycles`) | at most 15 core cycles | 15 | `signoff_run_5` | met, no margin |
-| Static IR drop, partition / top | 1.0% / 2.0% | 0.246% / 1.030% (worst rail), the top fed over all its M9 pins | `signoff_run_5` | met |
-| Power, partition / top | estimate; goal at most 262 mW at the top | 20.89 / 238.6 mW | `signoff_run_5` | met |
-| Standard-cell area, top | goal at most 15,900 um2 | 16,078 um2 | `signoff_run_5` | missed, listed |
-| Repeaters, top (`make buffer-census`) | target at most 50,000 | 55,548 | `signoff_run_5` | missed, listed |
-| Cells, partition / top | planned 70,000 / 38,000 own | 38,127 synthesized, 45,544 placed / 100,165 placed (44,627 without buffers) | `signoff_run_5` | estimates replaced |
-| Coverage, lines and branches | 90% | 100% at both levels | `signoff_run_5` | met |
-| Mutants | survivors answered | partition 30 of 30 caught; top 29 of 30 and 19 of 20 in control logic, survivors 19 and 98 argued in the verification plan, none in the changed logic | `signoff_run_5` | met |
-| SRAM clock gates against their enables and `scan_en` | every macro clock edge | `make sram-gates` passed | `signoff_run_5` | met |
-| Scan chains | 16, through the top and four partitions | 16 chains, shift simulated on the routed netlists | `signoff_run_5` | met |
-| Equivalence of the last netlists | proved | both levels equivalent to the RTL | `signoff_run_5` | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and read back (`make handoff`) | `signoff_run_5` | met |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (lock among them), the rest not applicable | `signoff_run_6` | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed (lock, levels, DRC, LVS, clocks, power, gatesim and mutants among them); open: goals, on the listed area goal alone | `signoff_run_6` | open, listed |
+| Outline, partition / top | at most 15,252 / 136,860 um2 | 113.886 x 133.92 um / 505.872 x 270.54 um | `signoff_run_6` | met |
+| Setup at SS, both modes, partition | met | sign-off +19.2 ps func, +322.3 ps shift | `signoff_run_6` | met |
+| Setup at SS, both modes, top | met | sign-off +5.8 ps func (output setup +43.4 ps), +121.9 ps shift; flat timing +3.3 ps func, +81.3 ps shift | `signoff_run_6` | met |
+| Hold at SS, TT, FF, both modes | met | partition sign-off +20.0 / +14.1 / +7.6 ps; top sign-off +17.9 / +10.6 / +5.5 ps func, +0.8 ps shift FF (input `axi_awvalid`), output hold +27.4 ps func FF; flat +17.7 / +11.3 / +5.1 ps func, +17.7 / +11.3 / +4.9 ps shift | `signoff_run_6` | met |
+| Skew within a partition domain | 60 ps | CCLK 26.5 ps, LCLK 6.6 ps flat | `signoff_run_6` | met |
+| CCLK skew across the hierarchy | 120 ps | 46.8 ps flat | `signoff_run_6` | met |
+| Insertion CCLK / LCLK / PCLK | 650 / 650 / 450 ps | 439.1 / 255.1 / 415.6 ps flat at SS | `signoff_run_6` | met |
+| South strip against partition registers | within 50 ps, centred (about 30 ps in the first plan) | -37.9 to +6.2 ps | `signoff_run_6` | met, judged |
+| SRAM clock pins, through their gates | 25 to 75 ps early, aimed at 50 | 47.5 to 72.1 ps early | `signoff_run_6` | met, judged |
+| PCLK against its CCLK registers | within about 50 ps | -4.8 to +17.1 ps | `signoff_run_6` | met |
+| Hold-repair cells, each level | under 7% of cell area, by cause | partition 2.47%, top 2.68% | `signoff_run_6` | met |
+| SLVT share, partition / top | at most 35% | 5.9% / 11.0% | `signoff_run_6` | met |
+| Slot rate (`bench_slot_rate_pct`) | at least 100 | 100 | `signoff_run_6` | met |
+| Write latency (`bench_write_latency_cycles`) | at most 15 core cycles | 15 | `signoff_run_6` | met, no margin |
+| Tag reuse after a response word | never the earlier request's data, no stall | the three runs of `qcab_tb_reuse` pass in `make bench` (they fail at 87faafd, before the tag hold) | `make bench` at 7016c49 | met; not in sign-off's bench check (pending, 'tool:') |
+| Static IR drop, partition / top | 1.0% / 2.0% | 0.246% / 1.031% (worst rail), the top fed over all its M9 pins | `signoff_run_6` | met |
+| Power, partition / top | estimate; goal at most 262 mW at the top | 20.89 / 239.7 mW | `signoff_run_6` | met |
+| Standard-cell area, top | goal at most 15,900 um2 | 16,269 um2 | `signoff_run_6` | missed, listed |
+| Repeaters, top (`make buffer-census`) | target at most 50,000 | 57,069 | `signoff_run_6` | missed, listed |
+| Cells, partition / top | planned 70,000 / 38,000 own | 38,127 synthesized, 45,550 placed / 102,353 placed | `signoff_run_6` | estimates replaced |
+| Coverage, lines and branches | 90% | 100% at both levels | `signoff_run_6` | met |
+| Mutants | survivors answered | partition 30 of 30 caught; top 29 of 30 and 19 of 20 in control logic, survivors 19 and 98 argued in the verification plan, none drawn in the tag hold | `signoff_run_6` | met |
+| SRAM clock gates against their enables and `scan_en` | every macro clock edge | `make sram-gates` passed | `signoff_run_6` | met |
+| Scan chains | 16, through the top and four partitions | 16 chains, shift simulated on the routed netlists | `signoff_run_6` | met |
+| Equivalence of the last netlists | proved | both levels equivalent to the RTL | `signoff_run_6` | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and read back (`make handoff`) | `signoff_run_6` | met |
 
 The partition comes to about half the planned size at the largest merge
 context count that the specification accepts (18), because the contexts'
@@ -113,15 +134,43 @@ padded; the specification's size table gives the study.
 
 ## RTL freeze
 
-The RTL was frozen at commit eb24bcd and frozen again at 5cf9f7e, which
-adds the SRAM clock gates (review rows G1 to G4). The partition's RTL is
-unchanged since the first freeze. The partition's outline, derived in the
+The RTL was frozen at commit eb24bcd, frozen again at 5cf9f7e, which
+adds the SRAM clock gates (review rows G1 to G4), and again at 7016c49,
+which adds the tag hold at the request arbiter (review rows T1 and T2).
+The partition's RTL is unchanged since the first freeze. The partition's outline, derived in the
 specification (section 6.1) from that RTL at 64% utilization, is
 113.886 x 133.92 um, and the die that follows (section 6.2) is
 505.872 x 270.54 um. A later RTL change needs a reason from a report, a
 review finding or a failing test.
 
 ## Status
+
+Closed in release 1.3:
+
+- A two-line READ whose tag is reused in the cycle after its response
+  word: the request arbiter holds the reused tag's request until the
+  earlier read's second line is scheduled (commit 7016c49, block
+  specification section 5.2), for READ and WRITE reuse on every port,
+  with no stage added to any path; slot rate 100 and write latency 15
+  kept. The review (rows T1 and T2) found no fault in the change and
+  one in the first draft of the bench's cover, mended before it landed.
+- The tag-reuse bench `tb/qcab_tb_reuse.sv`, beside the locked bench
+  files: `make bench` runs its three runs, which fail at 87faafd and pass
+  at 7016c49, and sign-off's coverage and mutant checks run them as an
+  extra bench (`runs/qcab_top_taghold_1.rst`).
+- The documents: the shortest `cclk_rst_n` pulse (4 PCLK cycles and 4
+  cycles of every running link clock), the edge at which the control
+  outputs reach their reset values, the AXI port's first access and
+  its reset after a CCLK reset, the first mesh response credit, the
+  rounding of `slot_rate_pct`, the end of a flush, the dropped-slot count
+  through a reset and the `csr_outstanding` count-down (interface
+  specification, sections 3.9, 3.10, 4.4, 5.3, 6, 6.1, 8.2 and 9; block
+  specification, section 2.5; integration notes, section 5). The
+  reset-crossing waivers of both levels name the pulse rule.
+- The release run: `make signoff SIGNOFF_RECORD=1` from a clean clone of
+  342b54a in one run, and the release bars on the same build
+  (`runs/release_1_3.rst`); the port margins of the integration notes
+  (`make handoff-margins`) from that build.
 
 Closed in release 1.2:
 
@@ -165,18 +214,29 @@ by cause and the hand-off views (`runs/release_1_0.rst`).
 
 Open:
 
-- The repeaters (55,548 against 50,000) and the top's standard-cell area
-  (16,078 um2 against 15,900 um2), listed in `signoff/pending` after the
-  attempts of releases 1.1 and 1.2. With the area goal open the top's
-  sign-off ends SIGNOFF OPEN, not PASS, and its release bars fail
-  (partition SIGNOFF PASS, top SIGNOFF FAIL on the area goal alone, 29 checks passed).
+- The repeaters (57,069 against 50,000) and the top's standard-cell area
+  (16,269 um2 against 15,900 um2), listed in `signoff/pending` after the
+  attempts of releases 1.1 and 1.2; both rose against release 1.2
+  (55,548 and 16,078 um2) with the layout of the tag hold, whose netlist
+  global placement put with 1,521 more repeaters, and no attempt was
+  made to take them back. With the area goal open the top's sign-off
+  ends SIGNOFF OPEN, not PASS, and its release bars fail (partition
+  SIGNOFF PASS, top SIGNOFF FAIL on the area goal alone, 29 checks passed).
+- Sign-off's bench check does not run the tag-reuse bench: it runs
+  design.json's bench alone, one top of at most twelve runs, which the
+  locked bench fills. `make bench` stands in, listed in `signoff/pending`
+  with a 'tool:' reason. The protocol models do not model the tag hold
+  and were not run again. At 16 data-slot credits the bench's all-port
+  runs reach the case in some draws only (9 of seeds 1 to 24), and the
+  WRITEs that reuse a held tag are not counted.
 - The top's IR drop is judged with its supplies fed over every M9 pin, not
   from bumps.
-- Thin margins: sign-off meets hold at FF by +4.5 ps in both modes
-  (+5.8 ps in the first run of release 1.2), flat timing meets hold at FF
-  by +3.0 ps in `func` (+5.9 ps) and setup at SS by +3.1 ps on the mesh
-  outputs, and the write latency equals its limit. The SRAM allowance of
-  the route stage is 10 ps for an arc measured 8.4 ps apart on one layout.
+- Thin margins: sign-off meets hold in scan shift at FF by +0.8 ps, on
+  the input `axi_awvalid` into `u_csr.address_held` (+4.5 ps in release
+  1.2), and in `func` at FF by +5.5 ps; flat timing meets setup at SS by
+  +3.3 ps and hold at FF by +4.9 ps in shift, and the write latency
+  equals its limit. The SRAM allowance of the route stage is 10 ps for an
+  arc measured 8.4 ps apart on one layout.
 - No CI trial ran from a clean clone before the landing; the landing's
   own CI run is the first of these commits.
 
@@ -201,7 +261,7 @@ each step. `make model` needs the Debian package `rumur`.
 | `make buffer-census` | the top's buffers and inverters by the nets they drive and the stage that added them, judged against at most 50,000 |
 | `make handoff-margins` | the worst setup and hold slack of each port group of the top, by mode at SS and FF |
 | `make views` | the partition's abstract and timing views for the top |
-| `make bench` | the twelve testbench runs in the simulator |
+| `make bench` | the twelve runs of the testbench and the three of the tag-reuse bench in the simulator |
 | `make model` | the two protocol models (outside CI) |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
 | `make four-state` | control outputs in four states after every reset |
